@@ -1,0 +1,21 @@
+// ============================================================================
+// sg13g2_slgcp_1.v : simulation model of the kit's scan clock gate
+// ============================================================================
+
+module sg13g2_slgcp_1 (
+    output GCLK,
+    input  GATE,
+    input  CLK,
+    input  SCE
+);
+
+    reg enable_latched;
+
+    always @(*) begin
+        if (!CLK)
+            enable_latched = GATE | SCE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
