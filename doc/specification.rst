@@ -596,10 +596,12 @@ is
 ::
 
     X_n = sum over g, s with enable[g][n][s] of  psum[g][s] * 2^k[g][n][s]
-    dacN = saturate16((X_n + 2^9) >>> 10)
+    dacN = saturate16((X_n + 2^6) >>> 7)
 
 for the I and Q sums alike, where ``k`` (0 to 7) is the crosspoint's gain
-exponent and ``saturate16`` clamps to -32,768 .. 32,767. The crosspoint
+exponent and ``saturate16`` clamps to -32,768 .. 32,767. A gain exponent
+of 7 passes a partial sum at unity, so every LSB of a path's contribution
+reaches the channel. The crosspoint
 registers sit beside their slices. The register file writes them over a
 narrow internal bus.
 
