@@ -145,12 +145,19 @@ apb_psel, apb_penable, apb_pwrite,             in   clk_apb   west  input 8.0 ns
 apb_paddr[11:0], apb_pwdata[31:0]
 apb_prdata[31:0], apb_pready, apb_pslverr      out  clk_apb   west  output 8.0 ns
 dacN_i[15:0], dacN_q[15:0], dacN_frame (N=0-3) out  clk_core  east  output 3.4 ns
-scan_en, test_mode, scan_in[19:0]              in   shift     west  shift input 12 ns
-scan_out[19:0]                                 out  shift     east  shift output 12 ns
+scan_en, test_mode, scan_in[21:0]              in   shift     west  shift input 12 ns
+scan_out[21:0]                                 out  shift     east  shift output 12 ns
 ============================================== ==== ========= ===== =====================
 
 In ``func`` the scan ports get 3.0 ns. The APB outputs take the input
 budget, since the requirements give none.
+
+The top has 22 scan chains. Chains 0 to 15 pass through the partitions
+(chain 4g + c is chain c of ``u_group<g>``), chains 16 to 19 hold the top's
+own clk_core flops, chain 20 the clk_host flops and chain 21 the clk_apb
+flops. The first synthesis of the top gave 2,938 clk_core flops, more
+than two chains of at most 1,000 flops can hold, so the plan's 20 chains
+became 22 before the ports were frozen.
 
 3.2 Partition
 -------------

@@ -40,9 +40,9 @@ module fayette_core (
     input  logic        scan_en,
     input  logic        test_mode,
     // verilator lint_off UNUSEDSIGNAL
-    input  logic [19:0] scan_in,
+    input  logic [21:0] scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output logic [19:0] scan_out
+    output logic [21:0] scan_out
 );
 // verilator lint_on SYNCASYNCNET
 
@@ -270,7 +270,7 @@ module fayette_core (
     );
 
     // The top's own chains are stitched in layout
-    assign scan_out[19:16] = 4'b0000;
+    assign scan_out[21:16] = 6'b000000;
 
     // ========================================================================
     // Summing crossbar

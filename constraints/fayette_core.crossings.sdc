@@ -1,0 +1,36 @@
+# ============================================================================
+# fayette_core.crossings.sdc : clock crossing and reset exceptions
+# ============================================================================
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# Every path between clk_core, clk_host and clk_apb ends at a synchronizer or
+# at data that a synchronized flag qualifies. Each one is bounded to a core
+# period instead of being cut, so that Gray pointer bits and held handshake
+# data settle before the fastest clock samples them.
+
+# Asynchronous crossings out of clk_core, bounded to one core period
+set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_host clk_apb}]
+# Asynchronous crossings out of clk_host, bounded to one core period
+set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks {clk_core clk_apb}]
+# Asynchronous crossings out of clk_apb, bounded to one core period
+set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks {clk_core clk_host}]
+
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_host clk_apb}]
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks {clk_core clk_apb}]
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks {clk_core clk_host}]
+
+# ============================================================================
+# Reset ports
+# ============================================================================
+set reset_ports [get_ports {rst_core_n rst_host_n rst_apb_n}]
+
+# Reset ports are asserted asynchronously and pass the synchronizers, or the
+# test-mode bypass, within one core period
+set_max_delay 7.512 -ignore_clock_latency -from $reset_ports
+# An asynchronous reset port has no hold relation to any clock
+set_false_path -hold -from $reset_ports
