@@ -65,6 +65,11 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# The estimate counts the 10% late derate of the constraints, which it does
+# not read from them, and aims at 95% of the period to leave room for scan,
+# the clock tree and the transition limits.
+set_layout_estimate -figures {derate 0.1 aim 0.95}
+
 synthesize -stages $out_dir/stages
 
 # ============================================================================
