@@ -1,0 +1,365 @@
+.. ===========================================================================
+.. floorplan.rst : floorplans, power grids and scan chains
+.. ===========================================================================
+
+=====================================
+Fayette-BSG floorplan
+=====================================
+
+1 Partition outline
+===================
+
+The partition ``beacon_group`` is a band of logic between two rows of SRAM
+macros. Data enters on the west edge, passes through the units of the
+slot pipeline and leaves as partial sums on the east edge (Fayette-BSG
+specification, sections 3.2 and 4). The core width is fixed by the south
+macro row and the height follows from the utilization, so the outline
+grows only in height when the logic grows.
+
+The south row holds one 256x64 macro and both 256x32 macros, with a gap
+of two halos between neighbours. It needs
+
+    784.48 + 2 x 416.64 + 2 x (2 x 20) = 1,697.76 um,
+
+so the core is 1,720 um wide, rounded up to 3,584 sites (1,720.32 um).
+The height is the smallest number of rows that holds the macros and the
+synthesized cells at the specification's utilization of 52%:
+
+    H = ceil((378,518.6 + A_cells) / (0.52 x 1,720.32) / 3.78) x 3.78 um.
+
+The floorplan script sums ``A_cells`` over the netlist's instances, so no
+area is typed in. Scan flops and repair buffers come later and are not
+counted. The following table gives the outline at the plan's estimate and
+at the present netlist.
+
+======================================= ============== ==============
+Figure                                  Plan estimate  Present netlist
+======================================= ============== ==============
+Synthesized cell area                   360,000 um2    164,122 um2
+Core height                             827.82 um      608.58 um
+Core aspect ratio                       2.08           2.83
+Utilization at the floorplan            51.86%         51.83%
+Logic band between the macro rows       590.26 um      371.02 um
+======================================= ============== ==============
+
+The die is the core with a margin of one row height (3.78 um) above and
+below and 3.84 um (8 sites) on each side. The margin keeps the rails and
+the macro straps off the die edge, so only the TopMetal1 straps become
+supply pins.
+
+2 Macro placement
+=================
+
+Every macro pin lies on its bottom edge (Metal2), so the pins of both rows
+face the band. The following table gives the rows, listed west to east
+in the order of the data flow.
+
+============ ================================== =========== ==================
+Row          Instances                          Orientation Pins face
+============ ================================== =========== ==================
+North        path-state words 0 and 1 (256x64)  R0 (N)      south, into band
+South        path-state word 2 (256x64),        MX (FS)     north, into band
+             schedule, message (256x32)
+============ ================================== =========== ==================
+
+The outer macros of each row are flush with the west and east core edges,
+and the middle macro of the south row is centred in the remaining space.
+The schedule macro lies west of the message macro because the trajectory
+stepper reads the beacon's mode from schedule word 0 before the chip
+generator reads the message. The north row leaves a gap of 151.36 um in
+the middle of the core, which the band's cells use.
+
+Each macro has a 20 um keep-out. Rows are cut around the macros with that
+halo, and row pieces narrower than one supply strap pitch (75.6 um) are
+removed, because no strap would reach them. The script finds each macro by
+an instance pattern in the partition's settings and stops if a pattern
+matches no macro or several, or if a macro is left without a row.
+
+3 Pin placement
+===============
+
+Inputs lie on the west edge and outputs on the east edge, within the band
+and clear of the macro halos. The clock pin ``clk_core`` is placed on
+Metal5 at the middle of the west edge, where the clock trunk of the
+partition starts. The other pins lie on Metal3 and are ordered by the pin
+placer for wire length. The following table gives the pin counts.
+
+========== ========== ========= ============================== =============
+Edge       Layer      Pins      Ports                          Mean pitch
+========== ========== ========= ============================== =============
+West       Metal5     1         clk_core                       at y = H / 2
+West       Metal3     85        rst_core_n, frame_start,       3.9 um
+                                frame_swap, hw_*, scan_en,
+                                test_mode, scan_in[3:0]
+East       Metal3     165       psum_valid, psum_data[159:0],  2.0 um
+                                scan_out[3:0]
+========== ========== ========= ============================== =============
+
+The pitches are those of the present band (331 um between the halos). The
+east pitch of 2.0 um is about five Metal3 tracks.
+
+4 Power grid
+============
+
+4.1 Structure
+-------------
+
+The partition grid has three layers of its own. The following table
+gives them.
+
+============= ============ ========= ========= =============================
+Layer         Direction    Width     Pitch     Purpose
+============= ============ ========= ========= =============================
+Metal1        horizontal   0.44 um   3.78 um   cell rails
+Metal5        horizontal   2.0 um    20.0 um   straps over the macros
+TopMetal1     vertical     4.0 um    75.6 um   straps and supply pins
+============= ============ ========= ========= =============================
+
+VDD and VSS straps alternate at half the pitch. The rails join the
+TopMetal1 straps through via stacks. Over each macro, Metal5 straps cross
+the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and
+join the TopMetal1 straps above them. ``VDDARRAY!`` is connected to VDD.
+The TopMetal1 straps are the partition's only supply pins, and the top
+joins them from TopMetal2.
+
+4.2 Static drop
+---------------
+
+The partition holds 2% of the 3% static drop that the specification
+allows, which is 24 mV at 1.2 V. The sizing assumes 60 mW in the partition, about twice
+the placement estimate of 33 mW at an input activity of 0.2 (an estimate
+with ideal clocks). Over the present band of 1,720 x 371 um this is a current
+density of 0.078 A/mm2, so a VDD rail, which feeds one row height of
+cells, carries 0.30 uA per um. The rail resistance is 0.135 / 0.44 =
+0.31 ohm/um, and a rail fed by straps of its net 75.6 um apart drops at
+most
+
+    0.30 uA/um x 0.31 ohm/um x 75.6^2 / 8 = 0.07 mV.
+
+A TopMetal1 strap collects the current of a 75.6 um wide stripe, 2.2 mA,
+and is fed by a TopMetal2 strap of the top every 75.6 um, so its own drop
+is about 0.02 mV. The drop in the partition is therefore set by the vias
+and the top's feed, not by the rails. The strap pitch was chosen for the
+routing tracks that the via stacks under the straps take (about 11% of
+the vertical tracks) and to give each macro at least five Metal5 straps
+of each net. Current density is far below the limits of the technology
+(1 mA/um on Metal1, 15 mA/um on TopMetal1).
+
+5 Scan chains
+=============
+
+Every flop is replaced by ``sg13g2_sdfrbp_1`` after the floorplan and
+before the power grid, because the layout tool's own scan replacement
+crashes on this kit once the grid exists. The script rebuilds each flop
+under its own name and ties its scan input to its own output until the
+chains are stitched. Clock gates
+are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, and the stage
+stops on any ``sg13g2_lgcp_1`` or any flop that it cannot replace.
+
+The chains are stitched after a first global placement, by location. The
+flops of each clock domain are split into horizontal bands of equal count,
+one band a chain, and each band is walked in 20 um columns from west to
+east, up one column and down the next. A chain never ends on a
+synchronizer's first stage (the ``stage1`` register of the synchronizer
+wrappers). The following table gives the chains of each level.
+
+============= ================= ============ ==============================
+Level         Clock             Chains       Ports
+============= ================= ============ ==============================
+beacon_group  clk_core          4            scan_in[3:0], scan_out[3:0]
+fayette_core  clk_core          4            scan_in[19:16], scan_out[19:16]
+fayette_core  clk_host          1            scan_in[20], scan_out[20]
+fayette_core  clk_apb           1            scan_in[21], scan_out[21]
+============= ================= ============ ==============================
+
+The top's scan ports that the partitions do not use are taken in order,
+so the clock order of the settings gives the port of each chain. The
+present partition has 1,902 flops, so its chains hold 475 and 476. The
+present top has 2,950 flops on ``clk_core``, in chains of 737 and 738, 573
+on ``clk_host`` and 69 on ``clk_apb``. Every chain is under the limit of
+1,000. After stitching, ``scan_en`` is buffered into a tree by design-rule
+repair, and the stage stops if the port still drives more than 16 pins or
+if any scan enable does not reach ``scan_en``.
+
+6 Placement
+===========
+
+The tracks of Metal1 to Metal5 lie on the cell grid, at 0.48 um in x and 0.42 um in y.
+Signals are routed on Metal2 to Metal5 (Metal1 holds the cell pins and
+rails), and the global router reduces the tracks of Metal2 by 65%, Metal3
+by 50% and Metal4 and Metal5 by 15%. Global placement is timing-driven
+with the functional constraints of each level and routability-driven,
+at a target density of 0.60. Timing at placement is taken at the slow
+corner with the 10% derate and the clock uncertainty of the constraints,
+and with ideal clocks.
+
+The order of the units in the band follows from the pins and the macro
+rows, not from fences. The placement report lists the mean position of
+each unit. In the present placement the accumulators lie at the east edge
+and the sequencer, stepper, chip generator and interpolator in the
+middle of the band, close to the macros that they read. Fences were tried
+and rejected, because a fence keeps every cell outside its group out of
+its area, and the unnamed cells of a flat netlist then have no room.
+
+7 Top floorplan
+===============
+
+The top ``fayette_core`` places the four partitions as blocks in one
+column, all unmirrored, ``u_group0`` at the south and ``u_group3`` at the
+north. A west strip holds the host ingress, the register file, epoch
+timing, the reset synchronizers and the host write distribution. An east
+strip holds the crossbar slices, each beside its partition, and the
+output stage. The crossbar's registers outnumber those of the west units
+by about two to one, which the strip widths of 70 um and 130 um follow.
+
+The column sets the die height, so the strips can only grow in width. The
+script sums the top's synthesized cell area and widens both strips by the
+same factor until that area fills at most 45% of them, which leaves room
+for scan, repair buffers and the long wires to the partitions. The
+following table derives the die from the partition's abstract, whose size
+the script reads, for the present netlists.
+
+======================== ================================= ===============
+Figure                   Rule                              Present
+======================== ================================= ===============
+Partition (die)          1,728.00 x (H + 7.56) um          1,728.00 x
+                                                           616.14 um
+Channel                  35 um, down to the Metal3 track   34.86 um
+                         grid (83 x 0.42 um)
+Top cell area            synthesized, by query             363,335 um2
+West strip               70 um, widened with the east      110.56 um
+East strip               130 um, widened with the west     204.64 um
+Gap, strip to partition  20 um                             20 um
+Core margin              20 um, up to whole sites and rows 20.16 x 22.68 um
+Die                      margins, strips, gaps, column     2,123.52 x
+                                                           2,615.76 um
+======================== ================================= ===============
+
+At the plan's estimates (13,000 top cells and partitions of 835 um) the
+strips keep their planned widths and the die is 2,008.80 x 3,492.72 um.
+The present top has 23,132 cells and the partitions 9,369, so the die is
+wider and shorter than planned.
+
+The channels lie on the track grid so that the partitions' pins stay on
+the top's tracks. Rows over the partitions and the channels are removed
+(a halo of 17.5 um above and below each partition and 20 um to each
+side), so the top's cells can only be placed in the strips. The top's
+inputs are on the west edge with ``host_ready`` and the APB outputs,
+which the specification places there, and the output channels and scan
+outputs are on the east edge.
+
+The top grid has Metal1 rails and TopMetal1 straps in the strips, and
+TopMetal2 straps of 6 um at a pitch of 75.6 um over the whole die, which
+are the top's supply pins. A macro grid on each partition has only a
+connection from its TopMetal1 pins to the TopMetal2 straps.
+
+8 Crossing of the middle channel
+================================
+
+The partition column separates the two strips, so every signal between
+them runs through a channel. The plan puts all of them through the middle
+channel, between ``u_group1`` and ``u_group2``, which is level with the
+clock root at the middle of the west edge. The following table lists
+them.
+
+================================ =========== =========== ===================
+Signal                           Direction   Wires       Source
+================================ =========== =========== ===================
+clk_core branch                  west-east   1           clock root
+rst_core synchronized            west-east   1           core reset
+                                                         synchronizer
+scan_en                          west-east   1           port
+xp_valid, xp_write, xp_group,    west-east   22          register file
+xp_channel, xp_wdata
+xp_read_data                     east-west   16          crossbar registers
+Top clk_core chains              west-east   4           scan chains 16 to 19
+Total                                        45          under 80
+================================ =========== =========== ===================
+
+Frame timing does not cross, because each crossbar slice registers its
+partition's ``psum_valid`` beside it. The channel has 83 horizontal tracks
+on each of Metal3 and Metal5, so the 45 wires fit on one layer. The clock
+branch is to be built as a double-width trunk on Metal4 and Metal5 with
+the other clock trunks.
+
+9 Stages and checks
+===================
+
+The flow is a sequence of stages, each of which reads the database of the
+stage before it and writes its own database and DEF. A stage that changes
+is run again with every stage after it. The following table lists the
+stages.
+
+===== ============== =========================================================
+Stage Name           Work
+===== ============== =========================================================
+1     floorplan      outline, tracks, macros or partitions, rows, pins
+2     scan_swap      every flop replaced by the scan flop
+3     grid           power grid and its connectivity check
+4     early_place    global placement that orders the chains
+5     scan_stitch    chains stitched by location
+6     global_place   timing-driven global placement
+7     resize         port buffers, design-rule repair, scan enable tree
+8     detail_place   legal placement, checks and figures
+===== ============== =========================================================
+
+A stage stops with an error on any of the following: a warning while the
+constraints are read (a constraint that matches nothing), an endpoint that
+no constraint times, an unclocked register or one with two clocks, a
+macro outside the core, off the manufacturing grid or overlapping another,
+a supply pin left unconnected or a grid that ``check_power_grid`` finds
+broken, and an illegal or incomplete placement. An endpoint that only a
+path delay bounds, such as a reset port into a synchronizer, counts as
+timed.
+
+The floorplan check reads the placed DEF, the LEF views and the flow's
+settings, and prints one line for each of the following checks. It fails
+on any unparsed or missing input.
+
+============== ===============================================================
+Check          Target
+============== ===============================================================
+utilization    partition: 52% +/- 1 point at the floorplan, at most 62%
+               placed; top: at most 70% of the rows in the strips
+macro_rows     north row R0 flush with the north edge, south row MX flush
+               with the south edge, rows flush west and east, two halos apart
+partitions     top: the four partitions in one column, unmirrored, 35 um
+               channels
+keepouts       no cell within the halo of a macro or partition
+pin_sides      inputs west, outputs east, clock within 10 um of mid-west
+layers         signals on Metal1 to Metal5, supply pins on TopMetal1
+               (partition) or TopMetal2 (top)
+scan           every flop a scan flop, no ``sg13g2_lgcp_1``, clock gates
+               enabled from ``scan_en``, chains stitched from each
+               ``scan_in`` to its ``scan_out``, one clock a chain, at most
+               1,000 flops a chain, no chain ending on a synchronizer
+============== ===============================================================
+
+10 Figures at placement
+=======================
+
+The following table gives the figures of the present netlists after
+detailed placement, at the slow corner with the 10% derate and the setup
+uncertainty of the constraints, and with ideal clocks. The top's figures
+rest on the partition's abstract and timing view written at placement,
+so they are estimates.
+
+============================== ================ ==================
+Figure                         beacon_group     fayette_core
+============================== ================ ==================
+Synthesized cells              9,369            23,132
+Placed cells                   11,927           31,290
+Utilization                    57.41% of core   67.55% of strip rows
+Worst setup slack              +0.616 ns        -12.919 ns
+Setup TNS                      0 ns             -2,340 ns
+Slew and load violations       none             655 pins
+Scan chains                    4 (475, 476)     6 (69 to 738)
+Scan enable tree               319 cells        780 cells
+============================== ================ ==================
+
+The partition meets timing at placement. The top misses it in the
+crossbar. One register, ``u_crossbar.valid_delay``, steers the selection
+of terms in all four slices, which lie along 2.6 mm of the east strip, and
+the sum paths behind that selection carry about 4.5 ns of logic. A single
+small gate then drives a wire of about 2 mm. Design-rule repair left 433
+drivers over the slew limit.

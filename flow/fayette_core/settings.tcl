@@ -1,0 +1,49 @@
+# ============================================================================
+# settings.tcl : fayette_core floorplan, grid and scan settings
+# ============================================================================
+
+set level                   top
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_margin             20.0
+set west_strip              70.0
+set east_strip              130.0
+set strip_utilization       0.45
+set strip_gap               20.0
+set channel_width           35.0
+set placed_utilization_max  0.70
+
+# Partitions, listed south to north
+set macro_masters           {}
+set partition_cell          beacon_group
+set partition_instances     {u_group0 u_group1 u_group2 u_group3}
+set macro_halo              17.5
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer               Metal3
+set clock_port              clk_core
+set clock_pin_layer         Metal5
+set clock_pin_size          {2.0 0.40}
+set clock_pin_tolerance     10.0
+set west_outputs            {host_ready apb_prdata* apb_pready apb_pslverr}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_pin_layer        TopMetal2
+set rail_width              0.44
+set strap_width             4.0
+set strap_pitch             75.6
+set strap_offset            18.9
+set top_strap_width         6.0
+set top_strap_pitch         75.6
+set top_strap_offset        18.9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains             {clk_core 4 clk_host 1 clk_apb 1}

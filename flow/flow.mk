@@ -1,0 +1,143 @@
+# ============================================================================
+# flow.mk : floorplan and placement stages of both levels
+# ============================================================================
+
+ifndef PNR_TOOL
+include tools/tools.mk
+endif
+
+FLOW_DIR     ?= flow
+BUILD_DIR    ?= build
+KIT_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PICTURE_TOOL ?= openroad
+PYTHON       ?= python3
+
+BEACON_GROUP_NETLIST ?= $(BUILD_DIR)/beacon_group/synth/beacon_group.v
+BEACON_GROUP_SDC     ?= constraints/beacon_group.func.sdc
+FAYETTE_CORE_NETLIST ?= $(BUILD_DIR)/fayette_core/synth/fayette_core.v
+FAYETTE_CORE_SDC     ?= constraints/fayette_core.func.sdc
+
+# ----------------------------------------------------------------------------
+# Partition views that the top reads
+# ----------------------------------------------------------------------------
+PARTITION_LEF := $(BUILD_DIR)/beacon_group/place/beacon_group.lef
+PARTITION_LIB := $(BUILD_DIR)/beacon_group/place/beacon_group_slow.lib
+
+beacon_group_EXTRA_LEFS :=
+beacon_group_EXTRA_LIBS :=
+fayette_core_EXTRA_LEFS := $(PARTITION_LEF)
+fayette_core_EXTRA_LIBS := $(PARTITION_LIB)
+
+beacon_group_NETLIST := $(BEACON_GROUP_NETLIST)
+beacon_group_SDC     := $(BEACON_GROUP_SDC)
+fayette_core_NETLIST := $(FAYETTE_CORE_NETLIST)
+fayette_core_SDC     := $(FAYETTE_CORE_SDC)
+
+FLOW_COMMON := $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/common/checks.tcl \
+               $(FLOW_DIR)/common/settings.tcl
+
+# ----------------------------------------------------------------------------
+# One stage: reads the previous database, writes its own .odb and .def
+# ----------------------------------------------------------------------------
+# $(1) design, $(2) stage, $(3) number, $(4) folder, $(5) script, $(6) input
+define STAGE
+$(BUILD_DIR)/$(1)/$(4)/$(3)_$(2).odb: $(6) $(5) $(FLOW_COMMON) $(FLOW_DIR)/$(1)/settings.tcl \
+        $$($(1)_SDC) $$($(1)_EXTRA_LEFS) $$($(1)_EXTRA_LIBS)
+	@mkdir -p $$(@D)
+	@echo "$(1): $(2)"
+	@DESIGN=$(1) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 NETLIST=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) \
+	 EXTRA_LEFS="$$($(1)_EXTRA_LEFS)" EXTRA_LIBS="$$($(1)_EXTRA_LIBS)" \
+	 STAGE_IN=$(6) STAGE_OUT=$(BUILD_DIR)/$(1)/$(4)/$(3)_$(2) \
+	 $(PNR_TOOL) -exit -no_init $(5) > $(BUILD_DIR)/$(1)/$(4)/$(3)_$(2).log 2>&1 \
+	 || { tail -n 30 $(BUILD_DIR)/$(1)/$(4)/$(3)_$(2).log; exit 1; }
+
+$(2)-$(1): $(BUILD_DIR)/$(1)/$(4)/$(3)_$(2).odb
+.PHONY: $(2)-$(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Stages of one level, through detailed placement
+# ----------------------------------------------------------------------------
+# $(1) design
+define LEVEL
+$(call STAGE,$(1),floorplan,1,floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl,$$($(1)_NETLIST))
+$(call STAGE,$(1),scan_swap,2,floorplan,$(FLOW_DIR)/common/scan_swap.tcl,$(BUILD_DIR)/$(1)/floorplan/1_floorplan.odb)
+$(call STAGE,$(1),grid,3,floorplan,$(FLOW_DIR)/$(1)/grid.tcl,$(BUILD_DIR)/$(1)/floorplan/2_scan_swap.odb)
+$(call STAGE,$(1),early_place,4,place,$(FLOW_DIR)/common/early_place.tcl,$(BUILD_DIR)/$(1)/floorplan/3_grid.odb)
+$(call STAGE,$(1),scan_stitch,5,place,$(FLOW_DIR)/common/scan_stitch.tcl,$(BUILD_DIR)/$(1)/place/4_early_place.odb)
+$(call STAGE,$(1),global_place,6,place,$(FLOW_DIR)/common/global_place.tcl,$(BUILD_DIR)/$(1)/place/5_scan_stitch.odb)
+$(call STAGE,$(1),resize,7,place,$(FLOW_DIR)/common/resize.tcl,$(BUILD_DIR)/$(1)/place/6_global_place.odb)
+$(call STAGE,$(1),detail_place,8,place,$(FLOW_DIR)/common/detail_place.tcl,$(BUILD_DIR)/$(1)/place/7_resize.odb)
+
+$(BUILD_DIR)/$(1)/place/$(1)_place.png: $(BUILD_DIR)/$(1)/place/8_detail_place.odb $(FLOW_DIR)/common/picture.tcl
+	@DESIGN=$(1) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 EXTRA_LEFS="$$($(1)_EXTRA_LEFS)" \
+	 DEF_FILE=$(BUILD_DIR)/$(1)/place/8_detail_place.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	 $(PICTURE_TOOL) -no_init -exit $(FLOW_DIR)/common/picture.tcl > $$@.log 2>&1 \
+	 || { tail -n 30 $$@.log; exit 1; }
+
+place-$(1): $(BUILD_DIR)/$(1)/place/8_detail_place.odb $(BUILD_DIR)/$(1)/place/$(1)_place.png
+.PHONY: place-$(1)
+endef
+
+$(eval $(call LEVEL,beacon_group))
+$(eval $(call LEVEL,fayette_core))
+
+# ----------------------------------------------------------------------------
+# Partition abstract for the top
+# ----------------------------------------------------------------------------
+$(PARTITION_LEF) $(PARTITION_LIB) &: $(BUILD_DIR)/beacon_group/place/8_detail_place.odb \
+        $(FLOW_DIR)/beacon_group/abstract.tcl
+	@echo "beacon_group: abstract"
+	@DESIGN=beacon_group FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 SDC_FILE=$(beacon_group_SDC) EXTRA_LEFS= EXTRA_LIBS= \
+	 STAGE_IN=$(BUILD_DIR)/beacon_group/place/8_detail_place.odb \
+	 STAGE_OUT=$(BUILD_DIR)/beacon_group/place/beacon_group \
+	 $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/beacon_group/abstract.tcl \
+	 > $(BUILD_DIR)/beacon_group/place/beacon_group.abstract.log 2>&1 \
+	 || { tail -n 30 $(BUILD_DIR)/beacon_group/place/beacon_group.abstract.log; exit 1; }
+
+abstract-beacon_group: $(PARTITION_LEF) $(PARTITION_LIB)
+.PHONY: abstract-beacon_group
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check of the placed levels
+# ----------------------------------------------------------------------------
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+            $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(KIT_LEFS)) \
+                   --settings $(FLOW_DIR)/common/settings.tcl
+
+check-floorplan-beacon_group: $(BUILD_DIR)/beacon_group/place/8_detail_place.odb
+	$(CHECK_FLOORPLAN) --settings $(FLOW_DIR)/beacon_group/settings.tcl \
+	    --def $(BUILD_DIR)/beacon_group/place/8_detail_place.def \
+	    --floorplan-def $(BUILD_DIR)/beacon_group/floorplan/1_floorplan.def
+
+check-floorplan-fayette_core: $(BUILD_DIR)/fayette_core/place/8_detail_place.odb
+	$(CHECK_FLOORPLAN) --settings $(FLOW_DIR)/fayette_core/settings.tcl --lef $(PARTITION_LEF) \
+	    --def $(BUILD_DIR)/fayette_core/place/8_detail_place.def
+
+# Each case must fail on its own check, and the good one pass
+FLOORPLAN_CASES := tests/cases/floorplan
+CASE_LOG        := $(BUILD_DIR)/beacon_group/check_floorplan/case.log
+check-floorplan-selftest:
+	@mkdir -p $(dir $(CASE_LOG))
+	@grep -v -e '^#' -e '^$$' $(FLOORPLAN_CASES)/cases.txt | while read -r placed settings check; do \
+	    $(CHECK_FLOORPLAN) --settings $(FLOORPLAN_CASES)/$$settings \
+	        --def $(FLOORPLAN_CASES)/$$placed --floorplan-def $(FLOORPLAN_CASES)/$$placed \
+	        > $(CASE_LOG) 2>&1; \
+	    status=$$?; \
+	    if [ $$check = none ]; then \
+	        [ $$status -eq 0 ] || { cat $(CASE_LOG); exit 1; }; \
+	    else \
+	        [ $$status -ne 0 ] && grep -q "^FAIL $$check " $(CASE_LOG) \
+	            || { echo "$$placed with $$settings did not fail $$check"; \
+	                 cat $(CASE_LOG); exit 1; }; \
+	    fi; \
+	    printf '%-30s %-36s %s\n' $$placed $$settings "$$(grep -m1 '^FAIL' $(CASE_LOG) || echo PASS)"; \
+	done
+
+.PHONY: check-floorplan-beacon_group check-floorplan-fayette_core check-floorplan-selftest
