@@ -3,7 +3,7 @@
 # ============================================================================
 
 PYTHON      ?= python3
-INTERP_SPAN ?= 4
+INTERP_SPAN ?= 6
 
 .PHONY: model cases
 

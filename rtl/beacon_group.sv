@@ -5,7 +5,7 @@
 module beacon_group
     import beacon_group_pkg::*;
 #(
-    parameter int INTERP_SPAN = 4
+    parameter int INTERP_SPAN = 6
 ) (
     input  logic         clk_core,
     input  logic         rst_core_n,
