@@ -32,6 +32,7 @@ module apb_slave (
     logic finish;
     logic access_clk;
     logic prdata_clk;
+    logic [1:0] settle;
 
     // ========================================================================
     // Synchronizers
@@ -56,7 +57,19 @@ module apb_slave (
     // The held fields have no reset, so an APB reset cannot change them while
     // clk_core may be sampling them, and a write in flight lands whole or not
     // at all.
-    assign start = apb_psel && !apb_penable && !pending;
+    // An access may already be in its access phase when the APB reset ends,
+    // so it starts on any selected cycle that is not completing. The core's
+    // reset state is known two cycles after an APB reset ends, once it has
+    // passed its synchronizer, and no access starts before.
+    always_ff @(posedge clk_apb or negedge rst_apb_n) begin
+        if (!rst_apb_n) begin
+            settle <= 2'b00;
+        end else begin
+            settle <= {settle[0], 1'b1};
+        end
+    end
+
+    assign start = apb_psel && !pending && !apb_pready && settle[1];
 
     clock_gate u_access_gate (
         .clk       (clk_apb),
