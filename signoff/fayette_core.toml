@@ -1,0 +1,91 @@
+# ============================================================================
+# fayette_core.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/fayette_core.limits.toml"
+design = "design.json"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Kit memories, found with their views and behavioural models in the PDK
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Netlist and modes
+# ============================================================================
+[files]
+synth = "build/fayette_core/synth/fayette_core.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fayette_core.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fayette_core.shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after the first global placement. The RTL ties the top's own scan outputs low."
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# Resets are asserted asynchronously and released through the two-stage
+# synchronizer of each domain that they reach
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_host_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset port reaches only reset synchronizers and the reset-request synchronizers of the other domains"
+
+# Test mode bypasses the reset synchronizers, and the scan enable holds every
+# clock gate open, so FIFO entries load in every shift cycle
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_host_n", "rst_apb_n", "u_host_ingress.u_fifo_write.g_entry[*].word"]
+modes = ["shift"]
+reason = "resets are held inactive by the tester while shifting, and the scan muxes take every register's data, so no functional value crosses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_ingress.u_fifo_write.write_pointer_gray", "u_host_ingress.u_fifo_read.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers change one bit per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regfile.u_slave.request", "u_apb_regfile.u_registers.acknowledge"]
+reason = "request and acknowledge of the four-phase APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_ingress.u_fifo_write.g_entry[*].word"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regfile.u_slave.access_address", "u_apb_regfile.u_slave.access_write", "u_apb_regfile.u_slave.access_wdata"]
+reason = "held from the request until the acknowledge returns, and taken in clk_core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regfile.u_registers.response_data", "u_apb_regfile.u_registers.response_error"]
+reason = "held until the request falls, and taken in clk_apb on the synchronized acknowledge"
+
+# ============================================================================
+# Hardened partition
+# ============================================================================
+# Placed four times, with the LEF, GDS and Liberty of its own layout
+[[macro]]
+name = "beacon_group"
