@@ -175,7 +175,7 @@ fayette_core  clk_apb           1            scan_in[21], scan_out[21]
 The top's scan ports that the partitions do not use are taken in order,
 so the clock order of the settings gives the port of each chain. The
 present partition has 1,902 flops, so its chains hold 475 and 476. The
-present top has 2,950 flops on ``clk_core``, in chains of 737 and 738, 573
+present top has 2,966 flops on ``clk_core``, in chains of 741 and 742, 573
 on ``clk_host`` and 69 on ``clk_apb``. Every chain is under the limit of
 1,000. After stitching, ``scan_en`` is buffered into a tree by design-rule
 repair, and the stage stops if the port still drives more than 16 pins or
@@ -209,58 +209,91 @@ column, all unmirrored, ``u_group0`` at the south and ``u_group3`` at the
 north. A west strip holds the host ingress, the register file, epoch
 timing, the reset synchronizers and the host write distribution. An east
 strip holds the crossbar slices, each beside its partition, and the
-output stage. The crossbar's registers outnumber those of the west units
-by about two to one, which the strip widths of 70 um and 130 um follow.
+output stage.
 
 The column sets the die height, so the strips can only grow in width. The
-script sums the top's synthesized cell area and widens both strips by the
-same factor until that area fills at most 45% of them, which leaves room
-for scan, repair buffers and the long wires to the partitions. The
-following table derives the die from the partition's abstract, whose size
-the script reads, for the present netlists.
+script sums the cell area of each strip by query, with every flop counted
+as the scan flop that replaces it. Each strip is made as wide as its own
+cells need to fill 45% of it, and never narrower than the planned 70 um and
+130 um. The rest is left for repair buffers, the clock tree and the long
+wires to the partitions. The crossbar holds about three quarters of the
+top's cell area, so the east strip is about three times as wide as the
+west strip. The following table derives the die from the partition's
+abstract, whose size the script reads, for the present netlists.
 
 ======================== ================================= ===============
 Figure                   Rule                              Present
 ======================== ================================= ===============
 Partition (die)          1,728.00 x (H + 7.56) um          1,728.00 x
-                                                           616.14 um
+                                                           623.70 um
 Channel                  35 um, down to the Metal3 track   34.86 um
                          grid (83 x 0.42 um)
-Top cell area            synthesized, by query             363,335 um2
-West strip               70 um, widened with the east      110.56 um
-East strip               130 um, widened with the west     204.64 um
+West cell area           by query, flops as scan flops     104,829 um2
+East cell area           by query, flops as scan flops     330,707 um2
+West strip               west cells at 45%, at least 70 um 89.92 um
+East strip               east cells at 45%, at least       283.36 um
+                         130 um
 Gap, strip to partition  20 um                             20 um
 Core margin              20 um, up to whole sites and rows 20.16 x 22.68 um
-Die                      margins, strips, gaps, column     2,123.52 x
-                                                           2,615.76 um
+Die                      margins, strips, gaps, column     2,181.60 x
+                                                           2,646.00 um
 ======================== ================================= ===============
 
-At the plan's estimates (13,000 top cells and partitions of 835 um) the
-strips keep their planned widths and the die is 2,008.80 x 3,492.72 um.
-The present top has 23,132 cells and the partitions 9,369, so the die is
-wider and shorter than planned.
+The present top has 23,102 synthesized cells, against the plan's estimate
+of 13,000, and the partitions are shorter than planned, so the die is
+wider and shorter than the plan's 2.0 x 3.45 mm.
 
 The channels lie on the track grid so that the partitions' pins stay on
-the top's tracks. Rows over the partitions and the channels are removed
-(a halo of 17.5 um above and below each partition and 20 um to each
-side), so the top's cells can only be placed in the strips. The top's
+the top's tracks. Rows are removed over the partitions and within a halo
+of 10 um above and below each partition and 20 um to each side. The top's
+cells therefore stand in the strips and in a band of three rows (11.34 um)
+along the middle of each channel. A wire that crosses the column from
+strip to strip is about 1.8 mm long, which no driver carries within the
+0.75 ns slew limit, so repair puts its repeaters in the band. The top's
 inputs are on the west edge with ``host_ready`` and the APB outputs,
 which the specification places there, and the output channels and scan
-outputs are on the east edge.
+outputs are on the east edge. The output channels lie beside the last
+slice and the output stage.
 
-The top grid has Metal1 rails and TopMetal1 straps in the strips, and
-TopMetal2 straps of 6 um at a pitch of 75.6 um over the whole die, which
-are the top's supply pins. A macro grid on each partition has only a
-connection from its TopMetal1 pins to the TopMetal2 straps.
+Global placement keeps every cell in a fence. Synthesis keeps the
+hierarchy of the crossbar's units, so their cells carry the path of their
+unit, and every cell that is not under ``u_crossbar`` goes to the west
+fence, which is the whole west strip. Each east fence spans the strip, and
+the strip's height is shared out in proportion to their cells, so every
+slice lies beside its partition and the output stage at the north end.
+The following table gives the fences of the present netlist, south to
+north.
 
-8 Crossing of the middle channel
-================================
+================= ===================================== ===================== ============
+Fence             Cells                                 Rows (y, um)          Area (um2)
+================= ===================================== ===================== ============
+west              every cell outside ``u_crossbar``     whole west strip      104,829
+slice 0           ``g_slice[0].u_slice``,               22.68 to 619.92       75,994
+                  ``valid_delay``
+slice 1           ``g_slice[1].u_slice``, the rest of   619.92 to 1,258.74    81,305
+                  ``u_crossbar``
+slice 2           ``g_slice[2].u_slice``                1,258.74 to 1,893.78  80,568
+slice 3           ``g_slice[3].u_slice``                1,893.78 to 2,506.14  77,858
+output stage      ``u_output``                          2,506.14 to 2,623.32  14,982
+================= ===================================== ===================== ============
+
+The fences are released as soon as global placement ends. Buffers that a
+step adds belong to no fence, and legalization would move them out of the
+fenced strips, hundreds of microns from their loads. For the same reason
+global placement adds no buffers of its own at the top, and repair after
+it does all the buffering.
+
+The top grid has Metal1 rails on every row and TopMetal1 straps in the
+strips and the channels, and TopMetal2 straps of 6 um at a pitch of
+75.6 um over the whole die, which are the top's supply pins. A macro grid
+on each partition has only a connection from its TopMetal1 pins to the
+TopMetal2 straps.
+
+8 Wires across the column
+=========================
 
 The partition column separates the two strips, so every signal between
-them runs through a channel. The plan puts all of them through the middle
-channel, between ``u_group1`` and ``u_group2``, which is level with the
-clock root at the middle of the west edge. The following table lists
-them.
+them runs through a channel. The following table lists them.
 
 ================================ =========== =========== ===================
 Signal                           Direction   Wires       Source
@@ -276,11 +309,16 @@ Top clk_core chains              west-east   4           scan chains 16 to 19
 Total                                        45          under 80
 ================================ =========== =========== ===================
 
-Frame timing does not cross, because each crossbar slice registers its
-partition's ``psum_valid`` beside it. The channel has 83 horizontal tracks
-on each of Metal3 and Metal5, so the 45 wires fit on one layer. The clock
-branch is to be built as a double-width trunk on Metal4 and Metal5 with
-the other clock trunks.
+Frame timing does not cross, because slice 0 registers the ``psum_valid``
+of ``u_group0`` beside it, and the term marks pass north with the running
+sums. The plan puts every crossing into the middle channel, level with
+the clock root. Placement chooses the channel instead, since each channel
+has 83 horizontal tracks on each of Metal3 and Metal5 and the 45 wires fit
+on one layer of any of them. In the present placement the register file
+lies at the south end of the west strip, so the crosspoint bus crosses
+between ``u_group0`` and ``u_group1``, where 147 of the 164 repeaters in
+the channels stand. The clock branch is to be built as a double-width
+trunk on Metal4 and Metal5 with the other clock trunks.
 
 9 Stages and checks
 ===================
@@ -293,12 +331,12 @@ stages.
 ===== ============== =========================================================
 Stage Name           Work
 ===== ============== =========================================================
-1     floorplan      outline, tracks, macros or partitions, rows, pins
+1     floorplan      outline, tracks, macros or partitions, rows, fences, pins
 2     scan_swap      every flop replaced by the scan flop
 3     grid           power grid and its connectivity check
 4     early_place    global placement that orders the chains
 5     scan_stitch    chains stitched by location
-6     global_place   timing-driven global placement
+6     global_place   timing-driven global placement, then fences released
 7     resize         port buffers, design-rule repair, scan enable tree
 8     detail_place   legal placement, checks and figures
 ===== ============== =========================================================
@@ -347,19 +385,18 @@ so they are estimates.
 ============================== ================ ==================
 Figure                         beacon_group     fayette_core
 ============================== ================ ==================
-Synthesized cells              9,369            23,132
-Placed cells                   11,927           31,290
-Utilization                    57.41% of core   67.55% of strip rows
-Worst setup slack              +0.616 ns        -12.919 ns
-Setup TNS                      0 ns             -2,340 ns
-Slew and load violations       none             655 pins
-Scan chains                    4 (475, 476)     6 (69 to 738)
-Scan enable tree               319 cells        780 cells
+Synthesized cells              9,369            23,102
+Placed cells                   11,927           26,414
+Utilization                    57.41% of core   44.75% of the rows
+Worst setup slack              +0.616 ns        +0.664 ns
+Setup TNS                      0 ns             0 ns
+Slew and load violations       none             none
+Scan chains                    4 (475, 476)     6 (69 to 742)
+Scan enable tree               319 cells        645 cells
 ============================== ================ ==================
 
-The partition meets timing at placement. The top misses it in the
-crossbar. One register, ``u_crossbar.valid_delay``, steers the selection
-of terms in all four slices, which lie along 2.6 mm of the east strip, and
-the sum paths behind that selection carry about 4.5 ns of logic. A single
-small gate then drives a wire of about 2 mm. Design-rule repair left 433
-drivers over the slew limit.
+Both levels meet timing at placement. The top's worst path lies inside
+slice 3, from a field select through the gain shift and the four-term
+adder to the local sum. Each slice selects its I or Q fields with
+registers of its own, one a satellite, so no select runs along the strip,
+and the fences keep every slice in the rows beside its own partition.

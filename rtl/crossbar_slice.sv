@@ -29,6 +29,7 @@ module crossbar_slice #(
     logic [3:0][15:0] crosspoint;
     logic [3:0][15:0] setting_in_use;
     logic             xp_selected;
+    logic [3:0]       q_select;
     logic             local_clk;
     logic [3:0][28:0] local_next;
     logic [3:0][28:0] local_sum;
@@ -99,6 +100,15 @@ module crossbar_slice #(
     // set of adders serves both. The four terms of a channel are added a
     // cycle ahead of the running sum to keep the shifts and the carry chain
     // of the running sum apart.
+
+    // Field selects, one register for each satellite
+    // The Q mark is always the I mark of the cycle before, so each select is
+    // a copy of the I mark taken one cycle later. The mark from the south
+    // then drives four registers rather than every field mux.
+    always_ff @(posedge clk_core) begin
+        q_select <= {4{term_i_in}};
+    end
+
     for (genvar channel = 0; channel < 4; channel++) begin : g_local
         logic [3:0][26:0] term;
 
@@ -106,7 +116,7 @@ module crossbar_slice #(
             logic [19:0] field;
             logic [26:0] scaled;
 
-            assign field = term_q_in ? psum[40*satellite+20 +: 20] : psum[40*satellite +: 20];
+            assign field = q_select[satellite] ? psum[40*satellite+20 +: 20] : psum[40*satellite +: 20];
             assign scaled = {{7{field[19]}}, field} << setting_in_use[channel][4*satellite +: 3];
             assign term[satellite] = setting_in_use[channel][4*satellite+3] ? scaled : 27'd0;
         end

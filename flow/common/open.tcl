@@ -111,6 +111,18 @@ proc save_stage {} {
     write_def $::env(STAGE_OUT).def
 }
 
+# Placement fences and their groups, which free their cells
+proc release_fences {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} {
+            odb::dbRegion_destroy $region
+        }
+    }
+}
+
 # Routing layers and the global router's track reductions
 proc set_layer_limits {} {
     set_routing_layers -signal $::signal_layer_min-$::signal_layer_max

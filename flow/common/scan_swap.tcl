@@ -24,9 +24,9 @@ foreach inst [$block getInsts] {
 # Swap
 # ----------------------------------------------------------------------------
 # The kit's scan flop has other pins than the plain flop, so each flop is
-# rebuilt under its own name. Until the chains are stitched, each scan input
-# takes the flop's own output, so that no scan net pulls flops together in the
-# first placement.
+# rebuilt under its own name and in its own fence. Until the chains are
+# stitched, each scan input takes the flop's own output, so that no scan net
+# pulls flops together in the first placement.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -51,9 +51,13 @@ foreach inst [$block getInsts] {
         set output [odb::dbNet_create $block ${name}_scan_q]
         dict set nets Q $output
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     dict for {pin net} $nets {
         set iterm [$scan_inst findITerm $pin]
         if {$iterm eq "NULL"} {

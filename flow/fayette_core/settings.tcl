@@ -15,11 +15,17 @@ set strip_gap               20.0
 set channel_width           35.0
 set placed_utilization_max  0.70
 
-# Partitions, listed south to north
+# Fences of the east strip, south to north: the four slices, then the output
+# stage, each named by the paths of its cells. A cell takes the fence of its
+# longest matching path, and every other cell the west strip.
+set east_fences             {{u_crossbar.g_slice[0].u_slice. u_crossbar.valid_delay} {u_crossbar.g_slice[1].u_slice. u_crossbar.} {u_crossbar.g_slice[2].u_slice.} {u_crossbar.g_slice[3].u_slice.} {u_crossbar.u_output.}}
+
+# Partitions, listed south to north. The halo leaves a band of rows along the
+# middle of each channel for the repeaters of wires that cross the column.
 set macro_masters           {}
 set partition_cell          beacon_group
 set partition_instances     {u_group0 u_group1 u_group2 u_group3}
-set macro_halo              17.5
+set macro_halo              10.0
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -30,6 +36,16 @@ set clock_pin_layer         Metal5
 set clock_pin_size          {2.0 0.40}
 set clock_pin_tolerance     10.0
 set west_outputs            {host_ready apb_prdata* apb_pready apb_pslverr}
+
+# Channel outputs, on the east edge beside the last slice and the output stage
+set output_pins             {dac*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Fences fill the strips and leave no room for buffers of global placement,
+# so repair after it does all the buffering
+set placement_buffering     0
 
 # ----------------------------------------------------------------------------
 # Power grid
