@@ -42,6 +42,20 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # ============================================================================
+# Hierarchy
+# ============================================================================
+# The top keeps the crossbar's units, so that their cells carry the unit's
+# path and the floorplan can fence each slice beside its partition. The
+# partition is built flat.
+set kept_modules [dict get {
+    beacon_group {}
+    fayette_core {sum_crossbar crossbar_slice crossbar_output}
+} $level]
+if {[llength $kept_modules]} {
+    set_keep_hierarchy {*}$kept_modules
+}
+
+# ============================================================================
 # Design
 # ============================================================================
 set read_options [list -top $level]
@@ -75,7 +89,12 @@ synthesize -stages $out_dir/stages
 # ============================================================================
 # Results
 # ============================================================================
-write_netlist $out_dir/$level.v
+# One flat module, whose made-up names begin with the path of their kept module
+if {[llength $kept_modules]} {
+    write_netlist -flat -paths $out_dir/$level.v
+} else {
+    write_netlist $out_dir/$level.v
+}
 report_results    > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/setup.rpt
@@ -89,7 +108,10 @@ foreach constraint [glob [file dirname $sdc_file]/*.sdc] {
 # Cell counts; buffers and ties are left to layout, so they are counted apart
 set counts [dict create cells 0 logic_cells 0 buffers 0 ties 0 flops 0 clock_gates 0 macros 0]
 set area 0.0
-foreach cell [get_cells *] {
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+        continue
+    }
     set master [get_property $cell ref_name]
     set cell_area [get_property $cell area]
     dict incr counts cells
