@@ -118,9 +118,10 @@ Chains          Clock       Flops
 
 Paths between the levels carry no logic. An input of the partition is
 launched by a register of the top in the west strip and crosses at most the
-70 um strip and a 35 um channel to the partition's west edge, where it is
-registered. ``psum_data`` is launched by a partition register at the east
-edge and crosses the 130 um east strip to a register of its crossbar slice.
+west strip (90 um in the present floorplan) and a 35 um channel to the
+partition's west edge, where it is registered. ``psum_data`` is launched by
+a partition register at the east edge and crosses the east strip (283 um)
+to a register of its crossbar slice.
 Only the clock root is shared, so the 10% derate on about 3 ns of
 unshared clock on each side costs 0.3 ns at each end.
 

@@ -1,0 +1,219 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+============================
+Fayette-BSG design review
+============================
+
+1 Faults and fixes
+==================
+
+The plan was worked through in concrete cases before design work began
+(area and pin counts, timing budgets, clock and power plans, resets and
+the design's own hazards). The following table keeps each fault that
+could be shown, its severity, the fix now in the Fayette-BSG
+specification, and the test or run that covers it. Bench runs are named
+by their plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reset of one domain alone, with write pointer 17 and read pointer
+       14, lets the other side see a pointer that jumps by several Gray
+       bits and pop stale words, and ``host_ready`` stays high for two
+       edges after a core reset.
+     - serious
+     - The shared logic is reset from both ports, with the rules of
+       specification section 2.3: no pointer is seen to jump, and no port
+       accepts a word while the logic behind it is in reset.
+     - ``reset_host``, ``reset_core`` and ``resets_together`` runs, with
+       0, 1, 15 and 16 words queued; RTL assertion that no host write
+       reaches a partition after a host reset
+   * - R2
+     - A core reset after the header and the first data word of a write
+       makes the assembler read the second data word as a header, and
+       every later command stays misframed.
+     - serious
+     - Commands are exactly three words, the word counter is cleared only
+       by ``rst_host_n``, and the host side discards the rest of a command
+       cut by a core reset (specification section 2.3).
+     - ``reset_core`` run, at each word position, then a reload compared
+       with the model
+   * - R3
+     - An arm written over APB reaches ``clk_core`` in about 0.1 us while
+       16 queued writes for one partition need about 7.8 us, so an epoch
+       in between swaps in a half-loaded bank.
+     - serious
+     - The arm is a command in the host stream and takes effect only when
+       every earlier write has landed (section 6.4).
+     - ``swap`` run (arm right after the last line, epoch 1 us later)
+   * - R4
+     - An epoch at frame cycle 101 makes write-backs of paths 48 to 50 meet
+       the reads of the new frame, and two epochs 100 cycles apart leave
+       paths 0 to 49 stepped one frame ahead.
+     - serious
+     - A write-back always lands in the frame of its read, a cut frame's
+       later write-backs and accumulations are cancelled, and the next
+       frame replays the paths that are already stepped (sections 4.2 and
+       4.3).
+     - ``epochs`` run (case ``epoch_phase``); RTL assertion that no macro
+       gets two accesses in one cycle
+   * - R5
+     - A clock gate inferred as ``sg13g2_lgcp_1`` has no test enable, so
+       in shift mode registers behind it miss edges.
+     - serious
+     - Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
+       ``scan_en``, and synthesis may not use ``sg13g2_lgcp_1``.
+     - CI floorplan and scan check (gate cells); the scan shift simulation
+       of the first full pass
+   * - R6
+     - With span 4 at phase 0.25, adding mirrored chips before one
+       multiply gives 2.5 for four +1 chips in place of 2.0.
+     - serious
+     - The symmetry only halves the coefficient table (section 7.3).
+     - ``interp`` run (case ``interp_phases``); model self-check with the
+       folded variant, which fails
+   * - R7
+     - At exactly 52% and 2:1 the partition is 1,685 um wide, less than
+       the 1,698 um that the south macro row and its halos need.
+     - serious
+     - The width is fixed at 1,720 um and the height follows from 52%
+       utilization of the synthesized area.
+     - CI floorplan check; ``signoff run --early`` on the placed partition
+   * - R8
+     - A path from ``psum_data`` into an adding crossbar slice has about
+       4.5 ns of logic budget after the unshared clock's derate, against
+       the 4.8 ns that the adder needs.
+     - serious
+     - Every partition port is registered at its edge and each slice
+       registers ``psum_data`` before any arithmetic.
+     - Flat timing at the slow corner after routing (first full pass)
+   * - R9
+     - A leaf built to the requirements' 0.4 ns clock transition reaches
+       about 0.26 ns at the typical corner, above the 150 ps that the
+       sign-off clock check allows.
+     - serious
+     - Leaves are built to 0.2 ns at the slow corner, with buffers below
+       every clock gate.
+     - Sign-off timing after the first clock tree (first full pass)
+   * - R10
+     - Crosspoint registers in the west strip would send about 256
+       control wires across the channels.
+     - moderate
+     - The crosspoint registers sit in the slices and are written over a
+       narrow bus of 38 wires (section 8.2). All wires that cross the
+       column number 45, and placement picks the channel for them.
+     - Global-route congestion of the first top placement
+   * - R11
+     - The plan understated the size ceiling: the size check allows 1.5
+       times ``cells``, three times the estimate.
+     - minor
+     - The placed cell count is the figure held to the estimate.
+     - Cell counts of the first synthesis (runs table)
+
+2 Cases of the second review
+============================
+
+A second reading of the plan gave the cases in the following table. Each
+was checked against the specification and the design as they stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A core reset that clears ``host_ready`` asynchronously can reach the
+       word counter and the sender on opposite sides of a ``clk_host``
+       edge, and the stream then stays misframed. ``apb_pready`` has the
+       same hazard.
+     - serious
+     - ``host_ready``, ``apb_pready`` and ``apb_pslverr`` come from
+       registers in their own domains, which a core reset reaches through
+       synchronizers (section 2.3).
+     - ``reset_core`` run; the structure is not visible in zero-delay
+       simulation and rests on the crossing check of the netlist
+   * - C2
+     - Path-state writes sent after an arm land in the bank that waits to
+       be swapped in.
+     - serious
+     - Every command after an arm is held until the swap (section 6.4).
+     - ``swap`` run
+   * - C3
+     - The sequencer is idle until the first epoch and host writes use
+       only the frame's window, so the first segment can never be loaded.
+     - serious
+     - While idle, writes are issued in any cycle, and the partitions
+       start at the first epoch that carries a swap (sections 4.2 and
+       6.4).
+     - ``first_load`` run
+   * - C4
+     - A bank swap in mid-burst replaces the chip generator's state.
+     - serious
+     - The chip generator has no state of its own. Its chips follow from
+       the code phase, which the new segment continues (sections 5.2 and
+       7.2).
+     - ``swap`` run (case ``swap_midburst``, both modes)
+   * - C5
+     - An epoch five cycles after a frame boundary cancels the last slots
+       of the previous, complete frame.
+     - serious
+     - Only the cut frame's slots are cancelled (section 4.3).
+     - ``epochs`` run (case ``epoch_phase``)
+   * - C6
+     - An asynchronous core reset during a write can corrupt a memory line
+       that the next epoch plays.
+     - serious
+     - After a core reset the memories are undefined, and the partitions
+       stay idle until an epoch that swaps in a reloaded bank (section
+       2.2).
+     - ``reset_core`` run (reload and compare)
+
+3 Points settled by the specification
+=====================================
+
+The following table settles the points that the review suspected but
+could not show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Outcome
+   * - Whether 192 bits hold the accumulators, coefficients at a useful
+       resolution, the gain terms and the chip state
+     - They do, with the second-order terms applied every 1,024 frames
+       and no chip state (specification sections 5.2 and 7.1). The error
+       bounds over a one-second segment are 0.03 chip and 0.007 cycle.
+   * - Whether the top's ``clk_core`` flops fit two chains of at most
+       1,000 flops
+     - Open until the first synthesis of the top.
+   * - Whether the west strip carries four write paths and the trunk
+     - Open until the first top placement.
+   * - Whether trunk nets show short Metal2 or Metal3 wires at buffer pins
+     - Open until the first clock tree; the trunk report lists every
+       segment.
+   * - Whether first-generation bursts need the residual carrier of their
+       standard
+     - They get one: biphase-L bursts are a phase modulation of
+       +/- 1.107 rad with a residual carrier (section 7.2).
+
+4 Proposals not taken
+=====================
+
+A derate of 10% at the slow corner only and 5% elsewhere was proposed.
+The sign-off command holds one derate figure for every corner, so 10%
+stands everywhere, which is tighter than the aging rule alone.
