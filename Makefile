@@ -64,7 +64,27 @@ early-fayette_core: $(patsubst %.def,%.odb,$(fayette_core_EARLY))
 # ============================================================================
 # Continuous integration and sign-off
 # ============================================================================
-ci: early eq-beacon_group
+# Each step runs on its own, so that one failure does not hide the others
+CI_STEPS := model tables-check \
+            function-fayette_core function-beacon_group \
+            synth-beacon_group place-beacon_group check-floorplan-beacon_group \
+            check-floorplan-selftest eq-beacon_group \
+            synth-fayette_core place-fayette_core check-floorplan-fayette_core \
+            early-beacon_group early-fayette_core xcheck
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
+
+# Lock, design, bench, coverage and mutants need only the sources
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: $(addprefix function-,$(LEVELS)) tables-check
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function/$*
+
+# The committed coefficient tables are the generator's
+tables-check:
+	python3 scripts/gen_tables.py --check
 
 # The partition is signed off before the top, which reads its views
 signoff:
