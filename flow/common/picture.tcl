@@ -16,5 +16,9 @@ foreach lef $::env(EXTRA_LEFS) {
 read_def $::env(DEF_FILE)
 
 # Supply wires would cover the cells
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width 2000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE)

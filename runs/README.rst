@@ -1,0 +1,32 @@
+.. ===========================================================================
+.. README.rst : runs table of the Fayette-BSG core
+.. ===========================================================================
+
+=====================
+Fayette-BSG runs
+=====================
+
+The following table lists every run that decided something, failed ones
+too. Slack is setup slack at the slow corner with the 10% derate and
+setup uncertainty, with ideal clocks before the clock tree. Once routed,
+slack is sign-off's, and hold is the worst over the corners. Overflow
+counts gcell edges over the global router's reduced capacity. Area is the
+placed standard-cell area without macros. A dash marks a figure that the
+stage does not give.
+
+===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================
+Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DRC   Area (um2)   Record
+===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================
+001   beacon_group  synthesis        -0.219     -0.665      -      -          -     164,433      001_first_synthesis.rst
+001   fayette_core  synthesis        -0.712     -18.044     -      -          -     347,197      001_first_synthesis.rst
+002   beacon_group  synthesis        +0.733     0           -      -          -     164,087      002_synthesis_estimate.rst
+002   fayette_core  synthesis        +0.309     0           -      -          -     363,199      002_synthesis_estimate.rst
+003   beacon_group  placement        +0.616     0           -      -          -     222,551      003_first_placement.rst
+003   fayette_core  placement        -12.919    -2,340.4    -      -          -     546,726      003_first_placement.rst
+003   beacon_group  placement, span  +0.591     0           -      -          -     227,421      003_first_placement.rst
+                    6
+004   fayette_core  placement        +0.664     0           -      -          -     460,722      004_top_placement_closure.rst
+005   beacon_group  clock tree       +0.348     0           +0.031 -          -     244,334      005_partition_clock_tree.rst
+006   beacon_group  routed,          +0.958     0           +0.044 5          0     247,061      006_partition_route_signoff.rst
+                    sign-off
+===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================
