@@ -32,6 +32,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include tb/scan.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 
@@ -70,7 +71,8 @@ CI_STEPS := model tables-check \
             synth-beacon_group place-beacon_group check-floorplan-beacon_group \
             check-floorplan-selftest eq-beacon_group \
             synth-fayette_core place-fayette_core check-floorplan-fayette_core \
-            early-beacon_group early-fayette_core xcheck
+            early-beacon_group early-fayette_core xcheck \
+            scan-shift-beacon_group scan-shift-fayette_core scan-shift-selftest
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

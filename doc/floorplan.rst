@@ -174,12 +174,42 @@ fayette_core  clk_apb           1            scan_in[21], scan_out[21]
 
 The top's scan ports that the partitions do not use are taken in order,
 so the clock order of the settings gives the port of each chain. The
-present partition has 1,902 flops, so its chains hold 475 and 476. The
+present partition has 1,946 flops, so its chains hold 486 and 487. The
 present top has 2,966 flops on ``clk_core``, in chains of 741 and 742, 573
-on ``clk_host`` and 69 on ``clk_apb``. Every chain is under the limit of
+on ``clk_host`` and 71 on ``clk_apb``. Every chain is under the limit of
 1,000. After stitching, ``scan_en`` is buffered into a tree by design-rule
 repair, and the stage stops if the port still drives more than 16 pins or
 if any scan enable does not reach ``scan_en``.
+
+The sign-off command does not trace scan chains, so each placed level is
+also checked by a shift simulation (``make scan-shift-beacon_group`` and
+``make scan-shift-fayette_core``). The netlist of the detailed placement
+runs in the four-state simulator with the kit's cell and memory models.
+``scan_en`` and ``test_mode`` are held at 1, the resets are released and
+every clock port runs at 40 ns, in phase. All chains shift at once. A
+single 1 is shifted in after every chain has been filled with 0, and a
+single 0 after every chain has been filled with 1. From the moment the
+first input bit can reach it, each ``scan_out`` is compared in every
+cycle with its ``scan_in`` delayed by the chain's length from the stitch
+report. A chain passes only if no cycle differs, so a cut chain, a flop
+too many or too few, an inversion, an unknown value or a clock gate that
+blocks the clock in shift mode fails it. Two flops that trade places in a
+chain keep its length and are not detected. The top runs with the
+partition's placed netlist in all four instances, so chains 0 to 15 are
+checked end to end through the partitions. ``make scan-shift-selftest``
+ties the scan input of the first flop of chain 1 low and bypasses the last
+flop of chain 2 in a copy of the partition's netlist, and expects exactly
+these two chains to fail.
+
+The following table gives the results on the present placed databases.
+
+============= ====== =========================== ============ ======
+Level         Chains Lengths (flops)             Shift cycles Result
+============= ====== =========================== ============ ======
+beacon_group  4      486, 487                    1,982        pass
+fayette_core  22     486, 487 (chains 0 to 15),  3,002        pass
+                     741, 742, 573, 71
+============= ====== =========================== ============ ======
 
 6 Placement
 ===========
