@@ -141,3 +141,121 @@ check-floorplan-selftest:
 	done
 
 .PHONY: check-floorplan-beacon_group check-floorplan-fayette_core check-floorplan-selftest
+
+# ============================================================================
+# Clock tree, routing and hand-off of the partition
+# ============================================================================
+LAYOUT_OPTIONS ?= tools/layout_options.tcl
+LATE_COMMON    := $(FLOW_COMMON) $(FLOW_DIR)/common/corners.tcl $(LAYOUT_OPTIONS)
+
+# $(1) design, $(2) stage, $(3) number, $(4) folder, $(5) script, $(6) input
+define LATE_STAGE
+$(BUILD_DIR)/$(1)/$(4)/$(3)_$(2).odb: $(6) $(5) $(LATE_COMMON) $(FLOW_DIR)/$(1)/settings.tcl \
+        $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	@echo "$(1): $(2)"
+	@DESIGN=$(1) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 SDC_FILE=$$($(1)_SDC) EXTRA_LEFS= EXTRA_LIBS= LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
+	 STAGE_IN=$(6) STAGE_OUT=$(BUILD_DIR)/$(1)/$(4)/$(3)_$(2) \
+	 $(PNR_TOOL) -exit -no_init $(5) > $(BUILD_DIR)/$(1)/$(4)/$(3)_$(2).log 2>&1 \
+	 || { tail -n 30 $(BUILD_DIR)/$(1)/$(4)/$(3)_$(2).log; exit 1; }
+
+$(2)-$(1): $(BUILD_DIR)/$(1)/$(4)/$(3)_$(2).odb
+.PHONY: $(2)-$(1)
+endef
+
+PARTITION_BUILD := $(BUILD_DIR)/beacon_group
+
+$(eval $(call LATE_STAGE,beacon_group,trunk,9,cts,$(FLOW_DIR)/beacon_group/trunk.tcl,$(PARTITION_BUILD)/place/8_detail_place.odb))
+$(eval $(call LATE_STAGE,beacon_group,cts,10,cts,$(FLOW_DIR)/common/cts.tcl,$(PARTITION_BUILD)/cts/9_trunk.odb))
+$(eval $(call LATE_STAGE,beacon_group,cts_repair,11,cts,$(FLOW_DIR)/common/cts_repair.tcl,$(PARTITION_BUILD)/cts/10_cts.odb))
+$(eval $(call LATE_STAGE,beacon_group,global_route,12,route,$(FLOW_DIR)/common/global_route.tcl,$(PARTITION_BUILD)/cts/11_cts_repair.odb))
+$(eval $(call LATE_STAGE,beacon_group,detail_route,13,route,$(FLOW_DIR)/common/detail_route.tcl,$(PARTITION_BUILD)/route/12_global_route.odb))
+$(eval $(call LATE_STAGE,beacon_group,final,14,final,$(FLOW_DIR)/common/final.tcl,$(PARTITION_BUILD)/route/13_detail_route.odb))
+
+# ----------------------------------------------------------------------------
+# Hand-off: GDS, abstract and one timing view for each corner
+# ----------------------------------------------------------------------------
+SRAM_DIR   := $(KIT_DIR)/sg13g2_sram
+PARTITION_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+              $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+PARTITION_GDS     := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+              $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+LAYER_MAP  := $(KIT_DIR)/../libs.tech/klayout/tech/sg13g2.map
+VIEW_CORNERS := slow typical fast
+
+$(PARTITION_BUILD)/final/beacon_group.gds: $(PARTITION_BUILD)/final/14_final.odb $(FLOW_DIR)/common/stream_gds.py
+	@echo "beacon_group: gds"
+	@$(PYTHON) $(FLOW_DIR)/common/stream_gds.py --def $(PARTITION_BUILD)/final/14_final.def \
+	    $(addprefix --lef ,$(PARTITION_LEFS)) $(addprefix --gds ,$(PARTITION_GDS)) --map $(LAYER_MAP) \
+	    --top beacon_group --output $@ > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+# $(1) corner or abstract, $(2) file
+define VIEW
+$(2): $(PARTITION_BUILD)/final/14_final.odb $(FLOW_DIR)/common/views.tcl $(LATE_COMMON) $(beacon_group_SDC)
+	@mkdir -p $$(@D)
+	@echo "beacon_group: view $(1)"
+	@DESIGN=beacon_group FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 SDC_FILE=$(beacon_group_SDC) EXTRA_LEFS= EXTRA_LIBS= VIEW_CORNER=$(1) VIEW_FILE=$(2) \
+	 STAGE_IN=$(PARTITION_BUILD)/final/14_final.odb STAGE_OUT=$(basename $(2)) SPEF_FILE=$(PARTITION_BUILD)/final/14_final.spef \
+	 $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/common/views.tcl > $(basename $(2)).log 2>&1 \
+	 || { tail -n 30 $(basename $(2)).log; exit 1; }
+endef
+
+$(eval $(call VIEW,abstract,$(PARTITION_BUILD)/views/beacon_group.lef))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call VIEW,$(corner),$(PARTITION_BUILD)/views/beacon_group_$(corner).lib)))
+
+gds-beacon_group: $(PARTITION_BUILD)/final/beacon_group.gds
+views-beacon_group: $(PARTITION_BUILD)/views/beacon_group.lef $(foreach corner,$(VIEW_CORNERS),$(PARTITION_BUILD)/views/beacon_group_$(corner).lib)
+.PHONY: gds-beacon_group views-beacon_group
+
+# ----------------------------------------------------------------------------
+# Clock trunk report
+# ----------------------------------------------------------------------------
+TRUNK_REPORT := $(PYTHON) scripts/trunk_report.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+TRUNK_CASES  := tests/cases/trunk
+
+$(PARTITION_BUILD)/final/trunk.rpt: $(PARTITION_BUILD)/final/14_final.odb scripts/trunk_report.py
+	@$(TRUNK_REPORT) --def $(PARTITION_BUILD)/final/14_final.def > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@tail -n 1 $@
+
+trunk-report-beacon_group: $(PARTITION_BUILD)/final/trunk.rpt
+
+# The good case must pass and each other case fail for its stated reason
+check-trunk-selftest:
+	@mkdir -p $(BUILD_DIR)
+	@grep -v -e '^#' -e '^$$' $(TRUNK_CASES)/cases.txt | while read -r routed expected; do \
+	    $(TRUNK_REPORT) --def $(TRUNK_CASES)/$$routed > $(BUILD_DIR)/trunk_case.log 2>&1; \
+	    status=$$?; \
+	    if [ "$$expected" = PASS ]; then \
+	        [ $$status -eq 0 ] || { cat $(BUILD_DIR)/trunk_case.log; exit 1; }; \
+	    else \
+	        [ $$status -ne 0 ] && grep -q "FAIL $$expected" $(BUILD_DIR)/trunk_case.log \
+	            || { echo "$$routed did not fail on $$expected"; cat $(BUILD_DIR)/trunk_case.log; exit 1; }; \
+	    fi; \
+	    printf '%-20s %s\n' $$routed "$$(tail -n 1 $(BUILD_DIR)/trunk_case.log)"; \
+	done
+
+.PHONY: trunk-report-beacon_group check-trunk-selftest
+
+# ----------------------------------------------------------------------------
+# Picture of the routed partition
+# ----------------------------------------------------------------------------
+$(PARTITION_BUILD)/final/beacon_group_route.png: $(PARTITION_BUILD)/final/14_final.odb $(FLOW_DIR)/common/route_picture.tcl
+	@DESIGN=beacon_group FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 EXTRA_LEFS= DEF_FILE=$(PARTITION_BUILD)/final/14_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	 $(PICTURE_TOOL) -no_init -exit $(FLOW_DIR)/common/route_picture.tcl > $@.log 2>&1 \
+	 || { tail -n 30 $@.log; exit 1; }
+
+route-picture-beacon_group: $(PARTITION_BUILD)/final/beacon_group_route.png
+.PHONY: route-picture-beacon_group
+
+# ----------------------------------------------------------------------------
+# Everything that the partition hands off
+# ----------------------------------------------------------------------------
+layout-beacon_group: gds-beacon_group views-beacon_group trunk-report-beacon_group \
+                     route-picture-beacon_group
+.PHONY: layout-beacon_group
