@@ -2,7 +2,7 @@
 # beacon_group.toml : sign-off configuration of the partition
 # ============================================================================
 
-include = "signoff/beacon_group.limits.toml"
+include = ["signoff/beacon_group.limits.toml", "signoff/beacon_group.layout.toml"]
 design = "designs/beacon_group.json"
 
 # ============================================================================
@@ -62,3 +62,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after the first global placement. The RTL ties scan_out low."
+
+# ============================================================================
+# Structure
+# ============================================================================
+# The partition keeps the scan ports of the plan, but its reset arrives
+# already synchronized from the top, whose reset synchronizers take the
+# test-mode bypass, so nothing inside the partition reads test_mode.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset is synchronized at the top, where test_mode bypasses the reset synchronizers; the partition has no other use for it"
