@@ -80,7 +80,7 @@ views.
 ========================
 
 Every budget of the top comes from the specification's limit (Fayette-BSG
-specification, section 3.1). Each port is timed against the clock of its
+interface, section 3.1). Each port is timed against the clock of its
 interface, with a minimum delay of 0. The following table gives the maximum
 input and output delays.
 
@@ -185,7 +185,7 @@ bound.
 
 The reset ports ``rst_core_n``, ``rst_host_n`` and ``rst_apb_n`` are asserted
 asynchronously and released through a two-stage synchronizer in their own
-domain (Fayette-BSG specification, section 2.2). In ``func`` they reach only
+domain (Fayette-BSG interface, section 2.1). In ``func`` they reach only
 the synchronizers and the asynchronous combining of the shared logic. In
 ``shift`` the synchronizers pass them through to every register. In both
 modes they are bounded to one core period and have no hold check.

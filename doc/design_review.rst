@@ -13,7 +13,8 @@ The plan was worked through in concrete cases before design work began
 (area and pin counts, timing budgets, clock and power plans, resets and
 the design's own hazards). The following table keeps each fault that
 could be shown, its severity, the fix now in the Fayette-BSG
-specification, and the test or run that covers it. Bench runs are named
+specification (and, for what is seen at the ports, in the Fayette-BSG
+interface), and the test or run that covers it. Bench runs are named
 by their plusargs (``+test=NAME``).
 
 .. list-table::
@@ -32,7 +33,7 @@ by their plusargs (``+test=NAME``).
        edges after a core reset.
      - serious
      - The shared logic is reset from both ports, with the rules of
-       specification section 2.3: no pointer is seen to jump, and no port
+       Fayette-BSG interface, section 2.2: no pointer is seen to jump, and no port
        accepts a word while the logic behind it is in reset.
      - ``reset_host``, ``reset_core`` and ``resets_together`` runs, with
        0, 1, 15 and 16 words queued; RTL assertion that no host write
@@ -44,7 +45,7 @@ by their plusargs (``+test=NAME``).
      - serious
      - Commands are exactly three words, the word counter is cleared only
        by ``rst_host_n``, and the host side discards the rest of a command
-       cut by a core reset (specification section 2.3).
+       cut by a core reset (interface, section 2.2).
      - ``reset_core`` run, at each word position, then a reload compared
        with the model
    * - R3
@@ -53,7 +54,7 @@ by their plusargs (``+test=NAME``).
        in between swaps in a half-loaded bank.
      - serious
      - The arm is a command in the host stream and takes effect only when
-       every earlier write has landed (section 6.4).
+       every earlier write has landed (interface, section 4.4).
      - ``swap`` run (arm right after the last line, epoch 1 us later)
    * - R4
      - An epoch at frame cycle 101 makes write-backs of paths 48 to 50 meet
@@ -142,22 +143,23 @@ was checked against the specification and the design as they stand.
      - serious
      - ``host_ready``, ``apb_pready`` and ``apb_pslverr`` come from
        registers in their own domains, which a core reset reaches through
-       synchronizers (section 2.3).
+       synchronizers (interface, section 2.2).
      - ``reset_core`` run; the structure is not visible in zero-delay
        simulation and rests on the crossing check of the netlist
    * - C2
      - Path-state writes sent after an arm land in the bank that waits to
        be swapped in.
      - serious
-     - Every command after an arm is held until the swap (section 6.4).
+     - Every command after an arm is held until the swap (interface,
+       section 4.4).
      - ``swap`` run
    * - C3
      - The sequencer is idle until the first epoch and host writes use
        only the frame's window, so the first segment can never be loaded.
      - serious
      - While idle, writes are issued in any cycle, and the partitions
-       start at the first epoch that carries a swap (sections 4.2 and
-       6.4).
+       start at the first epoch that carries a swap (specification,
+       section 4.2, and interface, section 4.4).
      - ``first_load`` run
    * - C4
      - A bank swap in mid-burst replaces the chip generator's state.
@@ -177,8 +179,8 @@ was checked against the specification and the design as they stand.
        that the next epoch plays.
      - serious
      - After a core reset the memories are undefined, and the partitions
-       stay idle until an epoch that swaps in a reloaded bank (section
-       2.2).
+       stay idle until an epoch that swaps in a reloaded bank (interface,
+       section 2.1).
      - ``reset_core`` run (reload and compare)
 
 3 Points settled by the specification
