@@ -29,4 +29,5 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
 005   beacon_group  clock tree       +0.348     0           +0.031 -          -     244,334      005_partition_clock_tree.rst
 006   beacon_group  routed,          +0.958     0           +0.044 5          0     247,061      006_partition_route_signoff.rst
                     sign-off
+007   beacon_group  sign-off PASS    +0.958     0           +0.044 -          0     247,061      007_partition_signoff_pass.rst
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================
