@@ -33,6 +33,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include tb/bench.mk
 -include flow/flow.mk
 -include tb/scan.mk
+-include scripts/checks.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 
