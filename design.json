@@ -87,15 +87,18 @@
       "tests/cases/epoch_phase",
       "tests/cases/interp_phases",
       "tests/cases/first_load",
-      "tests/cases/small"
+      "tests/cases/small",
+      "tests/cases/burst_edges",
+      "tests/cases/second_order"
     ],
-    "seconds": 5,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=swap +seed=2",
       "+test=epochs",
       "+test=interp",
       "+test=first_load",
+      "+test=second_order",
       "+test=reset_host +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_apb +seed=5",

@@ -65,9 +65,11 @@
       "tests/cases/epoch_phase",
       "tests/cases/interp_phases",
       "tests/cases/first_load",
-      "tests/cases/small"
+      "tests/cases/small",
+      "tests/cases/burst_edges",
+      "tests/cases/second_order"
     ],
-    "seconds": 5,
+    "seconds": 10,
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",
@@ -75,6 +77,7 @@
       "+test=epochs",
       "+test=interp",
       "+test=first_load",
+      "+test=second_order",
       "+test=reset_host +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_apb +seed=5",

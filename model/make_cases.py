@@ -98,6 +98,103 @@ def satellite_paths(rng, mode, code_phase, spread, amplitudes, second_order=Fals
     return paths
 
 
+def placed_path(rng, mode, code_phase, amplitude):
+    """One path at a given code phase, with a random trajectory."""
+    ratio = fm.CHIP_RATE[mode] / CARRIER_HZ
+    doppler = rng.uniform(-10e3, 10e3)
+    rate = rng.uniform(-110.0, 30.0)
+    state = fm.encode_segment(
+        mode,
+        delay=-code_phase,
+        code_doppler=doppler * ratio,
+        carrier_doppler=doppler,
+        doppler_rate=rate,
+        amplitude=amplitude,
+        carrier_phase=rng.random(),
+        code_rate=rate * ratio,
+        amplitude_rate=rng.uniform(-0.05, 0.05))
+    return dataclasses.replace(state, Da=rng.randint(-31, 31), Ga=rng.randint(-31, 31))
+
+
+# ----------------------------------------------------------------------------
+# Paths on a rounding edge
+# ----------------------------------------------------------------------------
+
+# Steps of the values that a sample reads: the interpolator phase u[23:19],
+# the carrier phase index P[31:22] and the gain G[27:16]
+PHASE_STEP   = 1 << 19
+CARRIER_STEP = 1 << 22
+GAIN_STEP    = 1 << 16
+
+# Second-order coefficients with every bit but the sign set, and the sign alone
+LOW_ACCEL  = {"Da": 31, "Pa": 8191, "Ga": 31}
+HIGH_ACCEL = {"Da": -32, "Pa": -8192, "Ga": -32}
+
+
+def stepped(state, mode, steps):
+    """The state read in the frame after the frames whose step flags are given."""
+    for step in steps:
+        state = fm.step_path(state, mode, step)
+    return state
+
+
+def aim_path(state, mode, steps, low, phase_edge, carrier_edge, gain_edge):
+    """Moves a path so that D, P and G lie next to a step of the sample's
+    interpolator phase, carrier phase and gain in frame len(steps).
+
+    A low path sits exactly on the steps, with the low bits of P and G in the
+    frame before all ones, so that any decrease crosses a step. A high path
+    sits one LSB below them, with those bits all zero, so that any increase
+    does. The rates of the last stepped frame carry D, P and G across
+    with nothing left over below the LSB of their sums.
+    """
+    offset = 0 if low else -1
+    rates = {
+        "Dr": 256 * (state.Dr // 256) + (0 if low else 255),
+        "Pr": (state.Pr >> 24 << 24) + (4 if low else -1),
+        "Gr": 256 if low else -1,
+    }
+    widths = {"Dr": 18, "Pr": 30, "Gr": 16}
+    accels = {"Dr": state.Da, "Pr": state.Pa, "Gr": state.Ga}
+    taken = sum(1 for step in steps[:-1] if step)
+    first = {}
+    for name, rate in rates.items():
+        value = rate - taken * accels[name]
+        if not -(1 << (widths[name] - 1)) <= value < (1 << (widths[name] - 1)):
+            raise ValueError(f"{name} = {value} does not fit")
+        first[name] = value
+
+    moved = stepped(dataclasses.replace(state, D=0, P=0, G=0, **first), mode, steps)
+    state = dataclasses.replace(
+        state,
+        D=fm.wrap(phase_edge * PHASE_STEP + offset - moved.D, 40),
+        P=fm.wrap(carrier_edge * CARRIER_STEP + offset - moved.P, 32),
+        G=fm.wrap(gain_edge * GAIN_STEP + offset - moved.G, 28),
+        **first)
+
+    final = stepped(state, mode, steps)
+    before = stepped(state, mode, steps[:-1])
+    assert final.D == fm.wrap(phase_edge * PHASE_STEP + offset, 40)
+    assert final.P == fm.wrap(carrier_edge * CARRIER_STEP + offset, 32)
+    assert final.G == fm.wrap(gain_edge * GAIN_STEP + offset, 28)
+    assert (before.Dr, before.Pr, before.Gr) == (rates["Dr"], rates["Pr"], rates["Gr"])
+    return state
+
+
+def sample_moves(state, beacon, table, low):
+    """Whether one LSB across the edge, in D, P or G alone, changes the sample."""
+    def read_bit(n):
+        return beacon.bits[n]
+
+    base = fm.path_sample(state, beacon.schedule, read_bit, table)
+    move = -1 if low else 1
+    for name, width in (("D", 40), ("P", 32), ("G", 28)):
+        changed = dataclasses.replace(state, **{name: fm.wrap(getattr(state, name) + move, width)})
+        if fm.path_sample(changed, beacon.schedule, read_bit, table) == base:
+            return False
+    return True
+
+
 # ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
@@ -130,7 +227,7 @@ class CaseBuilder:
                 words += fm.write_command(beacon.group, target, path | address_flag, data, reserved)
         return words
 
-    def initial_load(self, extra=(), path_options=None, arm=None):
+    def initial_load(self, extra=(), path_options=None, arm=None, schedule_order=None):
         """Path-state, message and schedule words, extra commands, then ARM."""
         words = []
         for beacon in self.beacons:
@@ -145,7 +242,7 @@ class CaseBuilder:
 
         enabled = {(beacon.group, beacon.index): beacon for beacon in self.beacons}
         for group in range(fm.GROUPS):
-            for index in range(fm.BEACONS_PER_GROUP):
+            for index in schedule_order or range(fm.BEACONS_PER_GROUP):
                 beacon = enabled.get((group, index))
                 schedule = beacon.schedule if beacon else fm.Schedule()
                 word0, word1 = schedule.words()
@@ -382,7 +479,11 @@ Epochs off the frame grid that cut frames short with last cycles 5, 99, 128,
 258, 0 and 3, two of them 100 cycles apart, with and without a bank swap.
 Paths on both sides of every replay limit are active, a crosspoint write
 follows an off-grid epoch, and a swap returns to the first bank with an ARM
-alone.
+alone. The second segment has new gains, and the last write of partition g
+before its ARM goes to word g mod 3. Later cuts keep the bank: one in cycle
+1 after complete frames, three in a row in cycles 125, 30 and 2, where the
+last two write back fewer paths than the replay limit of 62, and one in
+cycle 0 after complete frames.
 """, message_filter)
 
     placement = [
@@ -414,15 +515,32 @@ alone.
     case.apb(fm.crosspoint_address(3, 0), 0)
     words = []
     for beacon in case.beacons:
-        segment = [dataclasses.replace(state, P=rng.getrandbits(32), Pr=state.Pr // 2 + rng.randint(-10_000, 10_000))
+        segment = [dataclasses.replace(state, P=rng.getrandbits(32), Pr=state.Pr // 2 + rng.randint(-10_000, 10_000),
+                                       G=round(state.G * rng.uniform(0.5, 0.8)))
                    for state in beacon.paths]
         words += case.path_commands(beacon, segment)
-    case.load(words + fm.arm_command())
+
+    # Each partition's last write goes to word (partition mod 3) of its last
+    # path, whose first bank the ARM alone then brings back
+    commands = [words[i:i + 3] for i in range(0, len(words), 3)]
+    for group in range(fm.GROUPS):
+        own = [command for command in commands if command[0] >> 26 & 3 == group]
+        last = next(command for command in own
+                    if command[0] & 0x7F == own[-1][0] & 0x7F and command[0] >> 23 & 7 == group % 3)
+        commands.remove(last)
+        commands.append(last)
+    case.load([word for command in commands for word in command] + fm.arm_command())
 
     case.epoch(off_grid(26, 258))
     case.load(fm.arm_command())
     case.epoch(off_grid(2, 0))
     case.epoch(off_grid(1, 3))
+
+    case.epoch(off_grid(2, 1))
+    case.epoch(off_grid(1, 125))
+    case.epoch(off_grid(0, 30))
+    case.epoch(off_grid(0, 2))
+    case.epoch(off_grid(3, 0))
     case.run(fm.LATENCY + 3 * fm.FRAME_CYCLES + 130)
     return case
 
@@ -550,7 +668,154 @@ nonzero data words.
     return case
 
 
-FULL_MESSAGES = {"first_load"}
+def case_burst_edges(span, message_filter):
+    rng = random.Random(7)
+    case = CaseBuilder("burst_edges", span, """
+Every partition holds the same set of paths. Biphase-L and OQPSK paths sit
+at the end of their bursts, one chip apart, so that every tap of both
+branches meets the first bit past the end, and others lie long past the end,
+before the start and at the start of a burst, with message lengths from 0 to
+256. Beacons 21 and 22 are disabled, with their lengths and paths in
+mid-burst. Beacons 14 (biphase-L), 15 and 31 (OQPSK) carry the largest
+second-order coefficients, with D, P and G placed next to a step of the
+interpolator phase, carrier phase and gain in frame 2 of each epoch, which
+follows the second-order step of frame 0. Beacon 31's schedule is written
+first. Only beacons that can play get their message words. Channel n carries
+partition n at unity and the other partitions at gain exponents 0 to 6, with
+no sample saturated.
+""", message_filter)
+
+    table = fm.coefficient_table(span)
+    epoch_frames = 4
+    step_flags = [frame % epoch_frames == 0 for frame in range(2 * epoch_frames)]
+
+    for group in range(fm.GROUPS):
+        # Biphase-L paths from 4 chips before the end of their bursts to 19 chips past it
+        lengths = [256, 1, 37, 112, 144, 255]
+        rng.shuffle(lengths)
+        for number, length in enumerate(lengths):
+            beacon = case.add(make_beacon(rng, group, number, fm.BIPHASE, length))
+            for satellite in range(fm.SATELLITES):
+                offset = 4 * number + satellite - 4
+                code_phase = 2 * length + offset + rng.uniform(0.02, 0.98)
+                beacon.paths.append(placed_path(rng, fm.BIPHASE, code_phase, rng.uniform(0.3, 0.6)))
+
+        # OQPSK bursts at the end of the I chips and of the Q chips, with even and odd lengths
+        ends = [(250, "I"), (256, "I"), (201, "I"), (255, "I"), (201, "Q"), (3, "Q"), (2, "I"), (1, "I")]
+        for number, (length, branch) in enumerate(ends):
+            beacon = case.add(make_beacon(rng, group, 6 + number, fm.OQPSK, length))
+            end = 256 * ((length + 1) // 2) if branch == "I" else 256 * (length // 2) + 0.5
+            for satellite in range(fm.SATELLITES):
+                offset = (4 * number + satellite) % (span + 4) - 2
+                code_phase = end + offset + rng.uniform(0.02, 0.98)
+                beacon.paths.append(placed_path(rng, fm.OQPSK, code_phase, rng.uniform(0.3, 0.6)))
+
+        # Starts of bursts, long before and long after them, and an empty message
+        far = [(fm.BIPHASE, 144, [-1.5, 0.2, 2.6, 4.9]),
+               (fm.OQPSK, 250, [-1.7, 0.4, 2.5, 5.1]),
+               (fm.BIPHASE, 100, [-3000.3, -6.5, 30000.4, 2 * 100 + 30.6]),
+               (fm.OQPSK, 200, [-20000.2, 128 * 200 + 40.3, 128 * 200 + 700.8, 32000.5]),
+               (fm.BIPHASE, 0, [0.5, 3.5, 60.2, 200.7])]
+        for number, (mode, length, code_phases) in enumerate(far):
+            beacon = case.add(make_beacon(rng, group, 16 + number, mode, length))
+            for code_phase in code_phases:
+                beacon.paths.append(placed_path(rng, mode, code_phase, rng.uniform(0.3, 0.6)))
+
+        # Disabled beacons with their messages, schedules and paths in mid-burst
+        for index, mode, length in ((21, fm.BIPHASE, 144), (22, fm.OQPSK, 250)):
+            beacon = case.add(make_beacon(rng, group, index, mode, length))
+            beacon.schedule = dataclasses.replace(beacon.schedule, enable=False)
+            for _ in range(fm.SATELLITES):
+                code_phase = rng.uniform(0.2, 0.8) * burst_chips(mode, length)
+                beacon.paths.append(placed_path(rng, mode, code_phase, 0.9))
+
+        # Paths on rounding edges in frame 2 of each epoch
+        for index, mode, length in ((14, fm.BIPHASE, 144), (15, fm.OQPSK, 250), (31, fm.OQPSK, 202)):
+            beacon = case.add(make_beacon(rng, group, index, mode, length))
+            for satellite in range(fm.SATELLITES):
+                low = satellite % 2 == 0
+                frame = 2 if satellite < 2 else epoch_frames + 2
+                while True:
+                    code_phase = rng.uniform(0.2, 0.8) * burst_chips(mode, length)
+                    start = dataclasses.replace(placed_path(rng, mode, code_phase, 0.9),
+                                                **(LOW_ACCEL if low else HIGH_ACCEL))
+                    state = aim_path(start, mode, step_flags[:frame], low,
+                                     phase_edge=int(code_phase * fm.PHASES),
+                                     carrier_edge=rng.randrange(1024),
+                                     gain_edge=rng.randrange(0xB00, 0xF00))
+                    if sample_moves(stepped(state, mode, step_flags[:frame]), beacon, table, low):
+                        break
+                beacon.paths.append(state)
+
+    # Beacons that never play get no message words
+    case.message_filter = {(beacon.group, (beacon.index << 3) | word) for beacon in case.beacons
+                           if beacon.index not in (18, 19, 20, 21, 22) for word in range(8)}
+    case.initial_load(schedule_order=range(fm.BEACONS_PER_GROUP - 1, -1, -1))
+    case.crosspoints([[fm.crosspoint_value({s: 7 for s in range(fm.SATELLITES)}) if group == channel else
+                       fm.crosspoint_value({s: (group + 2 * channel + 3 * s) % 7 for s in range(fm.SATELLITES)
+                                            if (group + channel + s) % 3})
+                       for channel in range(fm.CHANNELS)]
+                      for group in range(fm.GROUPS)])
+
+    case.epoch(0)
+    case.epoch(epoch_frames * fm.FRAME_CYCLES)
+    case.run(fm.LATENCY + epoch_frames * fm.FRAME_CYCLES + 130)
+    if any(value in (32767, -32768) for sample in case.samples for value in sample.values):
+        raise ValueError("burst_edges: a sample saturates")
+    return case
+
+
+def case_second_order(span, message_filter):
+    rng = random.Random(8)
+    case = CaseBuilder("second_order", span, """
+A run of 1,030 frames from one epoch, so that the second-order step is taken
+in frames 0 and 1,024. In every partition, beacons 7 (biphase-L) and 31
+(OQPSK) have their D, P and G next to a step of the interpolator phase,
+carrier phase and gain in frame 1,026, where a step left out in frame 1,024,
+or an extra one in frames 1 to 1,023, moves the sample. Beacon 19 (OQPSK)
+has large random second-order coefficients.
+""", message_filter)
+
+    table = fm.coefficient_table(span)
+    frames = fm.STEP_INTERVAL + 6
+    aimed = fm.STEP_INTERVAL + 2
+    step_flags = [frame % fm.STEP_INTERVAL == 0 for frame in range(aimed)]
+
+    # Each edge paired with coefficients that a missing or an extra step moves across it
+    pairs = [(True, LOW_ACCEL), (False, HIGH_ACCEL), (True, HIGH_ACCEL), (False, LOW_ACCEL)]
+
+    for group in range(fm.GROUPS):
+        for index, mode, length in ((7, fm.BIPHASE, 144), (31, fm.OQPSK, 250)):
+            beacon = case.add(make_beacon(rng, group, index, mode, length))
+            for low, accel in pairs:
+                while True:
+                    code_phase = rng.uniform(0.3, 0.7) * burst_chips(mode, length)
+                    start = dataclasses.replace(placed_path(rng, mode, code_phase, 0.9), **accel)
+                    state = aim_path(start, mode, step_flags, low,
+                                     phase_edge=int(code_phase * fm.PHASES),
+                                     carrier_edge=rng.randrange(1024),
+                                     gain_edge=rng.randrange(0xB00, 0xF00))
+                    if sample_moves(stepped(state, mode, step_flags), beacon, table, low):
+                        break
+                beacon.paths.append(state)
+
+        beacon = case.add(make_beacon(rng, group, 19, fm.OQPSK, 250))
+        for _ in range(fm.SATELLITES):
+            state = placed_path(rng, fm.OQPSK, rng.uniform(0.1, 0.4) * burst_chips(fm.OQPSK, 250), 0.8)
+            beacon.paths.append(dataclasses.replace(state, Pa=rng.choice((-1, 1)) * rng.randint(6000, 8191),
+                                                    Da=rng.choice((-31, 31)), Ga=rng.randint(-31, 31)))
+
+    case.initial_load()
+    case.crosspoints([[fm.crosspoint_value({s: 7 for s in range(fm.SATELLITES)}) if group == channel else 0
+                       for channel in range(fm.CHANNELS)]
+                      for group in range(fm.GROUPS)])
+
+    case.epoch(0)
+    case.run(fm.LATENCY + (frames - 1) * fm.FRAME_CYCLES + 130)
+    return case
+
+
+FULL_MESSAGES = {"first_load", "burst_edges", "second_order"}
 
 CASES = {
     "workload": case_workload,
@@ -559,6 +824,8 @@ CASES = {
     "interp_phases": case_interp_phases,
     "first_load": case_first_load,
     "small": case_small,
+    "burst_edges": case_burst_edges,
+    "second_order": case_second_order,
 }
 
 

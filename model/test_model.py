@@ -3,6 +3,7 @@
 # test_model.py : self-checks of the Fayette-BSG reference model
 # ============================================================================
 
+import dataclasses
 import filecmp
 import itertools
 import shutil
@@ -477,6 +478,257 @@ def swap_midburst_catches_a_missing_swap():
     assert after and all(a != b for a, b in after)
 
 
+def replayed_differently(variant):
+    reference = make_cases.build("epoch_phase", 4)
+    original = fm.Core
+    try:
+        fm.Core = variant
+        broken = make_cases.case_epoch_phase(4, set(reference.core.message_reads))
+    finally:
+        fm.Core = original
+    return [s.values for s in broken.samples] != [s.values for s in reference.samples]
+
+
+@check
+def epoch_phase_catches_a_replay_limit_from_the_last_cut_alone():
+    class LastCutOnly(fm.Core):
+        def replay_after_cut(self, replay_limit, last_cycle):
+            return fm.written_paths(last_cycle)
+
+    assert replayed_differently(LastCutOnly)
+
+
+@check
+def epoch_phase_catches_a_cut_in_cycle_0_that_blocks_write_backs():
+    class CutBlocks(fm.Core):
+        def replay_after_cut(self, replay_limit, last_cycle):
+            return fm.SLOTS if last_cycle == 0 else super().replay_after_cut(replay_limit, last_cycle)
+
+    assert replayed_differently(CutBlocks)
+
+
+@check
+def epoch_phase_catches_a_last_write_repeated_after_a_swap():
+    class RepeatedWrite(fm.Core):
+        def _command(self, header, high, low):
+            super()._command(header, high, low)
+            if header >> 28 == fm.OPCODE_WRITE and header >> 23 & 7 <= fm.TARGET_SCHEDULE:
+                self.last_writes = getattr(self, "last_writes", {})
+                self.last_writes[header >> 26 & 3] = (header >> 23 & 7, header & 0x7F, (high << 32) | low)
+
+        def epoch(self, edge):
+            swap = super().epoch(edge)
+            for group, (target, path, data) in getattr(self, "last_writes", {}).items():
+                if swap and target <= fm.TARGET_WORD2:
+                    self.partitions[group].state[self.active_bank ^ 1][target][path] = data
+            return swap
+
+    assert replayed_differently(RepeatedWrite)
+
+
+# ----------------------------------------------------------------------------
+# Faults in one partition that the cases must show
+# ----------------------------------------------------------------------------
+
+class Marked(fm.PathState):
+    """A line read in the partition under test."""
+
+
+class Woken(fm.Schedule):
+    """The schedule of a disabled beacon, read as enabled."""
+
+
+class MarkedPartition(fm.Partition):
+    flipped_beacon = None
+    woken = False
+
+    def path_state(self, bank, path):
+        state = super().path_state(bank, path)
+        return None if state is None else Marked(**dataclasses.asdict(state))
+
+    def beacon_schedule(self, beacon):
+        schedule = super().beacon_schedule(beacon)
+        if beacon == self.flipped_beacon:
+            schedule = dataclasses.replace(schedule, mode=1 - schedule.mode)
+        if self.woken and not schedule.enable and schedule.length:
+            schedule = Woken(**dict(dataclasses.asdict(schedule), enable=True))
+        return schedule
+
+
+# Epoch and frame index of the frame under way
+current_frame = [None]
+
+
+class FrameProbe(fm.Core):
+    def _frame(self, last_cycle=None):
+        current_frame[0] = (self.frame_epoch, self.frame_index)
+        return super()._frame(last_cycle)
+
+
+SPAN = int((ROOT / "tests" / "cases" / "workload" / "meta.txt").read_text().split()[1])
+references = {}
+
+
+def case_samples(name, flipped_beacon=None, woken=False, **replacements):
+    """Samples of a case with model functions replaced in partition 0."""
+    saved = {key: getattr(fm, key) for key in replacements}
+    core = fm.Core
+
+    def marked_core(span, *arguments):
+        made = FrameProbe(span, *arguments)
+        made.partitions[0] = MarkedPartition()
+        made.partitions[0].flipped_beacon = flipped_beacon
+        made.partitions[0].woken = woken
+        return made
+
+    try:
+        fm.Core = marked_core
+        for key, value in replacements.items():
+            setattr(fm, key, value)
+        case = make_cases.CASES[name](SPAN, None)
+    finally:
+        fm.Core = core
+        for key, value in saved.items():
+            setattr(fm, key, value)
+    return [sample.values for sample in case.samples]
+
+
+def case_differs(name, **fault):
+    if name not in references:
+        references[name] = [sample.values for sample in make_cases.CASES[name](SPAN, None).samples]
+    return case_samples(name, **fault) != references[name]
+
+
+def edge_case_differs(**fault):
+    return case_differs("burst_edges", **fault)
+
+
+def accel_fault(field, bit, value):
+    """The second-order step adds the coefficient with one bit stuck."""
+    width = {"Da": 6, "Pa": 14, "Ga": 6}[field]
+    original = fm.step_path
+
+    def step(state, mode, second_order):
+        if not (second_order and isinstance(state, Marked)):
+            return original(state, mode, second_order)
+        raw = fm.wrap(getattr(state, field), width)
+        raw = raw | (1 << bit) if value else raw & ~(1 << bit)
+        result = original(dataclasses.replace(state, **{field: fm.signed(raw, width)}), mode, second_order)
+        return dataclasses.replace(result, **{field: getattr(state, field)})
+    return step
+
+
+def step_fault(frames, taken):
+    """The second-order step is taken, or left out, in the frames listed."""
+    original = fm.step_path
+
+    def step(state, mode, second_order):
+        if isinstance(state, Marked) and current_frame[0] in frames:
+            second_order = taken
+        return original(state, mode, second_order)
+    return step
+
+
+def chip_faults(rule):
+    """Each chip of partition 0 is made with the schedule that rule(tap, branch, schedule) gives."""
+    original_sample = fm.path_sample
+    marked = [False]
+
+    def path_sample(state, schedule, read_bit, table, interpolator=fm.interpolate):
+        marked[0] = isinstance(state, Marked)
+        try:
+            return original_sample(state, schedule, read_bit, table, interpolator)
+        finally:
+            marked[0] = False
+
+    def any_bit(read_bit, n):
+        try:
+            return read_bit(n % 256)
+        except fm.UndefinedRead:
+            return 0
+
+    def branch_output(D, which, schedule, read_bit, table, interpolator=fm.interpolate):
+        if which == fm.BRANCH_Q and schedule.mode == fm.OQPSK:
+            D = fm.wrap(D - (1 << 23), 40)
+        k = fm.signed(D >> 24, 16)
+        phase = (D >> 19) & (fm.PHASES - 1)
+        chips = []
+        for i in range(len(table)):
+            used = rule(i, which, schedule) if marked[0] else schedule
+            chips.append(fm.chip(k - i, which, used, lambda n: any_bit(read_bit, n)))
+        return interpolator(table, phase, chips)
+
+    return {"path_sample": path_sample, "branch_output": branch_output}
+
+
+def length_faults(tap=None, branch=None, extra=1):
+    """Chips of one tap and branch, or of all, see a message longer by extra bits."""
+    def rule(i, which, schedule):
+        if tap in (None, i) and branch in (None, which):
+            return dataclasses.replace(schedule, length=max(0, schedule.length + extra))
+        return schedule
+    return chip_faults(rule)
+
+
+def enable_faults(tap, branch):
+    """A disabled beacon plays the chips of one tap and branch."""
+    def rule(i, which, schedule):
+        if isinstance(schedule, Woken) and (i, which) != (tap, branch):
+            return dataclasses.replace(schedule, enable=False)
+        return schedule
+    return dict(chip_faults(rule), woken=True)
+
+
+@check
+def burst_edges_shows_every_stuck_bit_of_the_second_order_step():
+    missed = []
+    for field, width in (("Da", 6), ("Pa", 14), ("Ga", 6)):
+        for bit in range(width):
+            for value in (0, 1):
+                if not edge_case_differs(step_path=accel_fault(field, bit, value)):
+                    missed.append((field, bit, value))
+    assert not missed, missed
+
+
+@check
+def burst_edges_shows_each_second_order_step():
+    for frames, taken in (({(0, 0)}, False), ({(1, 0)}, False), ({(0, 1), (1, 1)}, True)):
+        assert edge_case_differs(step_path=step_fault(frames, taken)), (frames, taken)
+
+
+@check
+def burst_edges_shows_the_first_bit_past_the_end_at_every_tap():
+    missed = []
+    for branch in (fm.BRANCH_I, fm.BRANCH_Q):
+        for tap in range(SPAN):
+            if not edge_case_differs(**length_faults(tap, branch)):
+                missed.append((branch, tap))
+    assert not missed, missed
+    assert edge_case_differs(**length_faults(extra=-1))
+    assert edge_case_differs(**length_faults(extra=300))
+
+
+@check
+def burst_edges_shows_a_chip_of_a_disabled_beacon_at_every_tap():
+    missed = []
+    for branch in (fm.BRANCH_I, fm.BRANCH_Q):
+        for tap in range(SPAN):
+            if not edge_case_differs(**enable_faults(tap, branch)):
+                missed.append((branch, tap))
+    assert not missed, missed
+
+
+@check
+def burst_edges_shows_the_mode_of_beacon_31():
+    assert edge_case_differs(flipped_beacon=31)
+
+
+@check
+def second_order_shows_a_step_left_out_or_added():
+    assert case_differs("second_order", step_path=step_fault({(0, fm.STEP_INTERVAL)}, False))
+    assert case_differs("second_order", step_path=step_fault({(0, fm.STEP_INTERVAL // 2)}, True))
+
+
 @check
 def cases_are_current():
     committed = ROOT / "tests" / "cases"
@@ -500,7 +752,8 @@ def case_budgets():
         cycles = sum(int(line.split()[1]) for line in events if line.startswith(("epoch", "run")))
         meta = dict(line.split() for line in (folder / "meta.txt").read_text().splitlines())
         frames = len((folder / "expect.txt").read_text().splitlines())
-        assert commands <= 2000 and cycles <= 40_000, (name, commands, cycles)
+        longest = fm.LATENCY + (fm.STEP_INTERVAL + 8) * fm.FRAME_CYCLES if name == "second_order" else 40_000
+        assert commands <= 2000 and cycles <= longest, (name, commands, cycles)
         assert int(meta["frames"]) == frames and frames > 0, name
     meta = (ROOT / "tests" / "cases" / "workload" / "meta.txt").read_text()
     assert "active_paths 512" in meta

@@ -15,7 +15,7 @@ module fayette_tb;
     real    core_period = CORE_PERIOD_NS;
     int     seed        = 1;
     string  test_name   = "workload";
-    longint watchdog_us = 1500;
+    longint watchdog_us;
 
     logic clk_core   = 1'b0;
     logic clk_host   = 1'b0;
@@ -58,6 +58,8 @@ module fayette_tb;
         void'($value$plusargs("period_ns=%f", core_period));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("test=%s", test_name));
+        // Run second_order plays 1,030 frames, 2.0 ms of clk_core
+        watchdog_us = test_name == "second_order" ? 3000 : 1500;
         void'($value$plusargs("watchdog_us=%d", watchdog_us));
         void'($value$plusargs("cases=%s", cases_root));
         void'($value$plusargs("error_limit=%d", error_limit));
@@ -499,6 +501,17 @@ module fayette_tb;
         epoch_strobe = 1'b0;
     endtask
 
+    // Epochs two cycles apart, the closest that the strobe can give
+    task automatic epoch_train(int count);
+        for (int i = 0; i < count; i++) begin
+            @(negedge clk_core);
+            epoch_strobe = 1'b1;
+            epoch_applied(core_edge + 1, 0, -1, 0);
+            @(negedge clk_core);
+            epoch_strobe = 1'b0;
+        end
+    endtask
+
     // First edge on the running frame grid, or off it by offset, far enough ahead for a STATUS read
     function automatic longint grid_edge(int offset);
         longint at_edge = last_epoch + offset;
@@ -937,11 +950,23 @@ module fayette_tb;
         epoch_with_status(at_edge, 0, -1, 0, "epoch off the grid");
         wait_core_cycles(40);
         check_counters("after an epoch off the grid");
+
+        // Every epoch of a long train cuts a frame and counts
+        epoch_train(COUNTER_RUN);
+        wait_core_cycles(40);
+        check_counters("after a train of epochs");
+        check_status(0, 0, "after a train of epochs");
         wait_core_cycles(2 * FRAME_CYCLES + EPOCH_LATENCY);
     endtask
 
-    task automatic test_plain(string name);
-        power_on();
+    // One case after power-on, or after a core reset that ends the case before
+    task automatic test_plain(string name, bit first = 1);
+        if (first)
+            power_on();
+        else begin
+            core_reset_cutting_stream();
+            repeat (8) @(negedge clk_apb);
+        end
         check_status(0, 0, "after reset");
         check_counters("after reset", 0);
         run_case(name);
@@ -1354,6 +1379,21 @@ module fayette_tb;
         wait_core_cycles(40);
         check_counters("after an epoch off the grid", dropped);
         check_status(0, 0, "running after epochs");
+
+        // A long run of commands to drop, every bad opcode and target in turn
+        for (int i = 0; i < COUNTER_RUN; i++) begin
+            int turn = i % 15;
+            if (turn == 0)
+                push_command(header(OPCODE_WRITE, i % 4, 5 + i % 3, i), $urandom, $urandom);
+            else
+                push_command({turn == 1 ? 4'd0 : 4'(turn + 1), 28'($urandom)}, $urandom, $urandom);
+        end
+        dropped += COUNTER_RUN;
+        wait_host_drained("commands to drop");
+        wait_core_cycles(40);
+        check_counters("after a long run of dropped commands", dropped);
+        check_status(0, 0, "after a long run of dropped commands");
+
         core_reset_cutting_stream();
         repeat (6) @(negedge clk_apb);
         epoch_with_status(core_edge + STATUS_LEAD + 8, 0, -1, 0, "epoch while idle");
@@ -1393,10 +1433,14 @@ module fayette_tb;
             test_swap();
         else if (test_name == "epochs")
             test_epochs();
-        else if (test_name == "interp")
+        else if (test_name == "interp") begin
             test_plain("interp_phases");
+            test_plain("burst_edges", 0);
+        end
         else if (test_name == "first_load")
             test_plain("first_load");
+        else if (test_name == "second_order")
+            test_plain("second_order");
         else if (test_name == "reset_host")
             test_reset_host();
         else if (test_name == "reset_core")

@@ -61,6 +61,9 @@ package fayette_tb_pkg;
     localparam int     STATUS_MIN_GAP  = 48;
     localparam int     SAMPLE_KEY_BITS = 24;
 
+    // Long runs of epochs and dropped commands carry the counters past bit 13
+    localparam int     COUNTER_RUN     = 8200;
+
     // ========================================================================
     // Verdict
     // ========================================================================
