@@ -430,3 +430,224 @@ slice 3, from a field select through the gain shift and the four-term
 adder to the local sum. Each slice selects its I or Q fields with
 registers of its own, one a satellite, so no select runs along the strip,
 and the fences keep every slice in the rows beside its own partition.
+
+11 Flat checks
+==============
+
+The sign-off command times each level alone, and the top sees each
+partition only through its timing view. Paths between the levels, the clock
+tree as a whole and the figures that the levels share are therefore checked
+on the flat design by the project's own targets, which the following table
+lists. Each target prints one line for each item and a last line with PASS
+or FAIL. It fails on a missing input, an unparsed line or a layout session
+that stops before its end.
+
+============== ============================================ ==========================================
+Target         Data                                         Fails on
+============== ============================================ ==========================================
+flat-timing    both final netlists, the top's parasitics,   worst setup or hold slack below 0 in a
+               the partition's in each instance, ``func``   mode and corner, or through
+               and ``shift`` at the slow (maximum RC) and   ``u_group*/psum_data*`` or
+               fast (minimum RC) corners                    ``u_group*/hw_*``, a loaded net without
+                                                            parasitics
+flat-clock     the same in ``func`` at the slow corner      insertion delay over 5.1 ns or skew over
+                                                            0.7 ns (Fayette-BSG specification,
+                                                            section 8)
+utilization    floorplan and final databases of both        partition floorplan off 52% by more than
+               levels                                       one point
+ir-total       sign-off reports of both levels              partition drop plus top drop over 3% on a
+                                                            rail, a report or drop item missing
+goals-figures  sustained run, bench log or sign-off report  a figure missing or outside the top's
+                                                            goals
+============== ============================================ ==========================================
+
+Each timing session links the top's netlist with the partition's netlist
+in all four instances, for one mode at one corner, and takes the
+parasitics that each level's sign-off run extracted. The top's file is read
+before the partition's, because a net that the top's file lacks would
+otherwise lose the partition's part as well and still count as annotated.
+A driver counts as unannotated only if its net reaches an input pin or an
+output port, followed across the partition boundary. The constraints are
+the top's own, so the port budgets count from the mean clock arrival over
+the registers of both levels, not over the top's registers alone as in the
+top's own sign-off.
+
+The clock check takes every ``clk_core`` register and macro clock pin of
+both levels. A sink's arrival is the mean of its early and late arrival,
+which removes the symmetric 10% derate. The insertion delay is the largest
+arrival and the skew the largest less the smallest.
+
+The partition's utilization counts cells and macros over its core, and the
+top's counts its own cells over the rows of the strips and channels. Fill
+cells are left out. The sign-off report gives a higher figure for the
+partition because it takes the extent of the rows as the core.
+
+Before the top's sign-off run exists, ``make flat-timing FLAT_TOP=final``
+takes the top's routed netlist with the flow's own extraction, which has one
+nominal RC for both corners, and ``FLAT_TOP=placed`` takes its detailed
+placement with estimated wires. ``make checks-selftest`` runs every check on
+its cases in ``tests/cases/checks``. Two instances of a partition of two
+registers and one memory are timed with complete parasitics, with one top
+net left out, at a clock period that no path meets, and with a parasitics
+file missing. Small figure files and reports give each other item a case
+that must fail on it.
+
+The following table gives the results on the routed levels, each with the
+parasitics of its own sign-off run. Slack is in ns.
+
+============== ========================================================= ======
+Target         Figures                                                   Result
+============== ========================================================= ======
+flat-timing    ``func`` setup +0.585 (slow), hold +0.0002 (fast)         pass
+               ``shift`` setup +1.038 (slow), hold +0.0002 (fast)
+               ``psum_data`` setup +4.992 (slow), hold +0.209 (fast)
+               ``hw_*`` setup +4.474 (slow), hold +0.0003 (fast)
+flat-clock     10,770 sinks, insertion delay 1.788 ns, skew 0.426 ns     pass
+utilization    partition 51.69% at the floorplan and 59.02% routed,      pass
+               top 35.30% and 49.65% of the rows
+ir-total       VDD 0.053% + 0.060% = 0.114%, VSS 0.025% + 0.139% =        pass
+               0.164%
+goals-figures  260 cycles a frame, 512 paths, latency 287 cycles,        pass
+               spread 0, from the top's sign-off run
+============== ========================================================= ======
+
+The worst flat hold slack lies on paths between the levels, from the host
+write registers of the top into the west registers of a partition (for
+example ``hw_data[38]`` of ``u_group1``) at the fast corner. The top's own
+sign-off, which sees the partition through its timing view, reads at least
+0.039 ns of hold slack on every path. Only the flat check shows that no
+margin is left. The output channels keep 0.003 ns of hold slack flat,
+against 0.22 ns in the top's own sign-off, because the mean clock arrival
+of both levels lies later than that of the top's registers alone.
+
+12 Top clock tree, grid and routes
+==================================
+
+12.1 Clock trunk
+----------------
+
+The top reads the routed partition's abstract and its timing views of the
+slow, typical and fast corners, each written in a session of its own. The
+``clk_core`` pin lies at the middle of the west edge, in the middle
+channel. Every trunk buffer is an ``sg13g2_buf_16`` and stands in one
+column at the east edge of the west strip, so that each trunk net meets its
+buffer pins in a straight line. The feed buffers are mirrored, so that
+their inputs lie under the outputs of the spine drivers. The following
+table lists the trunk nets.
+
+==================== ======================== ========= =============================
+Net                  From, to                 Layer     Route
+==================== ======================== ========= =============================
+clk_core             pin, 4 root buffers      Metal5,   east along the channel, then
+                                              Metal4    along the buffer column
+clock_spine_south    south driver, feeds of   Metal4    south in the west strip
+                     ``u_group0`` and 1
+clock_spine_north    north driver, feeds of   Metal4    north in the west strip
+                     ``u_group2`` and 3
+clock_pin_u_groupN   feed, partition pin      Metal5    east across the 20 um gap
+clock_east_branch    branch driver, east tap  Metal5    east through the middle channel
+==================== ======================== ========= =============================
+
+Every trunk net carries a non-default rule of double width and spacing
+(0.40 um on Metal4 and Metal5). The router keeps clock nets on Metal4 and
+Metal5 only where they reach no clock pin of a register or block, so each
+partition pin is driven by a feed buffer level with it, and the spines
+reach buffers alone. One driver for the whole spine gave 0.31 ns edges at
+the partitions' pins at the slow corner, so the spine is split into a
+north and a south half, which gives 0.04 ns behind the feeds. Buffers on
+one net stand four rows (two global routing cells) apart, because the
+router joined inputs in one cell on Metal2.
+
+The partition's own trunk runs on Metal5 from its pin to the centre of its
+logic band, so the trunk report of the top lists the top's nets and the
+partition's nets in each of the four instances
+(``make trunk-report-fayette_core``, section 12.5).
+
+12.2 Tree and balance
+---------------------
+
+The west tap takes every ``clk_core`` clock pin of the west strip and the
+east tap every one of the east strip. The tree builder runs from the clock
+with the trunk held, roots a tree at each tap and balances it against the
+partitions' insertion delay, which it reads from the views
+(``max_clock_tree_path``, 1.18 to 1.42 ns at the slow corner over the input
+slew). Leaves are built to 0.2 ns at the slow corner and at most 8 loads.
+The following table gives the tree of the present database at the slow
+corner, on extracted wires.
+
+=============================================== ====================
+Figure                                          Value
+=============================================== ====================
+Arrival at the partitions' pins                 0.52 to 0.55 ns
+Top registers, mean arrival                     1.61 ns
+Top registers, skew                             0.33 ns
+Clock buffers of the tree (clk_core)            593, 8 levels
+Worst clock pin slew, top registers             0.145 ns
+=============================================== ====================
+
+The insertion delay and skew over the registers and memories of both
+levels are checked flat (section 11).
+
+12.3 Power grid
+---------------
+
+The grid of section 7 is unchanged. The macro grid over each partition
+joins its TopMetal1 supply pins to the TopMetal2 straps, and the final
+stage checks that every supply pin of the top and of the four partitions
+is on its net and that each net is one grid.
+
+12.4 Routes
+-----------
+
+Signals are routed on Metal2 to Metal5 with the track reductions of
+section 6, and clock nets above the leaves on Metal4 and Metal5. The
+partition's abstract carries antenna figures, but the kit's antenna rule
+counts a driver that only a higher metal joins, so an ``sg13g2_antennanp``
+is placed beside each input of each partition (340) and beside each gate
+that a partition drives (661) before global routing. Repair on the global
+routes keeps 50% of each slew limit in hand, against 15% in the partition,
+and frees ``test_mode`` as well as ``scan_en`` from their case analysis,
+because ``test_mode`` drives the reset bypass muxes across the west strip.
+Plain fill cells go in before detailed routing, and antenna repair runs
+again after it until ``check_antennas`` is clean. The following table
+gives the figures of each stage, with estimated wires before the final
+stage and extracted ones in it.
+
+========================== ========== ========== ========== ========== ==========
+Figure                     After the  After      Global     Detailed   Extracted
+                           tree       repair     route      route
+========================== ========== ========== ========== ========== ==========
+Setup WNS, slow            -0.555 ns  +1.508 ns  +1.196 ns  -          +1.576 ns
+Hold WNS, slow             -0.035 ns  +0.128 ns  +0.216 ns  -          +0.237 ns
+Setup WNS, fast            +2.835 ns  +3.037 ns  +3.072 ns  -          +3.278 ns
+Hold WNS, fast             -0.092 ns  +0.031 ns  +0.053 ns  -          +0.053 ns
+Gcell edges over capacity  -          -          4,009      -          -
+Router violations          -          -          -          0          -
+Antenna violations         -          -          0          0          -
+Placed cells               -          28,933     29,640     29,640     29,640
+========================== ========== ========== ========== ========== ==========
+
+The gcell edges exceed only the reduced capacity, all with free tracks,
+and lie almost all in the west strip, where the write paths to the
+partitions run north and south. The global router drops the double width
+of the four feed nets there, but the detailed router keeps it. The placed
+cells leave out the 1,001 diodes at the partitions' edges, and the
+utilization is 86.5% of the core with the partitions.
+
+The detailed router narrows a trunk wire to the default width where it
+enters a pin. On the Metal5 pins of ``clk_core`` and of the partitions this
+left 0.36 to 0.42 um of single width outside each pin, so the detailed
+routing stage gives these five runs the trunk's width and then runs the
+router's checker on the whole design again.
+
+12.5 Trunk report
+-----------------
+
+The trunk report lists every segment of the top's 8 trunk nets and of the
+partition's 2 in each instance, with its layer and width. A segment below
+Metal4 that starts at a via of its net and is no longer than the layer's
+minimum area needs at its width is the landing of a via stack, and is
+listed as such. The present top fails on one segment, a Metal3 offset of
+0.44 um between the stacked vias where the north spine enters the feed
+buffer of ``u_group3``. At the trunk's width the layer's minimum area
+needs 0.36 um.

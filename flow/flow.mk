@@ -21,13 +21,17 @@ FAYETTE_CORE_SDC     ?= constraints/fayette_core.func.sdc
 # ----------------------------------------------------------------------------
 # Partition views that the top reads
 # ----------------------------------------------------------------------------
+# The placement-stage abstract serves a top that starts before the partition
+# is routed. The top reads the routed partition's abstract and timing views.
 PARTITION_LEF := $(BUILD_DIR)/beacon_group/place/beacon_group.lef
 PARTITION_LIB := $(BUILD_DIR)/beacon_group/place/beacon_group_slow.lib
+PARTITION_VIEW_DIR := $(BUILD_DIR)/beacon_group/views
+PARTITION_VIEW_LEF := $(PARTITION_VIEW_DIR)/beacon_group.lef
 
 beacon_group_EXTRA_LEFS :=
 beacon_group_EXTRA_LIBS :=
-fayette_core_EXTRA_LEFS := $(PARTITION_LEF)
-fayette_core_EXTRA_LIBS := $(PARTITION_LIB)
+fayette_core_EXTRA_LEFS := $(PARTITION_VIEW_LEF)
+fayette_core_EXTRA_LIBS := $(PARTITION_VIEW_DIR)/beacon_group_slow.lib
 
 beacon_group_NETLIST := $(BEACON_GROUP_NETLIST)
 beacon_group_SDC     := $(BEACON_GROUP_SDC)
@@ -117,7 +121,7 @@ check-floorplan-beacon_group: $(BUILD_DIR)/beacon_group/place/8_detail_place.odb
 	    --floorplan-def $(BUILD_DIR)/beacon_group/floorplan/1_floorplan.def
 
 check-floorplan-fayette_core: $(BUILD_DIR)/fayette_core/place/8_detail_place.odb
-	$(CHECK_FLOORPLAN) --settings $(FLOW_DIR)/fayette_core/settings.tcl --lef $(PARTITION_LEF) \
+	$(CHECK_FLOORPLAN) --settings $(FLOW_DIR)/fayette_core/settings.tcl --lef $(PARTITION_VIEW_LEF) \
 	    --def $(BUILD_DIR)/fayette_core/place/8_detail_place.def
 
 # Each case must fail on its own check, and the good one pass
@@ -259,3 +263,77 @@ route-picture-beacon_group: $(PARTITION_BUILD)/final/beacon_group_route.png
 layout-beacon_group: gds-beacon_group views-beacon_group trunk-report-beacon_group \
                      route-picture-beacon_group
 .PHONY: layout-beacon_group
+
+# ============================================================================
+# Clock tree, routing and GDS of the top
+# ============================================================================
+TOP_BUILD       := $(BUILD_DIR)/fayette_core
+PARTITION_VIEWS := $(PARTITION_VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEW_DIR)/beacon_group_$(corner).lib)
+TOP_COMMON      := $(LATE_COMMON) $(FLOW_DIR)/fayette_core/corners.tcl $(FLOW_DIR)/fayette_core/settings.tcl \
+                   $(fayette_core_SDC) $(PARTITION_VIEWS)
+
+# $(1) stage, $(2) number, $(3) folder, $(4) script, $(5) input
+define TOP_STAGE
+$(TOP_BUILD)/$(3)/$(2)_$(1).odb: $(5) $(4) $(TOP_COMMON)
+	@mkdir -p $$(@D)
+	@echo "fayette_core: $(1)"
+	@DESIGN=fayette_core FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 SDC_FILE=$(fayette_core_SDC) EXTRA_LEFS= EXTRA_LIBS= LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
+	 PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR) \
+	 STAGE_IN=$(5) STAGE_OUT=$(TOP_BUILD)/$(3)/$(2)_$(1) \
+	 $(PNR_TOOL) -exit -no_init $(4) > $(TOP_BUILD)/$(3)/$(2)_$(1).log 2>&1 \
+	 || { tail -n 30 $(TOP_BUILD)/$(3)/$(2)_$(1).log; exit 1; }
+
+$(1)-fayette_core: $(TOP_BUILD)/$(3)/$(2)_$(1).odb
+.PHONY: $(1)-fayette_core
+endef
+
+$(eval $(call TOP_STAGE,trunk,9,cts,$(FLOW_DIR)/fayette_core/trunk.tcl,$(TOP_BUILD)/place/8_detail_place.odb))
+$(eval $(call TOP_STAGE,cts_repair,10,cts,$(FLOW_DIR)/fayette_core/cts_repair.tcl,$(TOP_BUILD)/cts/9_trunk.odb))
+$(eval $(call TOP_STAGE,global_route,11,route,$(FLOW_DIR)/fayette_core/global_route.tcl,$(TOP_BUILD)/cts/10_cts_repair.odb))
+$(eval $(call TOP_STAGE,detail_route,12,route,$(FLOW_DIR)/fayette_core/detail_route.tcl,$(TOP_BUILD)/route/11_global_route.odb))
+$(eval $(call TOP_STAGE,final,13,final,$(FLOW_DIR)/fayette_core/final.tcl,$(TOP_BUILD)/route/12_detail_route.odb))
+
+# ----------------------------------------------------------------------------
+# GDS of the top with the routed partition's layout
+# ----------------------------------------------------------------------------
+PARTITION_GDS_FILE := $(PARTITION_BUILD)/final/beacon_group.gds
+TOP_LEFS := $(PARTITION_LEFS) $(PARTITION_VIEW_LEF)
+
+$(TOP_BUILD)/final/fayette_core.gds: $(TOP_BUILD)/final/13_final.odb $(FLOW_DIR)/common/merge_gds.py \
+        $(PARTITION_VIEW_LEF) $(PARTITION_GDS_FILE)
+	@echo "fayette_core: gds"
+	@$(PYTHON) $(FLOW_DIR)/common/merge_gds.py --def $(TOP_BUILD)/final/13_final.def \
+	    $(addprefix --lef ,$(TOP_LEFS)) --gds $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    --block $(PARTITION_GDS_FILE) --map $(LAYER_MAP) \
+	    --top fayette_core --output $@ > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+gds-fayette_core: $(TOP_BUILD)/final/fayette_core.gds
+.PHONY: gds-fayette_core
+
+# ----------------------------------------------------------------------------
+# Trunk report of both levels, and picture of the routed top
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/final/trunk.rpt: $(TOP_BUILD)/final/13_final.odb $(PARTITION_BUILD)/final/14_final.odb \
+        $(PARTITION_VIEW_LEF) scripts/trunk_report.py
+	@$(TRUNK_REPORT) --lef $(PARTITION_VIEW_LEF) --def $(TOP_BUILD)/final/13_final.def \
+	    --block beacon_group=$(PARTITION_BUILD)/final/14_final.def > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@tail -n 1 $@
+
+trunk-report-fayette_core: $(TOP_BUILD)/final/trunk.rpt
+
+$(TOP_BUILD)/final/fayette_core_route.png: $(TOP_BUILD)/final/13_final.odb $(FLOW_DIR)/fayette_core/route_picture.tcl
+	@DESIGN=fayette_core FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 EXTRA_LEFS="$(PARTITION_VIEW_LEF)" DEF_FILE=$(TOP_BUILD)/final/13_final.def IMAGE=$@ \
+	 QT_QPA_PLATFORM=offscreen \
+	 $(PICTURE_TOOL) -no_init -exit $(FLOW_DIR)/fayette_core/route_picture.tcl > $@.log 2>&1 \
+	 || { tail -n 30 $@.log; exit 1; }
+
+route-picture-fayette_core: $(TOP_BUILD)/final/fayette_core_route.png
+
+# ----------------------------------------------------------------------------
+# Everything that the top hands off
+# ----------------------------------------------------------------------------
+layout-fayette_core: gds-fayette_core trunk-report-fayette_core route-picture-fayette_core
+.PHONY: trunk-report-fayette_core route-picture-fayette_core layout-fayette_core

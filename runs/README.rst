@@ -30,4 +30,8 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
 006   beacon_group  routed,          +0.958     0           +0.044 5          0     247,061      006_partition_route_signoff.rst
                     sign-off
 007   beacon_group  sign-off PASS    +0.958     0           +0.044 -          0     247,061      007_partition_signoff_pass.rst
+008   fayette_core  routed, partial  +0.692     0           +0.039 4,090      0     505,958      008_top_clock_route.rst
+                    sign-off
+009   fayette_core  routed,          +1.343     0           +0.056 4,009      0     513,760      009_top_first_signoff.rst
+                    sign-off OPEN
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

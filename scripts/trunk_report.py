@@ -10,7 +10,14 @@ narrower than the trunk width anywhere along it. A segment that is drawn
 narrower passes only where the net's own pin shapes, wires and patches
 give the full width around it, as at a pin on the trunk's layer. Via
 stacks and their patches are listed apart, because they join the trunk to
-the buffers' pins and carry no run of wire.
+the buffers' pins and carry no run of wire. A segment below the lowest
+trunk layer that starts at a via of its net and is no longer than the
+layer's minimum area needs at its width is the landing of a via stack,
+and is listed as such.
+
+A hardened block placed in the DEF is reported with its own routed DEF
+(--block NAME=DEF): its trunk segments are listed once for each instance,
+at their place in the top. The block's pin shapes come from its LEF.
 """
 
 import argparse
@@ -35,10 +42,13 @@ class ReportError(Exception):
 
 
 def read_lef(paths):
-    """Routing layers in order with their default widths, and via layers."""
+    """Routing layers in order with their default widths and minimum areas,
+    via layers, and the pin shapes of each macro."""
     layers = []
     widths = {}
+    areas = {}
     via_layers = defaultdict(list)
+    macro_pins = defaultdict(dict)
     for path in paths:
         with open(path) as stream:
             text = stream.read()
@@ -50,12 +60,27 @@ def read_lef(paths):
                     raise ReportError(f"{path}: routing layer {name} has no WIDTH")
                 layers.append(name)
                 widths[name] = float(width.group(1))
+                area = re.search(r"^\s*AREA\s+([\d.]+)\s*;", body, re.M)
+                areas[name] = float(area.group(1)) if area else 0.0
         for match in re.finditer(r"^\s*VIA\s+(\S+).*?\n(.*?)^\s*END\s+\1", text, re.M | re.S | re.I):
             name, body = match.groups()
             via_layers[name] = re.findall(r"^\s*LAYER\s+(\S+)\s*;", body, re.M)
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1", text, re.M | re.S):
+            macro, body = match.groups()
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1", body, re.M | re.S):
+                shapes = []
+                layer = None
+                for line in pin.group(2).splitlines():
+                    found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+                    if found:
+                        layer = found.group(1)
+                    found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+                    if found and layer:
+                        shapes.append((layer, *(float(value) for value in found.groups())))
+                macro_pins[macro][pin.group(1)] = shapes
     if not layers:
         raise ReportError("the LEF files hold no routing layer")
-    return layers, widths, via_layers
+    return layers, widths, areas, via_layers, macro_pins
 
 
 def sections(text, name):
@@ -113,7 +138,16 @@ def read_def(path, rule_name):
             pins[net.group(1)].append((layer, min(xs) / scale, min(ys) / scale,
                                        max(xs) / scale, max(ys) / scale))
 
-    # Routed trunk nets
+    # Placed components: master, origin and orientation
+    components = {}
+    for statement in statements(sections(text, "COMPONENTS")):
+        words = statement.split()
+        place = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        if place:
+            components[words[1]] = (words[2], int(place.group(1)) / scale, int(place.group(2)) / scale,
+                                    place.group(3))
+
+    # Routed trunk nets, with the component pins that they reach
     nets = {}
     for statement in statements(sections(text, "NETS")):
         words = statement.split()
@@ -121,6 +155,10 @@ def read_def(path, rule_name):
         found = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", statement)
         if not found or found.group(1) != rule_name:
             continue
+        head = statement.split("+")[0]
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if instance != "PIN" and instance in components:
+                pins[name].append(("component", instance, pin))
         routed = re.search(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\s+(.*?)(?=\+\s*(?:USE|SOURCE|WEIGHT|PROPERTY|NONDEFAULTRULE|SHAPE)\b|$)",
                            statement, re.S)
         if not routed:
@@ -128,7 +166,7 @@ def read_def(path, rule_name):
         nets[name] = routed.group(1)
     if not nets:
         raise ReportError(f"{path}: no net carries the rule {rule_name}")
-    return scale, rules[rule_name], def_vias, pins, nets
+    return scale, rules[rule_name], def_vias, pins, nets, components
 
 
 def parse_routes(text, scale, via_layers, def_vias):
@@ -208,43 +246,52 @@ def covered(band, rectangles):
     return True
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", action="append", required=True, help="technology LEF")
-    parser.add_argument("--rule", default="clock_trunk", help="non-default rule of the trunk nets")
-    parser.add_argument("--lowest", default="Metal4", help="lowest layer of a trunk segment")
-    parser.add_argument("--width", type=float, default=0.40, help="trunk width in um")
-    args = parser.parse_args()
+def shift(box, dx, dy):
+    x0, y0, x1, y1 = box
+    return (x0 + dx, y0 + dy, x1 + dx, y1 + dy)
 
-    try:
-        layers, default_widths, via_layers = read_lef(args.lef)
-        if args.lowest not in layers:
-            raise ReportError(f"the LEF has no routing layer {args.lowest}")
-        scale, rule_widths, def_vias, pins, nets = read_def(args.def_file, args.rule)
-    except (OSError, ReportError) as error:
-        print(f"FAIL trunk report: {error}")
-        return 1
 
+def placed_pin_shapes(components, macro_pins, instance, pin):
+    """Shapes of a macro pin at the place of its instance, by layer."""
+    master, x0, y0, orient = components[instance]
+    if master not in macro_pins:
+        return []
+    if orient != "N":
+        raise ReportError(f"{instance} ({master}) is placed {orient}; only N is read")
+    if pin not in macro_pins[master]:
+        raise ReportError(f"the LEF of {master} has no pin {pin}")
+    return [(layer, *shift(box, x0, y0)) for layer, *box in macro_pins[master][pin]]
+
+
+def report_nets(design, tech, args, prefix="", dx=0.0, dy=0.0):
+    """Print the segments of every trunk net of one DEF, moved by (dx, dy).
+    Returns the number of nets and of failing segments."""
+    layers, default_widths, areas, via_layers, macro_pins = tech
+    scale, rule_widths, def_vias, pins, nets, components = design
     lowest = layers.index(args.lowest)
     failures = 0
-    print(f"{'net':<16} {'layer':<8} {'drawn':>7} {'metal':>7} {'length':>9}  from -> to (um)")
     for name in sorted(nets):
+        label = prefix + name
         try:
             segments, patches, vias = parse_routes(nets[name], scale, via_layers, def_vias)
         except ReportError as error:
-            print(f"FAIL {name}: {error}")
+            print(f"FAIL {label}: {error}")
             failures += 1
             continue
         if not segments:
-            print(f"FAIL {name}: no wire segment")
+            print(f"FAIL {label}: no wire segment")
             failures += 1
             continue
 
         # Every shape of the net on each layer, for the width around a segment
         shapes = defaultdict(list)
-        for layer, *box in pins.get(name, []):
-            shapes[layer].append(tuple(box))
+        for entry in pins.get(name, []):
+            if entry[0] == "component":
+                for layer, *box in placed_pin_shapes(components, macro_pins, entry[1], entry[2]):
+                    shapes[layer].append(tuple(box))
+            else:
+                layer, *box = entry
+                shapes[layer].append(tuple(box))
         for layer, *box in patches:
             shapes[layer].append(tuple(box))
         for segment in segments:
@@ -258,6 +305,7 @@ def main():
             grow_y = extension if ax == bx else half
             shapes[layer].append((min(ax, bx) - grow_x, min(ay, by) - grow_y,
                                   max(ax, bx) + grow_x, max(ay, by) + grow_y))
+        via_points = {(round(x, 3), round(y, 3)) for _, x, y in vias}
 
         for segment in segments:
             layer = segment["layer"]
@@ -270,20 +318,72 @@ def main():
                 band = (ax - half, min(ay, by), ax + half, max(ay, by))
             wide = segment["width"] >= args.width - 1e-6 or covered(band, shapes[layer])
             metal = max(segment["width"], args.width) if wide else segment["width"]
+            at_via = ((round(ax, 3), round(ay, 3)) in via_points
+                      or (round(bx, 3), round(by, 3)) in via_points)
+            landing = at_via and length <= areas.get(layer, 0.0) / segment["width"] + 1e-6
             status = ""
-            if layers.index(layer) < lowest:
+            if layers.index(layer) < lowest and landing:
+                status = "  (via landing, within the layer's minimum area)"
+            elif layers.index(layer) < lowest:
                 status = f"  FAIL below {args.lowest}"
             elif not wide:
                 status = "  FAIL single width"
             elif segment["width"] < args.width - 1e-6:
                 status = "  (pin access, inside the net's double-width metal)"
             failures += bool(status.startswith("  FAIL"))
-            print(f"{name:<16} {layer:<8} {segment['width']:7.2f} {metal:7.2f} {length:9.2f}  "
-                  f"({ax:.2f}, {ay:.2f}) -> ({bx:.2f}, {by:.2f}){status}")
+            print(f"{label:<28} {layer:<8} {segment['width']:7.2f} {metal:7.2f} {length:9.2f}  "
+                  f"({ax + dx:.2f}, {ay + dy:.2f}) -> ({bx + dx:.2f}, {by + dy:.2f}){status}")
         patch_layers = sorted({layer for layer, *_ in patches}, key=layers.index)
-        print(f"{name:<16} via stacks {len(vias)}, patches {len(patches)} on {' '.join(patch_layers) or 'none'}")
+        print(f"{label:<28} via stacks {len(vias)}, patches {len(patches)} on {' '.join(patch_layers) or 'none'}")
+    return len(nets), failures
 
-    print(f"{'FAIL' if failures else 'PASS'} trunk: {len(nets)} nets, {failures} failing segments")
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True,
+                        help="technology LEF, and the LEF of each block")
+    parser.add_argument("--block", action="append", default=[], metavar="NAME=DEF",
+                        help="routed DEF of a hardened block placed in the DEF")
+    parser.add_argument("--rule", default="clock_trunk", help="non-default rule of the trunk nets")
+    parser.add_argument("--lowest", default="Metal4", help="lowest layer of a trunk segment")
+    parser.add_argument("--width", type=float, default=0.40, help="trunk width in um")
+    args = parser.parse_args()
+
+    try:
+        tech = read_lef(args.lef)
+        if args.lowest not in tech[0]:
+            raise ReportError(f"the LEF has no routing layer {args.lowest}")
+        top = read_def(args.def_file, args.rule)
+        blocks = []
+        for entry in args.block:
+            name, _, path = entry.partition("=")
+            if not path:
+                raise ReportError(f"--block {entry}: give NAME=DEF")
+            instances = sorted(instance for instance, (master, *_) in top[5].items() if master == name)
+            if not instances:
+                raise ReportError(f"{args.def_file} places no {name}")
+            blocks.append((name, instances, read_def(path, args.rule)))
+    except (OSError, ReportError) as error:
+        print(f"FAIL trunk report: {error}")
+        return 1
+
+    print(f"{'net':<28} {'layer':<8} {'drawn':>7} {'metal':>7} {'length':>9}  from -> to (um)")
+    try:
+        nets, failures = report_nets(top, tech, args)
+        for name, instances, design in blocks:
+            for instance in instances:
+                master, x0, y0, orient = top[5][instance]
+                if orient != "N":
+                    raise ReportError(f"{instance} ({master}) is placed {orient}; only N is read")
+                count, failed = report_nets(design, tech, args, f"{instance}/", x0, y0)
+                nets += count
+                failures += failed
+    except ReportError as error:
+        print(f"FAIL trunk report: {error}")
+        return 1
+
+    print(f"{'FAIL' if failures else 'PASS'} trunk: {nets} nets, {failures} failing segments")
     return 1 if failures else 0
 
 

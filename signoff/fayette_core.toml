@@ -2,7 +2,7 @@
 # fayette_core.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/fayette_core.limits.toml"
+include = ["signoff/fayette_core.limits.toml", "signoff/fayette_core.layout.toml"]
 design = "design.json"
 
 # ============================================================================
@@ -86,6 +86,22 @@ reason = "held until the request falls, and taken in clk_apb on the synchronized
 # ============================================================================
 # Hardened partition
 # ============================================================================
-# Placed four times, with the LEF, GDS and Liberty of its own layout
+# Placed four times, with the LEF, GDS and Liberty of its own routed layout.
+# Each timing view was written in a session of its own corner. The levels
+# check finds the partition's own whole run under build/signoff.
 [[macro]]
 name = "beacon_group"
+lef = "build/beacon_group/views/beacon_group.lef"
+gds = "build/beacon_group/final/beacon_group.gds"
+lib = { slow = "build/beacon_group/views/beacon_group_slow.lib", typical = "build/beacon_group/views/beacon_group_typical.lib", fast = "build/beacon_group/views/beacon_group_fast.lib" }
+
+# ============================================================================
+# Structure
+# ============================================================================
+# The registers are 16 bits wide at word addresses, and the APB slave
+# starts an access on apb_psel alone, so that an access already in its
+# access phase when an APB reset ends still completes.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register holds at most 16 written bits at a word address, and an access starts on apb_psel alone, so the byte address bits, the upper write data bits and apb_penable carry nothing that the registers take"

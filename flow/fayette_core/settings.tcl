@@ -48,6 +48,12 @@ set output_pins             {dac*}
 set placement_buffering     0
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Share of each slew limit kept in hand by design-rule repair, in percent
+set top_slew_margin         50
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 set supply_pin_layer        TopMetal2

@@ -1,0 +1,190 @@
+# ============================================================================
+# detail_route.tcl : fayette_core fill, detailed routes and antenna rounds
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/fayette_core/corners.tcl
+
+set corners {slow fast}
+open_corners $corners
+
+set clock_layer_min Metal4
+set clock_layer_max Metal5
+set_layer_limits
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill only: the kit's decap cells break rule M1.b beside some cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_cells
+check_supply
+
+# ----------------------------------------------------------------------------
+# Routes
+# ----------------------------------------------------------------------------
+set drc_report $::env(STAGE_OUT).drc.rpt
+
+proc router_violations {report} {
+    if {![file exists $report]} {
+        fail "the router wrote no report of its violations"
+    }
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
+detailed_route -output_drc $drc_report -verbose 1
+set violations [router_violations $drc_report]
+set antenna_violations [check_antennas]
+
+# Antenna rounds: diodes where the routed wires break the ratio, then the
+# router again on the nets that changed
+set antenna_rounds 0
+set antenna_rounds_max 3
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+while {$antenna_violations > 0 && $antenna_rounds < $antenna_rounds_max} {
+    incr antenna_rounds
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [router_violations $drc_report]
+    set antenna_violations [check_antennas]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk width at pins
+# ----------------------------------------------------------------------------
+# The router narrows a trunk wire to the default width where it enters a pin.
+# On the Metal5 pins of clk_core and of the partitions that left 0.4 um of
+# single width outside each pin. Those runs of a trunk net that end on a port
+# or block pin of a trunk layer take the trunk's width, and the router's
+# checker then runs on the whole design.
+set trunk_rule clock_trunk
+set trunk_layers {Metal4 Metal5}
+
+# Shapes of the port and block pins of a net, by layer
+proc pin_boxes {net} {
+    set boxes {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc on_pin {boxes layer x y} {
+    foreach box $boxes {
+        lassign $box pin_layer x0 y0 x1 y1
+        if {$pin_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Reads the net's wire path by path and writes it again, with the rule's
+# width on each narrow run of a trunk layer that ends on a pin
+proc widen_pin_tapers {net layers} {
+    set rule [$net getNonDefaultRule]
+    set boxes [pin_boxes $net]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set paths {}
+    set path ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH} {
+            if {$path ne ""} {
+                lappend paths $path
+            }
+            set path [dict create layer [$decoder getLayer] type [$decoder getWireType] rule "" items {}]
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            dict set path rule [$decoder getRule]
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            dict lappend path items [list point {*}[$decoder getPoint]]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            dict lappend path items [list point {*}[$decoder getPoint]]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            dict lappend path items [list via [$decoder getTechVia]]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            dict lappend path items [list rect {*}[$decoder getRect]]
+        } else {
+            fail "wire of [$net getName] holds step $op, which the taper repair does not read"
+        }
+    }
+    if {$path ne ""} {
+        lappend paths $path
+    }
+
+    set widened 0
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach path $paths {
+        set layer [dict get $path layer]
+        set layer_rule [dict get $path rule]
+        if {$layer_rule eq "" && [$layer getName] in $layers} {
+            foreach item [dict get $path items] {
+                if {[lindex $item 0] eq "point" && [on_pin $boxes [$layer getName] {*}[lrange $item 1 2]]} {
+                    set layer_rule [$rule getLayerRule $layer]
+                }
+            }
+            incr widened [expr {$layer_rule ne ""}]
+        }
+        if {$layer_rule eq ""} {
+            $encoder newPath $layer [dict get $path type]
+        } else {
+            $encoder newPath $layer [dict get $path type] $layer_rule
+        }
+        foreach item [dict get $path items] {
+            switch -- [lindex $item 0] {
+                point { $encoder addPoint {*}[lrange $item 1 end] }
+                via   { $encoder addTechVia [lindex $item 1] }
+                rect  { $encoder addRect {*}[lrange $item 1 4] }
+            }
+        }
+    }
+    $encoder end
+    return $widened
+}
+
+set widened 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $trunk_rule && [$net getWire] ne "NULL"} {
+        incr widened [widen_pin_tapers $net $trunk_layers]
+    }
+}
+set check_report $::env(STAGE_OUT).check_drc.rpt
+drt::check_drc -output_file $check_report
+set violations [router_violations $check_report]
+set antenna_violations [check_antennas]
+
+set stream [open $::env(STAGE_OUT).rpt w]
+puts $stream [format "%-24s %12d" "trunk tapers widened" $widened]
+puts $stream [format "%-24s %12d" "router violations" $violations]
+puts $stream [format "%-24s %12d" "antenna violations" $antenna_violations]
+puts $stream [format "%-24s %12d" "antenna rounds" $antenna_rounds]
+close $stream
+
+save_stage
+
+if {$violations > 0 || $antenna_violations > 0} {
+    fail "the routes hold $violations router violations and $antenna_violations antenna violations"
+}
