@@ -89,7 +89,53 @@ $(addprefix function-,$(LEVELS)): function-%:
 tables-check:
 	python3 scripts/gen_tables.py --check
 
-# The partition is signed off before the top, which reads its views
+# ============================================================================
+# Sign-off of every level from a clean checkout
+# ============================================================================
+# The partition is signed off before the top, whose levels check reads the
+# partition's report under build/signoff. The project's own checks follow:
+# trunk reports, scan shift through the routed netlists, flat timing and
+# clock, utilization, total IR drop and the sustained figures. Every step
+# runs, and the count of failed steps ends the run.
+SIGNOFF_OUT   ?= $(BUILD)/signoff
+SIGNOFF_STEPS := signoff-beacon_group signoff-fayette_core \
+                 trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
+                 scan-shift-final scan-shift-selftest checks checks-selftest handoff
+
 signoff:
-	signoff run signoff/beacon_group.toml
-	signoff run signoff/fayette_core.toml
+	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+.PHONY: $(addprefix signoff-,$(LEVELS)) scan-shift-final handoff
+signoff-beacon_group: layout-beacon_group
+	signoff run signoff/beacon_group.toml --out $(SIGNOFF_OUT)/beacon_group
+
+signoff-fayette_core: layout-fayette_core
+	signoff run signoff/fayette_core.toml --out $(SIGNOFF_OUT)/fayette_core
+
+# The scan chains through the routed databases, clock trees included
+scan-shift-final:
+	$(MAKE) scan-shift \
+	    SCAN_DB_beacon_group=$(BUILD)/beacon_group/final/14_final.odb \
+	    SCAN_DB_fayette_core=$(BUILD)/fayette_core/final/13_final.odb
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, abstract, timing views, netlists, parasitics and constraints of both
+# levels, gathered from the routed layouts and the sign-off runs
+HANDOFF := $(BUILD)/handoff
+
+handoff: gds-beacon_group gds-fayette_core views-beacon_group views-fayette_core
+	@mkdir -p $(HANDOFF)/beacon_group $(HANDOFF)/fayette_core
+	cp $(BUILD)/beacon_group/final/beacon_group.gds $(BUILD)/beacon_group/final/14_final.v \
+	   $(BUILD)/beacon_group/final/14_final.spef $(BUILD)/beacon_group/views/beacon_group.lef \
+	   $(BUILD)/beacon_group/views/beacon_group_slow.lib $(BUILD)/beacon_group/views/beacon_group_typical.lib \
+	   $(BUILD)/beacon_group/views/beacon_group_fast.lib constraints/beacon_group.func.sdc \
+	   constraints/beacon_group.shift.sdc constraints/common.sdc $(HANDOFF)/beacon_group/
+	cp $(BUILD)/fayette_core/final/fayette_core.gds $(BUILD)/fayette_core/final/13_final.v \
+	   $(BUILD)/fayette_core/final/13_final.spef $(BUILD)/fayette_core/views/fayette_core.lef \
+	   $(BUILD)/fayette_core/views/fayette_core_slow.lib $(BUILD)/fayette_core/views/fayette_core_typical.lib \
+	   $(BUILD)/fayette_core/views/fayette_core_fast.lib constraints/fayette_core.func.sdc \
+	   constraints/fayette_core.shift.sdc constraints/fayette_core.scan.sdc \
+	   constraints/fayette_core.crossings.sdc constraints/common.sdc $(HANDOFF)/fayette_core/
+	cp runs/README.rst $(HANDOFF)/runs.rst

@@ -309,6 +309,26 @@ $(TOP_BUILD)/final/fayette_core.gds: $(TOP_BUILD)/final/13_final.odb $(FLOW_DIR)
 	    --top fayette_core --output $@ > $@.log 2>&1 || { cat $@.log; exit 1; }
 
 gds-fayette_core: $(TOP_BUILD)/final/fayette_core.gds
+
+# Abstract and one timing view for each corner of the routed top, for chip
+# integration; each view is written in a session of its own corner
+define TOP_VIEW
+$(2): $(TOP_BUILD)/final/13_final.odb $(FLOW_DIR)/common/views.tcl $(TOP_COMMON)
+	@mkdir -p $$(@D)
+	@echo "fayette_core: view $(1)"
+	@DESIGN=fayette_core FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 SDC_FILE=$(fayette_core_SDC) EXTRA_LEFS= EXTRA_LIBS= LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
+	 PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR) VIEW_CORNER=$(1) VIEW_FILE=$(2) \
+	 STAGE_IN=$(TOP_BUILD)/final/13_final.odb STAGE_OUT=$$(basename $(2)) SPEF_FILE=$(TOP_BUILD)/final/13_final.spef \
+	 $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/common/views.tcl > $$(basename $(2)).log 2>&1 \
+	 || { tail -n 30 $$(basename $(2)).log; exit 1; }
+endef
+
+$(eval $(call TOP_VIEW,abstract,$(TOP_BUILD)/views/fayette_core.lef))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call TOP_VIEW,$(corner),$(TOP_BUILD)/views/fayette_core_$(corner).lib)))
+
+views-fayette_core: $(TOP_BUILD)/views/fayette_core.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/views/fayette_core_$(corner).lib)
+.PHONY: views-fayette_core
 .PHONY: gds-fayette_core
 
 # ----------------------------------------------------------------------------
