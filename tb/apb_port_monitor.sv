@@ -27,14 +27,14 @@ module apb_port_monitor
     always @(posedge rst_apb_n)
         edges_after_reset = 0;
 
-    // Section 2.3: apb_pready and apb_pslverr come from clk_apb registers, and
+    // Interface section 2.2: apb_pready and apb_pslverr come from clk_apb registers, and
     // a core reset reaches them through a synchronizer.
     always @(apb_pready or apb_pslverr) begin
         if (judging && $realtime != last_edge && $realtime != apb_reset_fall)
             fail($sformatf("apb_pready or apb_pslverr changed between clk_apb edges (%b %b)", apb_pready, apb_pslverr));
     end
 
-    // Section 2.2: no transfer is accepted while the slave is in reset
+    // Interface section 2.1: no transfer is accepted while the slave is in reset
     always @(negedge rst_apb_n) begin
         #0.001;
         if (judging && apb_pready !== 1'b0)

@@ -33,7 +33,7 @@ module dac_monitor
     assign seen       = {dac3_q, dac3_i, dac2_q, dac2_i, dac1_q, dac1_i, dac0_q, dac0_i};
     assign frame_seen = {dac3_frame, dac2_frame, dac1_frame, dac0_frame};
 
-    // Section 2.2: a core reset ends every frame in flight
+    // Interface section 2.1: a core reset ends every frame in flight
     always @(negedge rst_core_n)
         core_reset_applied();
 
@@ -62,7 +62,7 @@ module dac_monitor
         prune_regimes(at_edge);
         due = pulse_due(at_edge, regime_index, frame);
 
-        // Section 8.3: dacN_frame is 1 for the sample's cycle only
+        // Interface section 5.2: dacN_frame is 1 for the sample's cycle only
         if (frame_seen !== {4{due}}) begin
             if (due)
                 fail($sformatf("dacN_frame is %b, the sample of regime %0d frame %0d is due in this cycle (epoch edge %0d)",

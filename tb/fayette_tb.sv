@@ -241,7 +241,7 @@ module fayette_tb;
     endtask
 
     // Stalled: words waiting and host_ready low for a while. Behind a held
-    // command the FIFO alone takes 16 words (section 6.1) before host_ready falls.
+    // command the FIFO alone takes 16 words (interface section 4.1) before host_ready falls.
     task automatic wait_host_stall(longint base, string what);
         int low = 0;
         longint waited = 0;

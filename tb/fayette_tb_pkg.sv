@@ -11,27 +11,27 @@ package fayette_tb_pkg;
     // Sections 1 and 4.1
     localparam int FRAME_CYCLES = 260;
 
-    // Section 8.4: first dacN_frame of an epoch sampled at edge E
+    // Interface section 5.3: first dacN_frame of an epoch sampled at edge E
     localparam int EPOCH_LATENCY = 287;
 
-    // Section 2.2: minimum length of every reset, in ns
+    // Interface section 2.1: minimum length of every reset, in ns
     localparam real RESET_MIN_NS = 200.0;
 
-    // Section 2.2: host_ready falls within three clk_host cycles of rst_core_n
+    // Interface section 2.1: host_ready falls within three clk_host cycles of rst_core_n
     localparam int HOST_READY_FALL_CYCLES = 3;
 
-    // Section 2.2: every reset is released through two synchronizer stages
+    // Interface section 2.1: every reset is released through two synchronizer stages
     localparam int SYNC_STAGES = 2;
 
-    // Section 6.1
+    // Interface section 4.1
     localparam int FIFO_WORDS = 16;
 
-    // Section 2.1
+    // Specification section 2.1
     localparam real CORE_PERIOD_NS = 7.512;
     localparam real HOST_PERIOD_NS = 10.0;
     localparam real APB_PERIOD_NS  = 20.0;
 
-    // Section 9
+    // Interface section 6
     localparam logic [31:0] ID_VALUE           = 32'h4642_5347;
     localparam logic [11:0] ADDR_ID            = 12'h000;
     localparam logic [11:0] ADDR_STATUS        = 12'h004;
@@ -45,7 +45,7 @@ package fayette_tb_pkg;
     localparam int STATUS_BANK    = 2;
     localparam int STATUS_HOLDING = 3;
 
-    // Section 6.2
+    // Interface section 4.2
     localparam logic [3:0] OPCODE_WRITE    = 4'd1;
     localparam logic [3:0] OPCODE_ARM      = 4'd2;
     localparam logic [2:0] TARGET_MESSAGE  = 3'd3;

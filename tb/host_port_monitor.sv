@@ -41,14 +41,14 @@ module host_port_monitor
     always @(posedge rst_host_n)
         edges_after_host_reset = 0;
 
-    // Section 2.3: host_ready comes from a clk_host register that only
+    // Interface section 2.2: host_ready comes from a clk_host register that only
     // rst_host_n clears asynchronously.
     always @(host_ready) begin
         if (judging && $realtime != last_edge && $realtime != host_reset_fall)
             fail($sformatf("host_ready changed to %b between clk_host edges", host_ready));
     end
 
-    // Section 2.2: host_ready falls at once with rst_host_n
+    // Interface section 2.1: host_ready falls at once with rst_host_n
     always @(negedge rst_host_n) begin
         #0.001;
         if (judging && host_ready !== 1'b0)
