@@ -457,3 +457,12 @@ The sustained testbench run prints ``FIGURE frame_cycles``, ``FIGURE
 active_paths``, ``FIGURE epoch_latency_cycles`` and ``FIGURE
 epoch_latency_spread_cycles``, which the top's limits hold to 260, 512,
 290 and 0.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit ``cb2ff55``. By then every run of the bench
+passed, coverage stood at 100% of lines and 99% of branches at both
+levels, and both levels had reached GDS. Every later change of the RTL
+names, in its commit, the sign-off report, review finding or failing test
+that calls for it.
