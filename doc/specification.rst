@@ -461,8 +461,8 @@ epoch_latency_spread_cycles``, which the top's limits hold to 260, 512,
 11 RTL freeze
 =============
 
-The RTL is frozen at commit ``cb2ff55``. By then every run of the bench
-passed, coverage stood at 100% of lines and 99% of branches at both
-levels, and both levels had reached GDS. Every later change of the RTL
-names, in its commit, the sign-off report, review finding or failing test
-that calls for it.
+The RTL is frozen at commit ``cb2ff55``. That RTL passes every run of
+the bench with 100% of lines and 99% of branches covered at both levels,
+and it is the RTL of both routed levels and of their sign-off runs. Every
+later change of the RTL names, in its commit, the sign-off report, review
+finding or failing test that calls for it.
