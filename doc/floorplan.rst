@@ -647,7 +647,12 @@ The trunk report lists every segment of the top's 8 trunk nets and of the
 partition's 2 in each instance, with its layer and width. A segment below
 Metal4 that starts at a via of its net and is no longer than the layer's
 minimum area needs at its width is the landing of a via stack, and is
-listed as such. The present top fails on one segment, a Metal3 offset of
-0.44 um between the stacked vias where the north spine enters the feed
-buffer of ``u_group3``. At the trunk's width the layer's minimum area
-needs 0.36 um.
+listed as such. Every segment of the present top passes. The tree's root
+net of a clock gate takes the Metal4 track over the input of the feed
+buffer of ``u_group3``, so the north spine comes down one track west of it
+and its via stack jogged 0.44 um on Metal3, more than the 0.36 um that the
+layer's minimum area needs at the trunk's width. That feed buffer now
+stands one site west of the column (``feed_site_offsets``), which puts its
+input under the spine and leaves a landing of 0.20 um. Moving every feed
+buffer, or keeping other cells out of the column, moved the jog to another
+trunk buffer instead.

@@ -27,6 +27,13 @@ set partition_cell          beacon_group
 set partition_instances     {u_group0 u_group1 u_group2 u_group3}
 set macro_halo              10.0
 
+# Feed buffers moved off the trunk column, in sites (west is negative). The
+# tree of a clock gate takes the Metal4 track over the input of the u_group3
+# feed, so the north spine comes down one track west of it. One site west
+# puts the input under the spine, and its via stack then lands on Metal3
+# within the layer's minimum area.
+set feed_site_offsets       {u_group3 -1}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
