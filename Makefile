@@ -106,10 +106,10 @@ signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 .PHONY: $(addprefix signoff-,$(LEVELS)) scan-shift-final handoff
-signoff-beacon_group: layout-beacon_group
+signoff-beacon_group: gds-beacon_group views-beacon_group
 	signoff run signoff/beacon_group.toml --out $(SIGNOFF_OUT)/beacon_group
 
-signoff-fayette_core: layout-fayette_core
+signoff-fayette_core: gds-fayette_core
 	signoff run signoff/fayette_core.toml --out $(SIGNOFF_OUT)/fayette_core
 
 # The scan chains through the routed databases, clock trees included
