@@ -610,8 +610,11 @@ and frees ``test_mode`` as well as ``scan_en`` from their case analysis,
 because ``test_mode`` drives the reset bypass muxes across the west strip.
 Plain fill cells go in before detailed routing, and antenna repair runs
 again after it until ``check_antennas`` is clean. The following table
-gives the figures of each stage, with estimated wires before the final
-stage and extracted ones in it.
+gives the figures of each stage of run 009, with estimated wires before
+the final stage and extracted ones in it. After the feed buffer of
+``u_group3`` moved one site west (section 12.5), the extracted figures
+read +1.646 ns setup at the slow corner and +0.047 ns hold at the fast
+corner, with 29,644 placed cells.
 
 ========================== ========== ========== ========== ========== ==========
 Figure                     After the  After      Global     Detailed   Extracted

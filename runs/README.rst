@@ -34,4 +34,5 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     sign-off
 009   fayette_core  routed,          +1.343     0           +0.056 4,009      0     513,760      009_top_first_signoff.rst
                     sign-off OPEN
+010   fayette_core  sign-off PASS    +1.500     0           +0.026 -          0     513,421      010_top_signoff_pass.rst
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================
