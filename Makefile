@@ -63,6 +63,9 @@ $(addprefix early-,$(LEVELS)): early-%:
 early-beacon_group: $(patsubst %.def,%.odb,$(beacon_group_EARLY))
 early-fayette_core: $(patsubst %.def,%.odb,$(fayette_core_EARLY))
 
+# The top's configuration names the partition's views and GDS for every corner
+early-fayette_core: views-beacon_group gds-beacon_group
+
 # ============================================================================
 # Continuous integration and sign-off
 # ============================================================================
