@@ -35,4 +35,6 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
 009   fayette_core  routed,          +1.343     0           +0.056 4,009      0     513,760      009_top_first_signoff.rst
                     sign-off OPEN
 010   fayette_core  sign-off PASS    +1.500     0           +0.026 -          0     513,421      010_top_signoff_pass.rst
+011   both          clean rebuild,   +0.958,    0           +0.044 -          0     -            011_clean_rebuild.rst
+                    sign-off PASS    +1.500                 +0.026
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

@@ -16,7 +16,8 @@ Both levels are routed, streamed and signed off: the whole run of the
 sign-off command gives SIGNOFF PASS for `beacon_group` (run 007) and for
 `fayette_core` (run 010), and the project's own checks pass (trunk report,
 scan shift through every chain, flat timing and clock, utilization, total
-IR drop, sustained figures). The pending list `signoff/pending` is empty.
+IR drop, sustained figures). The pending list `signoff/pending` is empty, and `make signoff` on a
+clean checkout of `65ac63d` repeated all of it (run 011).
 The RTL is frozen at commit `cb2ff55` (see the specification, section
 11). Figures below come from runs 007 and 010 and the flat checks on the
 same layouts; `runs/README.rst` lists every run. The tool-specific notes
