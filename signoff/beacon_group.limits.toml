@@ -36,3 +36,9 @@ uncertainty_ns = [0.05, 0.2254]
 # Signals on Metal1 to Metal5; the partition's supply ends on TopMetal1
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline from RTL freeze: the core holds the macros and the synthesized cells at
+# 52% utilization, and the die adds its margins
+[[goal]]
+figure = "die_area_um2"
+max = 1080000

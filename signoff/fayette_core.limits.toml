@@ -119,3 +119,9 @@ max = 290
 [[goal]]
 figure = "bench_epoch_latency_spread_cycles"
 max = 0
+
+# Outline from RTL freeze: four partitions at 52%, their channels, and the two
+# strips sized from their cells and widened until global routing has no overflow
+[[goal]]
+figure = "die_area_um2"
+max = 5900000
