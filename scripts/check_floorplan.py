@@ -417,13 +417,28 @@ def check_utilization(report, design, floorplan, masters, settings):
     placed = (cell_area(design, masters, True) + cell_area(design, masters, False)) / core_area
     if placed > ceiling:
         failures.append(f"placed utilization {placed:.1%} over {ceiling:.0%}")
-    width = core[2] - core[0]
-    wanted = setting(settings, "core_width", float)
-    if not wanted <= width < wanted + settings["site_size"][0]:
-        failures.append(f"core width {width:.2f} um, wanted {wanted:.2f} um")
     report.line("utilization", failures,
                 f"floorplan {start:.2%} (target {target:.0%} +/- {tolerance:.0%}), placed {placed:.1%} "
-                f"(at most {ceiling:.0%}), core {width:.2f} x {core[3] - core[1]:.2f} um")
+                f"(at most {ceiling:.0%})")
+
+
+def check_aspect(report, design, settings):
+    core = core_box(design, settings)
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    target = setting(settings, "core_aspect", float)
+    low = setting(settings, "core_aspect_min", float)
+    high = setting(settings, "core_aspect_max", float)
+    failures = []
+    aspect = width / height
+    if not low <= aspect <= high:
+        failures.append(f"core {width:.2f} x {height:.2f} um is {aspect:.2f}:1, outside {low:g} to {high:g}")
+    if width <= height:
+        failures.append(f"core {width:.2f} x {height:.2f} um is not wider than tall")
+    if not low <= target <= high:
+        failures.append(f"target aspect {target:g} lies outside {low:g} to {high:g}")
+    report.line("aspect", failures,
+                f"core {width:.2f} x {height:.2f} um, {aspect:.2f}:1 (target {target:g}, {low:g} to {high:g})")
 
 
 def macros_of(design, masters):
@@ -431,43 +446,91 @@ def macros_of(design, masters):
             if masters[component["master"]].kind == "BLOCK"]
 
 
+ROW_ORIENTATIONS = {"R0": "N", "MX": "FS"}
+
+
+def middle_macro(design, masters, settings):
+    patterns = setting(settings, "middle_macros", list)
+    found = [name for name in macros_of(design, masters) if glob_match(name, patterns[:1])]
+    return found[0] if len(found) == 1 else None
+
+
 def check_macro_rows(report, design, masters, settings):
     core = core_box(design, settings)
+    halo = setting(settings, "macro_halo", float)
+    row_height = settings["site_size"][1]
+    track_pitch = setting(settings, "track_pitch_x", float)
+    middle_orientation = setting(settings, "middle_orientation")
+    if middle_orientation not in ROW_ORIENTATIONS:
+        raise InputError(f"middle_orientation {middle_orientation} is neither R0 nor MX")
+    rows = [("north", setting(settings, "north_macros", list), "N"),
+            ("middle", setting(settings, "middle_macros", list), ROW_ORIENTATIONS[middle_orientation]),
+            ("south", setting(settings, "south_macros", list), "FS")]
+
+    # Grids in database units
+    origin_x = round(core[0] * design.units)
+    origin_y = round(core[1] * design.units)
+    row_step = round(row_height * design.units)
+    track_step = round(track_pitch * design.units)
+
     failures = []
     macros = macros_of(design, masters)
-    rows = [("north", setting(settings, "north_macros", list), "N", core[3]),
-            ("south", setting(settings, "south_macros", list), "FS", core[1])]
-    assigned = set()
-    for row, patterns, orient, edge in rows:
+    entries = {name: 0 for name in macros}
+    for row, patterns, orient in rows:
         boxes = []
         for pattern in patterns:
             found = [name for name in macros if glob_match(name, [pattern])]
+            for name in found:
+                entries[name] += 1
             if len(found) != 1:
                 failures.append(f"{row} row entry {pattern} matches {len(found)} macros")
                 continue
             name = found[0]
-            assigned.add(name)
             component = design.components[name]
             if component["status"] not in ("FIXED", "FIRM", "PLACED"):
                 failures.append(f"{name} is not placed")
                 continue
             if component["orient"] != orient:
                 failures.append(f"{name} in the {row} row is {component['orient']}, not {orient}")
-            outline = box(design, name, masters)
-            flush = outline[3] if row == "north" else outline[1]
-            if abs(flush - edge) > 0.001:
-                failures.append(f"{name} is {abs(flush - edge):.2f} um off the {row} core edge")
-            boxes.append((name, outline))
-        if boxes:
-            if abs(boxes[0][1][0] - core[0]) > 0.001 or abs(boxes[-1][1][2] - core[2]) > 0.001:
-                failures.append(f"the {row} row is not flush with the west and east core edges")
-            for (left, a), (right, b) in zip(boxes, boxes[1:]):
-                if b[0] - a[2] < 2 * setting(settings, "macro_halo", float) - 0.001:
-                    failures.append(f"{left} and {right} are {b[0] - a[2]:.2f} um apart, under two halos")
-    for name in macros:
-        if name not in assigned:
-            failures.append(f"macro {name} belongs to no row")
-    report.line("macro_rows", failures, f"{len(macros)} macros, north row N, south row FS, flush with the core")
+            if (component["y"] - origin_y) % row_step:
+                failures.append(f"{name} at y {component['y'] / design.units:.3f} um is off the row grid")
+            if (component["x"] - origin_x) % track_step:
+                failures.append(f"{name} at x {component['x'] / design.units:.3f} um is off the Metal2 tracks")
+            boxes.append((name, box(design, name, masters)))
+        if not boxes:
+            continue
+
+        # West and east ends, and the gaps between
+        first, west = boxes[0]
+        if abs(west[0] - core[0]) > 0.001:
+            failures.append(f"{first}, first in the {row} row, is {west[0] - core[0]:.2f} um off the west core edge")
+        last, east = boxes[-1]
+        if len(boxes) > 1 and abs(east[2] - core[2]) > 0.001:
+            failures.append(f"{last}, last in the {row} row, is {core[2] - east[2]:.2f} um off the east core edge")
+        for (left, a), (right, b) in zip(boxes, boxes[1:]):
+            if b[0] - a[2] < 2 * halo - 0.001:
+                failures.append(f"{left} and {right} are {b[0] - a[2]:.2f} um apart, under two halos")
+
+        # Height of the row in the core
+        for name, outline in boxes:
+            if row == "north":
+                gap = core[3] - outline[3]
+                if not -0.001 < gap < row_height - 0.001:
+                    failures.append(f"{name} ends {gap:.2f} um below the north core edge, not within one row")
+            elif row == "south":
+                if abs(outline[1] - core[1]) > 0.001:
+                    failures.append(f"{name} is {outline[1] - core[1]:.2f} um off the south core edge")
+            else:
+                offset = (outline[1] + outline[3]) / 2 - (core[1] + core[3]) / 2
+                if abs(offset) > row_height + 0.001:
+                    failures.append(f"{name} is {offset:.2f} um off the middle of the core, over one row")
+
+    for name, count in entries.items():
+        if count != 1:
+            failures.append(f"macro {name} is in {count} rows, not one")
+    report.line("macro_rows", failures,
+                f"{len(macros)} macros on the row and track grids, north row N at the north edge, middle row "
+                f"{ROW_ORIENTATIONS[middle_orientation]} centred, south row FS at the south edge, rows flush west and east")
 
 
 def check_keepouts(report, design, masters, settings):
@@ -502,9 +565,8 @@ ORIENT_TRANSFORMS = {
 }
 
 
-def pin_side(design, pin):
-    die = design.die
-    sides = set()
+def pin_rects(pin):
+    rects = []
     for port in pin["ports"]:
         if port["place"] is None:
             continue
@@ -513,20 +575,25 @@ def pin_side(design, pin):
             raise InputError(f"unknown pin orientation {orient}")
         for layer, x0, y0, x1, y1 in port["layers"]:
             corners = [ORIENT_TRANSFORMS[orient](a, b) for a, b in ((x0, y0), (x1, y1))]
-            left = x + min(corner[0] for corner in corners)
-            right = x + max(corner[0] for corner in corners)
-            bottom = y + min(corner[1] for corner in corners)
-            top = y + max(corner[1] for corner in corners)
-            if left <= die[0]:
-                sides.add("west")
-            elif right >= die[2]:
-                sides.add("east")
-            elif bottom <= die[1]:
-                sides.add("south")
-            elif top >= die[3]:
-                sides.add("north")
-            else:
-                sides.add("inside")
+            rects.append((x + min(corner[0] for corner in corners), y + min(corner[1] for corner in corners),
+                          x + max(corner[0] for corner in corners), y + max(corner[1] for corner in corners)))
+    return rects
+
+
+def pin_side(design, pin):
+    die = design.die
+    sides = set()
+    for left, bottom, right, top in pin_rects(pin):
+        if left <= die[0]:
+            sides.add("west")
+        elif right >= die[2]:
+            sides.add("east")
+        elif bottom <= die[1]:
+            sides.add("south")
+        elif top >= die[3]:
+            sides.add("north")
+        else:
+            sides.add("inside")
     return sides
 
 
@@ -534,10 +601,23 @@ def pin_layers(pin):
     return {layer for port in pin["ports"] for layer, *rest in port["layers"]}
 
 
-def check_pins(report, design, settings):
+def check_pins(report, design, masters, settings):
     west_outputs = settings.get("west_outputs", [])
     clock = setting(settings, "clock_port")
     failures = []
+
+    # Halo lines of the middle macro, which only the clock pin may face
+    facing = None
+    if setting(settings, "level") == "partition":
+        halo = setting(settings, "macro_halo", float)
+        middle = middle_macro(design, masters, settings)
+        if middle is None:
+            failures.append("no single middle macro for the pins to keep clear of")
+        else:
+            outline = box(design, middle, masters)
+            facing = (outline[1], outline[3])
+            lines = [round((outline[1] - halo) * design.units), round((outline[3] + halo) * design.units)]
+
     counts = {"west": 0, "east": 0}
     for name, pin in design.pins.items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -549,17 +629,28 @@ def check_pins(report, design, settings):
             wanted = "east"
         if sides != {wanted}:
             failures.append(f"{pin['direction'].lower()} {name} is on the {' and '.join(sorted(sides)) or 'no'} edge, not {wanted}")
-        else:
-            counts[wanted] += 1
+            continue
+        counts[wanted] += 1
+        if facing and wanted == "west" and name != clock:
+            if any(bottom < lines[1] and top > lines[0] for left, bottom, right, top in pin_rects(pin)):
+                failures.append(f"{pin['direction'].lower()} {name} faces the middle macro {middle}")
+
     if clock not in design.pins:
         failures.append(f"no clock pin {clock}")
     else:
         port = design.pins[clock]["ports"][0]
-        middle = (design.die[1] + design.die[3]) / 2
-        distance = abs(port["place"][1] - middle) / design.units
+        clock_y = port["place"][1] / design.units
+        middle_y = (design.die[1] + design.die[3]) / 2 / design.units
+        distance = abs(clock_y - middle_y)
         if distance > setting(settings, "clock_pin_tolerance", float):
             failures.append(f"{clock} is {distance:.1f} um from the middle of the west edge")
-    report.line("pin_sides", failures, f"{counts['west']} on the west edge, {counts['east']} on the east, {clock} mid-west")
+        if facing and not facing[0] < clock_y < facing[1]:
+            failures.append(f"{clock} at {clock_y:.2f} um does not face the middle macro {middle}")
+
+    summary = f"{counts['west']} on the west edge, {counts['east']} on the east, {clock} mid-west"
+    if facing:
+        summary += f" facing {middle}, no other west pin between its halo lines"
+    report.line("pin_sides", failures, summary)
 
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -804,11 +895,12 @@ def main():
         level = setting(settings, "level")
         check_utilization(report, design, floorplan, masters, settings)
         if level == "partition":
+            check_aspect(report, design, settings)
             check_macro_rows(report, design, masters, settings)
         else:
             check_partitions(report, design, masters, settings)
         check_keepouts(report, design, masters, settings)
-        check_pins(report, design, settings)
+        check_pins(report, design, masters, settings)
         check_layers(report, design, settings)
         check_scan(report, design, masters, settings)
     except (InputError, KeyError, ValueError, IndexError) as error:

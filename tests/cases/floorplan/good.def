@@ -1,19 +1,19 @@
 # ============================================================================
-# good.def : small partition that meets every floorplan target
+# good.def : small three-row partition that meets every floorplan target
 # ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN beacon_group ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 1728000 430920 ) ;
-ROW ROW_0 CoreSite 3840 142560 N DO 3584 BY 1 STEP 480 0 ;
+DIEAREA ( 0 0 ) ( 1459680 733320 ) ;
+ROW ROW_39 CoreSite 3840 151200 N DO 3025 BY 1 STEP 480 0 ;
 COMPONENTS 11 ;
-    - u_state0 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 3840 308360 ) N ;
-    - u_state1 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 939680 308360 ) N ;
+    - u_state0 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 3840 608580 ) N ;
+    - u_message RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1039200 608580 ) N ;
+    - u_state1 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 3840 306180 ) N ;
     - u_state2 RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 3840 3780 ) FS ;
-    - u_schedule RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 839600 3780 ) FS ;
-    - u_message RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1307520 3780 ) FS ;
+    - u_schedule RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1039200 3780 ) FS ;
     - u_gate sg13g2_slgcp_1 + PLACED ( 400000 151200 ) N ;
     - f0 sg13g2_sdfrbp_1 + PLACED ( 420000 151200 ) N ;
     - f1 sg13g2_sdfrbp_1 + PLACED ( 440000 151200 ) N ;
@@ -24,16 +24,16 @@ END COMPONENTS
 PINS 9 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
-        + LAYER TopMetal1 ( -2000 -211680 ) ( 2000 211680 )
-        + FIXED ( 100000 215460 ) N ;
+        + LAYER TopMetal1 ( -2000 -362880 ) ( 2000 362880 )
+        + FIXED ( 100000 366660 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
       + PORT
-        + LAYER TopMetal1 ( -2000 -211680 ) ( 2000 211680 )
-        + FIXED ( 140000 215460 ) N ;
+        + LAYER TopMetal1 ( -2000 -362880 ) ( 2000 362880 )
+        + FIXED ( 140000 366660 ) N ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal5 ( -1000 -200 ) ( 1000 200 )
-        + FIXED ( 1000 215460 ) N ;
+        + FIXED ( 1000 364980 ) N ;
     - rst_core_n + NET rst_core_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
@@ -45,19 +45,19 @@ PINS 9 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 202020 ) N ;
+        + PLACED ( 360 500220 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 360 202860 ) N ;
+        + PLACED ( 360 501060 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 1727640 202020 ) N ;
+        + PLACED ( 1459320 202020 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
-        + PLACED ( 1727640 202860 ) N ;
+        + PLACED ( 1459320 202860 ) N ;
 END PINS
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER ;
