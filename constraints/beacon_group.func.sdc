@@ -31,6 +31,14 @@ set core_clock [at_mean_arrival clk_core]
 set_input_delay  {*}$core_clock -max 3.6 [all_inputs -no_clocks]
 set_input_delay  {*}$core_clock -min 0.0 [all_inputs -no_clocks]
 
+# Layout repairs hold at the data inputs to a margin beyond the budget, which
+# it sets as input_hold_margin, because the tree reaches the west-edge input
+# registers after the mean arrival. Sign-off reads the budget itself.
+if {![info exists ::input_hold_margin]} {
+    set ::input_hold_margin 0.0
+}
+set_input_delay  {*}$core_clock -min [expr {-$::input_hold_margin}] [get_ports {hw_* frame_*}]
+
 # East edge outputs
 set_output_delay {*}$core_clock -max 3.6 [all_outputs]
 set_output_delay {*}$core_clock -min 0.0 [all_outputs]

@@ -7,17 +7,23 @@ set level                   partition
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_width              1720.0
+set core_aspect             2.0
+set core_aspect_min         1.8
+set core_aspect_max         2.2
 set core_margin             3.78
 set utilization             0.52
 set utilization_tolerance   0.01
 set placed_utilization_max  0.62
 
-# Macro rows, listed west to east
+# Macro rows, listed west to east. The message macro shares the north band
+# with word 0, whose code phase gives the message address. Word 1 faces the
+# south band with word 2, because its phase step takes word 2's acceleration.
 set macro_masters           {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set macro_halo              20.0
-set north_macros            {g_state*0*.u_sram.* g_state*1*.u_sram.*}
-set south_macros            {g_state*2*.u_sram.* u_schedule_sram.* u_message_sram.*}
+set north_macros            {g_state*0*.u_sram.* u_message_sram.*}
+set middle_macros           {g_state*1*.u_sram.*}
+set middle_orientation      R0
+set south_macros            {g_state*2*.u_sram.* u_schedule_sram.*}
 
 # Units of the data flow, west to east, for the placement report
 set data_flow_units         {u_sequencer u_stepper u_chip_generator u_interpolator u_rotator u_gain u_accumulators}

@@ -68,9 +68,16 @@ proc corner_figures {corners stream} {
 # The memories' address and mask hold times reach 1.05 ns at the slow corner
 # and their views are the least trusted part of the path, so their inputs
 # are repaired to 0.1 ns beyond the hold uncertainty of the constraints.
+# Repair also holds the data inputs to a 0.2 ns margin, which the
+# constraints read as input_hold_margin. Their budget counts from the mean
+# clock arrival, the tree reaches the west edge about 0.2 ns after it, and
+# that gap grew by 0.15 ns from estimated to extracted wires.
 proc set_macro_hold_margin {} {
     set macro_hold_margin 0.10
     set hold_uncertainty 0.05
+    set ::input_hold_margin 0.20
+    read_built_constraints
+
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -109,9 +116,10 @@ proc cell_figures {stream} {
 # Design-rule repair with the scan enable free. The case analysis of either
 # mode holds scan_en constant, which hides its tree from repair, while
 # sign-off still holds that tree to the slew limit. The slew margin covers
-# the step from estimated to extracted wires.
+# the step from estimated wires to sign-off's extraction, which took a
+# 1.1 mm scan enable net round the middle macro from 0.64 to 0.79 ns.
 proc repair_design_rules {} {
-    set slew_margin 15
+    set slew_margin 30
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin
     read_built_constraints

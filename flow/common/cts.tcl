@@ -37,6 +37,9 @@ while {[llength $nets] > 0} {
                 continue
             }
             set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
             if {[is_buffer $inst]} {
                 lappend buffers $inst
             } else {
