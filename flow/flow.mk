@@ -175,7 +175,8 @@ $(eval $(call LATE_STAGE,beacon_group,cts,10,cts,$(FLOW_DIR)/common/cts.tcl,$(PA
 $(eval $(call LATE_STAGE,beacon_group,cts_repair,11,cts,$(FLOW_DIR)/common/cts_repair.tcl,$(PARTITION_BUILD)/cts/10_cts.odb))
 $(eval $(call LATE_STAGE,beacon_group,global_route,12,route,$(FLOW_DIR)/common/global_route.tcl,$(PARTITION_BUILD)/cts/11_cts_repair.odb))
 $(eval $(call LATE_STAGE,beacon_group,detail_route,13,route,$(FLOW_DIR)/common/detail_route.tcl,$(PARTITION_BUILD)/route/12_global_route.odb))
-$(eval $(call LATE_STAGE,beacon_group,final,14,final,$(FLOW_DIR)/common/final.tcl,$(PARTITION_BUILD)/route/13_detail_route.odb))
+$(eval $(call LATE_STAGE,beacon_group,eco,13_1,route,$(FLOW_DIR)/common/eco.tcl,$(PARTITION_BUILD)/route/13_detail_route.odb))
+$(eval $(call LATE_STAGE,beacon_group,final,14,final,$(FLOW_DIR)/common/final.tcl,$(PARTITION_BUILD)/route/13_1_eco.odb))
 
 # ----------------------------------------------------------------------------
 # Hand-off: GDS, abstract and one timing view for each corner
@@ -289,10 +290,11 @@ $(1)-fayette_core: $(TOP_BUILD)/$(3)/$(2)_$(1).odb
 endef
 
 $(eval $(call TOP_STAGE,trunk,9,cts,$(FLOW_DIR)/fayette_core/trunk.tcl,$(TOP_BUILD)/place/8_detail_place.odb))
-$(eval $(call TOP_STAGE,cts_repair,10,cts,$(FLOW_DIR)/fayette_core/cts_repair.tcl,$(TOP_BUILD)/cts/9_trunk.odb))
-$(eval $(call TOP_STAGE,global_route,11,route,$(FLOW_DIR)/fayette_core/global_route.tcl,$(TOP_BUILD)/cts/10_cts_repair.odb))
+$(eval $(call TOP_STAGE,cts_repair,10,cts,$(FLOW_DIR)/common/cts_repair.tcl,$(TOP_BUILD)/cts/9_trunk.odb))
+$(eval $(call TOP_STAGE,global_route,11,route,$(FLOW_DIR)/common/global_route.tcl,$(TOP_BUILD)/cts/10_cts_repair.odb))
 $(eval $(call TOP_STAGE,detail_route,12,route,$(FLOW_DIR)/fayette_core/detail_route.tcl,$(TOP_BUILD)/route/11_global_route.odb))
-$(eval $(call TOP_STAGE,final,13,final,$(FLOW_DIR)/fayette_core/final.tcl,$(TOP_BUILD)/route/12_detail_route.odb))
+$(eval $(call TOP_STAGE,eco,12_1,route,$(FLOW_DIR)/common/eco.tcl,$(TOP_BUILD)/route/12_detail_route.odb))
+$(eval $(call TOP_STAGE,final,13,final,$(FLOW_DIR)/common/final.tcl,$(TOP_BUILD)/route/12_1_eco.odb))
 
 # ----------------------------------------------------------------------------
 # GDS of the top with the routed partition's layout

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_flat_timing.py : flat slack of both levels by mode and corner
+# check_flat_timing.py : flat slack by mode, corner and path group
 # ============================================================================
 
 import argparse
@@ -9,7 +9,7 @@ import sys
 
 from check_lines import Figures, InputError, Report, check_annotation, number
 
-KEYS = ("annotation", "unannotated", "partial", "slack", "boundary")
+KEYS = ("annotation", "unannotated", "partial", "slack", "group")
 
 
 def slack_text(slack):
@@ -31,40 +31,56 @@ def check_slack(report, session, figures):
             report.item(f"{session} {side}", False, "no timed path")
         else:
             report.item(f"{session} {side}", slack >= 0, slack_text(slack))
+    return found
 
 
-def check_boundary(report, session, figures, patterns):
+# Paths between the levels, inside the partitions and inside the top
+GROUPS = ("between", "partitions", "top")
+
+
+def check_groups(report, session, figures, between_hold_min, worst):
     found = {}
-    for index, words in figures.get("boundary"):
-        if len(words) not in (3, 5) or words[0] not in ("setup", "hold"):
-            raise InputError(f"{figures.where(index)}: unparsed boundary line")
+    for index, words in figures.get("group"):
+        if len(words) not in (3, 5) or words[0] not in ("setup", "hold") or words[1] not in GROUPS:
+            raise InputError(f"{figures.where(index)}: unparsed group line")
         key = (words[1], words[0])
         if key in found:
             raise InputError(f"{figures.where(index)}: {words[1]} {words[0]} given twice")
         if len(words) == 3:
             if words[2] != "none":
-                raise InputError(f"{figures.where(index)}: unparsed boundary line")
+                raise InputError(f"{figures.where(index)}: unparsed group line")
             found[key] = None
         else:
             found[key] = (number(words[2], figures.where(index)), words[3], words[4])
 
-    for pattern in patterns:
-        for side in ("setup", "hold"):
-            name = f"{session} {side} {pattern}"
-            if (pattern, side) not in found:
-                raise InputError(f"{figures.path}: no {side} path through {pattern}")
-            path = found[(pattern, side)]
+    for side in ("setup", "hold"):
+        slacks = []
+        for group in GROUPS:
+            name = f"{session} {side} {group}"
+            if (group, side) not in found:
+                raise InputError(f"{figures.path}: no {side} line for the paths {group}")
+            path = found[(group, side)]
             if path is None:
-                report.item(name, False, "no timed path through these pins")
+                report.item(name, False, "no timed path in this group")
                 continue
             slack, start, end = path
-            report.item(name, slack >= 0, f"{slack_text(slack)}, {start} to {end}")
+            slacks.append(slack)
+            bound = between_hold_min if (group, side) == ("between", "hold") else 0.0
+            text = f"{slack_text(slack)}, {start} to {end}"
+            if bound > 0:
+                text += f" (at least {slack_text(bound)})"
+            report.item(name, slack >= bound, text)
+
+        # The groups together hold every path, so their worst is the session's
+        if slacks and side in worst and abs(min(slacks) - worst[side]) > 0.00005:
+            raise InputError(f"{figures.path}: worst {side} slack {worst[side]:+.4f} lies in no group "
+                             f"(worst of the groups {min(slacks):+.4f})")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--boundary", action="append", default=[],
-                        help="pin pattern between the levels whose paths are reported")
+    parser.add_argument("--between-hold-min", type=float, required=True,
+                        help="least hold slack in ns on the paths between the levels")
     parser.add_argument("figures", nargs="+", help="figures file of one mode and corner, MODE_CORNER.fig")
     options = parser.parse_args()
 
@@ -82,8 +98,8 @@ def main():
             report.note(f"{session} parasitics", f"{inputs.get('partition_spef')} in each partition, "
                                                  f"{inputs.get('top_spef')} at the top")
             check_annotation(report, f"{session} annotation", figures)
-            check_slack(report, session, figures)
-            check_boundary(report, session, figures, options.boundary)
+            worst = check_slack(report, session, figures)
+            check_groups(report, session, figures, options.between_hold_min, worst)
         except InputError as error:
             report.item(f"{session} inputs", False, str(error))
     return report.finish()

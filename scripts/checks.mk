@@ -51,7 +51,6 @@ FLAT_TOP_SPEF_fast ?= $(TOP_SIGNOFF)/parasitics/$(CORNER_fast).spef
 
 FLAT_TOP_DESIGN ?= fayette_core
 FLAT_PARTITIONS ?= u_group0 u_group1 u_group2 u_group3
-FLAT_BOUNDARY   ?= u_group*/psum_data* u_group*/hw_*
 FLAT_SDC_func   ?= constraints/fayette_core.func.sdc
 FLAT_SDC_shift  ?= constraints/fayette_core.shift.sdc
 
@@ -105,7 +104,7 @@ define flat_session
  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) \
  PARTITION_INSTANCES="$(FLAT_PARTITIONS)" \
  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) SDC_FILE=$(FLAT_SDC_$(1)) \
- BOUNDARY_PINS="$(FLAT_BOUNDARY)" CLOCK_NAME=clk_core FIGURES=$(4).fig PATH_REPORT=$(4).rpt \
+ CLOCK_NAME=clk_core FIGURES=$(4).fig PATH_REPORT=$(4).rpt \
  $(PNR_TOOL) -exit -no_init $(3) > $(4).log 2>&1 \
  || echo "$(notdir $(4)): the session stopped, see $(4).log"
 endef
@@ -121,8 +120,12 @@ $(FLAT_TIMING_DIR)/%.fig: checks-always $(FLAT_TOP_INPUTS)
 	$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),\
 	    flow/checks/flat_timing.tcl,$(basename $@))
 
+# Hold on the paths between the levels keeps the margin that the top's repair
+# gives them (Fayette-BSG floorplan, section 12.6)
+FLAT_BETWEEN_HOLD_MIN := 0.020
+
 flat-timing: $(FLAT_TIMING_FIGURES)
-	@$(PYTHON) scripts/check_flat_timing.py $(addprefix --boundary ,$(FLAT_BOUNDARY)) $^
+	@$(PYTHON) scripts/check_flat_timing.py --between-hold-min $(FLAT_BETWEEN_HOLD_MIN) $^
 
 # ----------------------------------------------------------------------------
 # Flat clock, insertion delay and skew of clk_core over both levels
@@ -202,7 +205,7 @@ define flat_case
  PARTITION_NETLIST=$(FLAT_CASE)/group_case.v PARTITION_SPEF=$(FLAT_CASE)/group_case.spef \
  PARTITION_INSTANCES="u_group0 u_group1" \
  TOP_NETLIST=$(FLAT_CASE)/core_case.v TOP_SPEF=$(2) SDC_FILE=$(FLAT_CASE)/$(1) \
- BOUNDARY_PINS="$(FLAT_BOUNDARY)" CLOCK_NAME=clk_core FIGURES=$(4).fig PATH_REPORT=$(4).rpt \
+ CLOCK_NAME=clk_core FIGURES=$(4).fig PATH_REPORT=$(4).rpt \
  $(PNR_TOOL) -exit -no_init $(3) > $(4).log 2>&1 \
  || echo "$(notdir $(4)): the session stopped, see $(4).log"
 endef

@@ -45,6 +45,13 @@ set macro_strap_pitch       20.0
 set macro_strap_offset      4.0
 
 # ----------------------------------------------------------------------------
+# Stages after placement
+# ----------------------------------------------------------------------------
+# Corner rules under flow/, and where the diodes before global routing go
+set stage_corners           common/corners.tcl
+set diode_sites             ports
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set scan_chains             {clk_core 4}

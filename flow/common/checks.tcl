@@ -73,6 +73,17 @@ proc check_cells {} {
     }
 }
 
+# Router markers in a report of the router, one a violation
+proc router_violations {report} {
+    if {![file exists $report]} {
+        fail "the router wrote no report of its violations"
+    }
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
 # Port behind a net, through the buffers and inverter pairs that synthesis or
 # repair put on it
 proc driving_port {net} {

@@ -65,19 +65,25 @@ proc corner_figures {corners stream} {
     }
 }
 
+# Hold margins are set as the uncertainty of single clock pins, which takes
+# the place of the clock's own, so each adds to the constraints' figure
+set hold_uncertainty 0.05
+
 # The memories' address and mask hold times reach 1.05 ns at the slow corner
 # and their views are the least trusted part of the path, so their inputs
 # are repaired to 0.1 ns beyond the hold uncertainty of the constraints.
-proc set_macro_hold_margin {} {
+# A level with margins of its own adds them to this procedure.
+proc set_hold_margins {} {
     set macro_hold_margin 0.10
-    set hold_uncertainty 0.05
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] getName] in $::macro_masters} {
             lappend pins [$inst getName]/A_CLK
         }
     }
-    set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] [get_pins $pins]
+    if {[llength $pins] > 0} {
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $macro_hold_margin}] [get_pins $pins]
+    }
 }
 
 # Cell count and area without the memories, fill and antenna diodes
@@ -115,5 +121,5 @@ proc repair_design_rules {} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin
     read_built_constraints
-    set_macro_hold_margin
+    set_hold_margins
 }

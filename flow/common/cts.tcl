@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/$stage_corners
 source $::env(LAYOUT_OPTIONS)
 
 set corners {slow fast}

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/$stage_corners
 
 set corners {slow fast}
 open_corners $corners
@@ -15,7 +15,7 @@ read_built_constraints
 
 set block [ord::get_db_block]
 
-set_macro_hold_margin
+set_hold_margins
 
 # ----------------------------------------------------------------------------
 # Repair

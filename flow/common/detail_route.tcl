@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/$stage_corners
 
 set corners {slow fast}
 open_corners $corners
@@ -30,13 +30,7 @@ check_supply
 set drc_report $::env(STAGE_OUT).drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
-# Router markers left at the end, one a violation in the report
-if {![file exists $drc_report]} {
-    fail "the router wrote no report of its violations"
-}
-set stream [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
+set violations [router_violations $drc_report]
 set antenna_violations [check_antennas]
 
 set stream [open $::env(STAGE_OUT).rpt w]

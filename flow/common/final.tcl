@@ -3,12 +3,19 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/$stage_corners
 
 set corners {slow typical fast}
 open_corners $corners
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+# Every supply pin on its net, a partition's supply pins among them, and each
+# net one grid from its supply pins down
+check_supply
 
 # ----------------------------------------------------------------------------
 # Extraction

@@ -1,9 +1,9 @@
 # ============================================================================
-# global_route.tcl : input diodes, global routes and repair on them
+# global_route.tcl : edge diodes, global routes and repair on them
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
-source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/$stage_corners
 
 set corners {slow fast}
 open_corners $corners
@@ -18,26 +18,72 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Input diodes
+# Edge diodes
 # ----------------------------------------------------------------------------
-# The abstract that the top reads carries no antenna figures, so the top's
-# router cannot see the gates behind the partition's inputs. Each data input
-# gets a diode beside its pin. The clock pin needs none, because its trunk
-# buffer has a large gate and the top reaches it on Metal5.
+# The partition's abstract states no gate behind most of its pins, and the
+# kit's antenna rule counts a driver that only a higher metal joins, so a
+# wire across a partition's edge can break the ratio in the GDS while the
+# router's check passes. The partition puts a diode beside each of its data
+# inputs, and the top one beside each input of a partition and beside each
+# gate that a partition drives. Clock pins need none, because the trunk
+# reaches them on Metal5 from large buffers.
 set diode_cell sg13g2_antennanp
 set diode_master [[ord::get_db] findMaster $diode_cell]
-set diodes 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}
-            || [$bterm getName] eq $clock_port || [$bterm getNet] eq "NULL"} {
-        continue
-    }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set diode [odb::dbInst_create $block $diode_master input_diode_[incr diodes]]
-    [$diode findITerm A] connect [$bterm getNet]
-    $diode setLocation [expr {max([$box xMax], [[$block getCoreArea] xMin])}] [$box yMin]
+
+# Diodes are counted by the prefix of their names
+set diode_counts [dict create]
+proc add_diode {prefix net x y} {
+    dict incr ::diode_counts $prefix
+    set name ${prefix}_diode_[dict get $::diode_counts $prefix]
+    set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
     $diode setPlacementStatus PLACED
 }
+
+switch -- $diode_sites {
+    ports {
+        dict set diode_counts input 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}
+                    || [$bterm getName] eq $clock_port || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            add_diode input [$bterm getNet] [expr {max([$box xMax], [[$block getCoreArea] xMin])}] [$box yMin]
+        }
+    }
+    partitions {
+        dict set diode_counts partition_input 0
+        dict set diode_counts partition_load 0
+        foreach name $partition_instances {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                set type [[$iterm getMTerm] getSigType]
+                if {$net eq "NULL" || $type in {POWER GROUND} || [[$iterm getMTerm] getName] eq $clock_port} {
+                    continue
+                }
+                if {[$iterm isInputSignal]} {
+                    lassign [$iterm getAvgXY] found x y
+                    if {!$found} {
+                        fail "no shape of pin $name/[[$iterm getMTerm] getName]"
+                    }
+                    add_diode partition_input $net $x $y
+                } elseif {[$iterm isOutputSignal]} {
+                    foreach load [$net getITerms] {
+                        if {$load ne $iterm && [$load isInputSignal]} {
+                            add_diode partition_load $net {*}[[$load getInst] getLocation]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    default {
+        fail "diode_sites is $diode_sites, not ports or partitions"
+    }
+}
+
 global_connect
 detailed_placement
 
@@ -47,10 +93,12 @@ detailed_placement
 global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 estimate_parasitics -global_routing
 read_built_constraints
-set_macro_hold_margin
+set_hold_margins
 
 set stream [open $::env(STAGE_OUT).rpt w]
-puts $stream [format "%-24s %12d" "input diodes" $diodes]
+dict for {prefix count} $diode_counts {
+    puts $stream [format "%-24s %12d" "[string map {_ " "} $prefix] diodes" $count]
+}
 puts $stream "\nGlobal routes before repair"
 corner_figures $corners $stream
 

@@ -32,3 +32,11 @@ set signal_layer_max        Metal5
 set layer_adjustments       {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set place_density           0.60
 set port_fanout_max         16
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+# Extracted slack below these at any corner, in ns, sends the routed database
+# through a round of timing repair and incremental routing
+set eco_setup_margin        0.0
+set eco_hold_margin         0.0

@@ -4,14 +4,8 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 
-# A level with corner rules of its own (the top adds its partition's views
-# to each corner) reads them in place of the common ones
-set level_corners $::env(FLOW_DIR)/$::env(DESIGN)/corners.tcl
-if {[file exists $level_corners]} {
-    source $level_corners
-} else {
-    source $::env(FLOW_DIR)/common/corners.tcl
-}
+# The top's corner rules add its partition's views to each corner
+source $::env(FLOW_DIR)/$stage_corners
 
 # One corner alone in the session: with several loaded, every view takes the
 # slow corner's clock-to-output and hides hold misses at the top.

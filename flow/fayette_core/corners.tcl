@@ -66,5 +66,43 @@ proc repair_design_rules {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $::top_slew_margin
     read_built_constraints
-    set_macro_hold_margin
+    set_hold_margins
+}
+
+# ----------------------------------------------------------------------------
+# Hold margin between the levels
+# ----------------------------------------------------------------------------
+# The top sees each partition only through its timing view, and flat timing
+# reads less hold slack between the levels than the top's repair does. A
+# path into a partition ends at a check on the partition's clock pin, and a
+# path out of one at a top register or clock gate that its outputs reach.
+# Those clock pins take the level margin as well, so that repair leaves the
+# paths between the levels that much more hold slack than the rest.
+rename set_hold_margins set_macro_hold_margins
+proc set_hold_margins {} {
+    set_macro_hold_margins
+
+    set pins {}
+    set outputs {}
+    foreach name $::partition_instances {
+        lappend pins [get_pins $name/$::clock_port]
+        foreach pin [get_pins $name/*] {
+            if {[get_property $pin direction] eq "output"} {
+                lappend outputs $pin
+            }
+        }
+    }
+
+    # The top instance, with an empty name, stands for the output ports
+    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
+        if {[get_full_name $cell] eq ""} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::level_hold_margin}] $pins
 }

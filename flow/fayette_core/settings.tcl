@@ -60,6 +60,17 @@ set placement_buffering     0
 # Share of each slew limit kept in hand by design-rule repair, in percent
 set top_slew_margin         50
 
+# Hold margin of the paths between the levels, beyond that of every path, in
+# ns (Fayette-BSG floorplan, section 12.6)
+set level_hold_margin       0.03
+
+# ----------------------------------------------------------------------------
+# Stages after placement
+# ----------------------------------------------------------------------------
+# Corner rules under flow/, and where the diodes before global routing go
+set stage_corners           fayette_core/corners.tcl
+set diode_sites             partitions
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
