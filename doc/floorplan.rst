@@ -446,9 +446,9 @@ that stops before its end.
 Target         Data                                         Fails on
 ============== ============================================ ==========================================
 flat-timing    both final netlists, the top's parasitics,   worst setup or hold slack below 0 in a
-               the partition's in each instance, ``func``   mode and corner, or through
-               and ``shift`` at the slow (maximum RC) and   ``u_group*/psum_data*`` or
-               fast (minimum RC) corners                    ``u_group*/hw_*``, a loaded net without
+               the partition's in each instance, ``func``   mode, corner or path group, hold between
+               and ``shift`` at the slow (maximum RC) and   the levels below +0.020 ns, a group
+               fast (minimum RC) corners                    without a path, a loaded net without
                                                             parasitics
 flat-clock     the same in ``func`` at the slow corner      insertion delay over 5.1 ns or skew over
                                                             0.7 ns (Fayette-BSG specification,
@@ -467,7 +467,13 @@ parasitics that each level's sign-off run extracted. The top's file is read
 before the partition's, because a net that the top's file lacks would
 otherwise lose the partition's part as well and still count as annotated.
 A driver counts as unannotated only if its net reaches an input pin or an
-output port, followed across the partition boundary. The constraints are
+output port, followed across the partition boundary. Each session reports
+the worst setup and hold path of three groups. A path between the levels
+passes through a pin of a partition other than its clock pin. A path
+inside the partitions starts and ends in one partition, and one inside the
+top starts and ends at the top's cells or ports, and neither leaves its
+level on the way. The worst of the three groups must equal the session's
+worst slack, or the session is taken as unparsed. The constraints are
 the top's own, so the port budgets count from the mean clock arrival over
 the registers of both levels, not over the top's registers alone as in the
 top's own sign-off.
@@ -490,18 +496,23 @@ its cases in ``tests/cases/checks``. Two instances of a partition of two
 registers and one memory are timed with complete parasitics, with one top
 net left out, at a clock period that no path meets, and with a parasitics
 file missing. Small figure files and reports give each other item a case
-that must fail on it.
+that must fail on it, among them a hold slack of +0.012 ns between the
+levels, which meets the constraints but not the check.
 
 The following table gives the results on the routed levels, each with the
-parasitics of its own sign-off run. Slack is in ns.
+parasitics of its own sign-off run. The flat-timing figures are those of
+run 012, with the hold margin of section 12.6, and the others those of run
+010. Slack is in ns.
 
 ============== ========================================================= ======
 Target         Figures                                                   Result
 ============== ========================================================= ======
-flat-timing    ``func`` setup +0.585 (slow), hold +0.0002 (fast)         pass
-               ``shift`` setup +1.038 (slow), hold +0.0002 (fast)
-               ``psum_data`` setup +4.992 (slow), hold +0.209 (fast)
-               ``hw_*`` setup +4.474 (slow), hold +0.0003 (fast)
+flat-timing    ``func`` setup +0.837 (slow), hold +0.0161 (fast)         pass
+               ``shift`` setup +1.623 (slow), hold +0.0161 (fast)
+               between the levels: setup +1.790 (slow), hold +0.0495
+               (fast)
+               inside the partitions: setup +0.837, hold +0.0428
+               inside the top: setup +1.179, hold +0.0161
 flat-clock     10,770 sinks, insertion delay 1.788 ns, skew 0.426 ns     pass
 utilization    partition 51.69% at the floorplan and 59.02% routed,      pass
                top 35.30% and 49.65% of the rows
@@ -511,14 +522,16 @@ goals-figures  260 cycles a frame, 512 paths, latency 287 cycles,        pass
                spread 0, from the top's sign-off run
 ============== ========================================================= ======
 
-The worst flat hold slack lies on paths between the levels, from the host
-write registers of the top into the west registers of a partition (for
-example ``hw_data[38]`` of ``u_group1``) at the fast corner. The top's own
-sign-off, which sees the partition through its timing view, reads at least
-0.039 ns of hold slack on every path. Only the flat check shows that no
-margin is left. The output channels keep 0.003 ns of hold slack flat,
-against 0.22 ns in the top's own sign-off, because the mean clock arrival
-of both levels lies later than that of the top's registers alone.
+The worst flat hold slack between the levels lies on the host write paths,
+from the top's scheduler registers into the west registers of a partition
+(``hw_data[38]`` of ``u_group1``) at the fast corner. Before the margin of
+section 12.6 it was +0.0306 ns, which is no more than the 0.03 ns that the
+top's repair keeps on every path in its own timing. The worst flat hold
+slack of all lies inside the top, on the output channels (``dac2_i[14]``).
+It reads +0.0161 ns flat, much less than in the top's own timing, because
+the output budget counts from the mean clock arrival, and that of both
+levels lies later than that of the top's registers alone. Inside the partitions flat hold is +0.0428 ns, against
++0.039 ns in the partition's own final stage and +0.044 ns in its sign-off.
 
 12 Top clock tree, grid and routes
 ==================================
@@ -659,3 +672,63 @@ stands one site west of the column (``feed_site_offsets``), which puts its
 input under the spine and leaves a landing of 0.20 um. Moving every feed
 buffer, or keeping other cells out of the column, moved the jog to another
 trunk buffer instead.
+
+12.6 Hold margin between the levels
+-----------------------------------
+
+The top times each partition through the timing view of the corner, and
+its repair keeps 0.03 ns of hold slack beyond the 0.05 ns hold uncertainty
+on every path. Flat timing of run 010 found the paths between the levels
+with +0.0306 ns at the fast corner, so the difference between the view and
+the flat netlist had used up the whole of that margin on them. The top's
+repair stages therefore give these paths a further 0.03 ns
+(``level_hold_margin``). A path into a partition ends at a check on the
+partition's clock pin, and a path out of one ends at a top register or
+clock gate that a partition output reaches. The hold uncertainty of those
+clock pins is raised from 0.05 to 0.08 ns, which leaves the paths between
+the levels 0.06 ns in the repair's own timing. Of that, 0.02 ns must remain
+flat (the flat check's bound), and the rest covers the difference between
+view and flat netlist and the step from estimated to extracted wires. The
+memories' clock pins keep their own margin of 0.10 ns.
+
+The following table gives the figures of the routed top before and after
+the margin, from run 012. Slack is in ns.
+
+================================== ============ ============
+Figure                             Before       After
+================================== ============ ============
+Setup slack, slow (sign-off)       +1.500       +1.316
+Hold slack, fast (sign-off)        +0.026       +0.047
+Flat hold between the levels, fast +0.0306      +0.0495
+Flat hold inside the top, fast     +0.0024      +0.0161
+Placed cells (final stage)         29,644       29,735
+Cell area (final stage)            507,967 um2  510,189 um2
+================================== ============ ============
+
+13 Routed ECO
+=============
+
+Each level has an ECO stage between detailed routing and the final stage
+(``12_1_eco`` at the top, ``13_1_eco`` in the partition). It extracts the
+routed database and times it at the slow and fast corners. Where no setup
+or hold slack lies below its margin (``eco_setup_margin`` and
+``eco_hold_margin``, 0 ns in the common settings), the stage copies the
+routed database and its DEF unchanged, and says so in its log and report.
+The final stage, the GDS and the views then read exactly what routing
+wrote.
+
+Otherwise the stage repairs in rounds, at most three. A round takes the
+fill out, repairs the side that misses on the extracted parasitics, places
+the new cells with every other cell locked, and takes the wire off each
+net whose pins or cells changed. The incremental global route and the
+detailed router then join those nets, with fill put back first, and
+antenna repair and routing run again until ``check_antennas`` is clean.
+The round ends with a new extraction. The stage stops with an error when a
+round leaves router or antenna violations, or when the last round still
+misses a margin. Its report gives the figures before and after each round
+and the cells and nets that it changed.
+
+Setup repair runs only when setup misses, because on a routed database it
+otherwise resizes cells over the whole die (1,731 cells in a trial of run
+012). Hold repair estimates the nets that it adds without their final
+wires, so a round can end a few ps short, and the next round adds the rest.

@@ -37,4 +37,7 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
 010   fayette_core  sign-off PASS    +1.500     0           +0.026 -          0     513,421      010_top_signoff_pass.rst
 011   both          clean rebuild,   +0.958,    0           +0.044 -          0     -            011_clean_rebuild.rst
                     sign-off PASS    +1.500                 +0.026
+012   fayette_core  routed, hold     +1.316     0           +0.047 4,055      0     515,643      012_fold_hold_margin_eco.rst
+                    margin, partial
+                    sign-off
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

@@ -24,12 +24,12 @@ fayette_core,core_area_um2,5.5687e+06
 fayette_core,die_area_um2,5.77251e+06
 fayette_core,excepted_endpoints,2214
 fayette_core,exceptions,12
-fayette_core,hold_slack_ns,0.026048
+fayette_core,hold_slack_ns,0.046837
 fayette_core,max_delays_ns,7.512
 fayette_core,period_ns,7.512
 fayette_core,power_mw,57.3878
 fayette_core,sample_rate_ksps,512
-fayette_core,setup_slack_ns,1.50029
+fayette_core,setup_slack_ns,1.31553
 fayette_core,synth_cells,23086
 fayette_core,timed_endpoints,16998
 fayette_core,wire_length_um,2.16905e+06
