@@ -3,14 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
-
-# A level with corner rules of its own reads them in place of the common ones
-set level_corners $::env(FLOW_DIR)/$::env(DESIGN)/corners.tcl
-if {[file exists $level_corners]} {
-    source $level_corners
-} else {
-    source $::env(FLOW_DIR)/common/corners.tcl
-}
+source $::env(FLOW_DIR)/$stage_corners
 
 set corners {slow fast}
 open_corners $corners
@@ -34,16 +27,6 @@ check_supply
 # Routes
 # ----------------------------------------------------------------------------
 set drc_report $::env(STAGE_OUT).drc.rpt
-
-proc router_violations {report} {
-    if {![file exists $report]} {
-        fail "the router wrote no report of its violations"
-    }
-    set stream [open $report]
-    set count [regexp -all -line {^\s*violation type:} [read $stream]]
-    close $stream
-    return $count
-}
 
 # The trunk nets are routed first and give way last, so that no other clock
 # wire takes their tracks and no placement can push them off their layers
