@@ -33,9 +33,16 @@ set core_clock [at_mean_arrival clk_core]
 set host_clock [at_mean_arrival clk_host]
 set apb_clock  [at_mean_arrival clk_apb]
 
+# Layout repairs hold at the data inputs to a margin beyond the budget, which
+# it sets as input_hold_margin, because the tree reaches the west-edge input
+# registers after the mean arrival. Sign-off reads the budget itself.
+if {![info exists ::input_hold_margin]} {
+    set ::input_hold_margin 0.0
+}
+
 # clk_core: epoch strobe, west edge
 set_input_delay  {*}$core_clock -max 3.0 [get_ports epoch_strobe]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports epoch_strobe]
+set_input_delay  {*}$core_clock -min [expr {-$::input_hold_margin}] [get_ports epoch_strobe]
 
 # clk_core: output channels, east edge
 set_output_delay {*}$core_clock -max 3.4 [get_ports dac*]
@@ -43,7 +50,7 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports dac*]
 
 # clk_host: host stream, west edge
 set_input_delay  {*}$host_clock -max 4.5 [get_ports {host_valid host_data[*]}]
-set_input_delay  {*}$host_clock -min 0.0 [get_ports {host_valid host_data[*]}]
+set_input_delay  {*}$host_clock -min [expr {-$::input_hold_margin}] [get_ports {host_valid host_data[*]}]
 set_output_delay {*}$host_clock -max 4.5 [get_ports host_ready]
 set_output_delay {*}$host_clock -min 0.0 [get_ports host_ready]
 
@@ -51,7 +58,7 @@ set_output_delay {*}$host_clock -min 0.0 [get_ports host_ready]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay  {*}$apb_clock -max 8.0 $apb_inputs
-set_input_delay  {*}$apb_clock -min 0.0 $apb_inputs
+set_input_delay  {*}$apb_clock -min [expr {-$::input_hold_margin}] $apb_inputs
 set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 

@@ -32,6 +32,13 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set host_clock [at_mean_arrival clk_host]
 set apb_clock  [at_mean_arrival clk_apb]
+
+# Layout repairs hold at the data inputs to a margin beyond the budget, which
+# it sets as input_hold_margin, because the tree reaches the west-edge input
+# registers after the mean arrival. Sign-off reads the budget itself.
+if {![info exists ::input_hold_margin]} {
+    set ::input_hold_margin 0.0
+}
 source [file join [file dirname [info script]] fayette_core.scan.sdc]
 
 # clk_core: epoch strobe, output channels, test controls and scan chains
@@ -39,6 +46,7 @@ set core_inputs  [concat [get_ports {epoch_strobe scan_en test_mode}] $core_scan
 set core_outputs [concat [get_ports dac*] $core_scan_out]
 set_input_delay  {*}$core_clock -max 12.0 $core_inputs
 set_input_delay  {*}$core_clock -min  0.0 $core_inputs
+set_input_delay  {*}$core_clock -min [expr {-$::input_hold_margin}] [get_ports epoch_strobe]
 set_output_delay {*}$core_clock -max 12.0 $core_outputs
 set_output_delay {*}$core_clock -min  0.0 $core_outputs
 
@@ -47,6 +55,7 @@ set host_inputs  [concat [get_ports {host_valid host_data[*]}] $host_scan_in]
 set host_outputs [concat [get_ports host_ready] $host_scan_out]
 set_input_delay  {*}$host_clock -max 12.0 $host_inputs
 set_input_delay  {*}$host_clock -min  0.0 $host_inputs
+set_input_delay  {*}$host_clock -min [expr {-$::input_hold_margin}] [get_ports {host_valid host_data[*]}]
 set_output_delay {*}$host_clock -max 12.0 $host_outputs
 set_output_delay {*}$host_clock -min  0.0 $host_outputs
 
@@ -55,6 +64,7 @@ set apb_inputs  [concat [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*]
 set apb_outputs [concat [get_ports {apb_prdata[*] apb_pready apb_pslverr}] $apb_scan_out]
 set_input_delay  {*}$apb_clock -max 12.0 $apb_inputs
 set_input_delay  {*}$apb_clock -min  0.0 $apb_inputs
+set_input_delay  {*}$apb_clock -min [expr {-$::input_hold_margin}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$apb_clock -max 12.0 $apb_outputs
 set_output_delay {*}$apb_clock -min  0.0 $apb_outputs
 

@@ -7,10 +7,14 @@ set level                   top
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_margin             20.0
-set west_strip              70.0
-set east_strip              130.0
-set strip_utilization       0.45
+set core_margin             10.0
+# Each strip is sized from its own cells at 52%, and the west strip is then
+# widened for the four write paths that run north and south along it: at
+# 77 um global routing left 3,374 gcell edges over the adjusted capacity,
+# with vertical demand up to 1.35 times the tracks beside the host ingress.
+set west_strip              160.0
+set east_strip              236.0
+set strip_utilization       0.52
 set strip_gap               20.0
 set channel_width           35.0
 set placed_utilization_max  0.70
@@ -26,13 +30,6 @@ set macro_masters           {}
 set partition_cell          beacon_group
 set partition_instances     {u_group0 u_group1 u_group2 u_group3}
 set macro_halo              10.0
-
-# Feed buffers moved off the trunk column, in sites (west is negative). The
-# tree of a clock gate takes the Metal4 track over the input of the u_group3
-# feed, so the north spine comes down one track west of it. One site west
-# puts the input under the spine, and its via stack then lands on Metal3
-# within the layer's minimum area.
-set feed_site_offsets       {u_group3 -1}
 
 # ----------------------------------------------------------------------------
 # Pins

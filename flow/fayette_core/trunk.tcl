@@ -139,11 +139,7 @@ set feed_nets {}
 foreach iterm $partition_pins {
     set name [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set feed_x $column_x
-    if {[dict exists $feed_site_offsets $name]} {
-        set feed_x [expr {$column_x + [dict get $feed_site_offsets $name] * [[row_site] getWidth]}]
-    }
-    lappend feeds [place_trunk_buffer clock_feed_$name $feed_x $pin_y 1]
+    lappend feeds [place_trunk_buffer clock_feed_$name $column_x $pin_y 1]
     lappend feed_nets [new_clock_net clock_pin_$name]
 }
 
