@@ -34,6 +34,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include flow/flow.mk
 -include tb/scan.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 
@@ -76,7 +77,8 @@ CI_STEPS := model tables-check \
             check-floorplan-selftest eq-beacon_group \
             synth-fayette_core place-fayette_core check-floorplan-fayette_core \
             early-beacon_group early-fayette_core xcheck \
-            scan-shift-beacon_group scan-shift-fayette_core scan-shift-selftest
+            scan-shift-beacon_group scan-shift-fayette_core scan-shift-selftest \
+            check-handoff-selftest
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -103,7 +105,8 @@ tables-check:
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-beacon_group signoff-fayette_core \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
-                 scan-shift-final scan-shift-selftest checks checks-selftest handoff
+                 scan-shift-final scan-shift-selftest checks checks-selftest \
+                 check-handoff-selftest handoff
 
 signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -124,21 +127,10 @@ scan-shift-final:
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# GDS, abstract, timing views, netlists, parasitics and constraints of both
-# levels, gathered from the routed layouts and the sign-off runs
-HANDOFF := $(BUILD)/handoff
-
-handoff: gds-beacon_group gds-fayette_core views-beacon_group views-fayette_core
-	@mkdir -p $(HANDOFF)/beacon_group $(HANDOFF)/fayette_core
-	cp $(BUILD)/beacon_group/final/beacon_group.gds $(BUILD)/beacon_group/final/14_final.v \
-	   $(BUILD)/beacon_group/final/14_final.spef $(BUILD)/beacon_group/views/beacon_group.lef \
-	   $(BUILD)/beacon_group/views/beacon_group_slow.lib $(BUILD)/beacon_group/views/beacon_group_typical.lib \
-	   $(BUILD)/beacon_group/views/beacon_group_fast.lib constraints/beacon_group.func.sdc \
-	   constraints/beacon_group.shift.sdc constraints/common.sdc $(HANDOFF)/beacon_group/
-	cp $(BUILD)/fayette_core/final/fayette_core.gds $(BUILD)/fayette_core/final/13_final.v \
-	   $(BUILD)/fayette_core/final/13_final.spef $(BUILD)/fayette_core/views/fayette_core.lef \
-	   $(BUILD)/fayette_core/views/fayette_core_slow.lib $(BUILD)/fayette_core/views/fayette_core_typical.lib \
-	   $(BUILD)/fayette_core/views/fayette_core_fast.lib constraints/fayette_core.func.sdc \
-	   constraints/fayette_core.shift.sdc constraints/fayette_core.scan.sdc \
-	   constraints/fayette_core.crossings.sdc constraints/common.sdc $(HANDOFF)/fayette_core/
-	cp runs/README.rst $(HANDOFF)/runs.rst
+# GDS, abstracts, netlists, timing views and parasitics of each corner and
+# stand-alone constraints of each mode, for both levels, with the check of
+# the constraints against the netlists, the accuracy of the partition's views
+# and a manifest (flow/handoff.mk)
+handoff: $(HANDOFF_DIR)/MANIFEST.rst
+	@cat $(HANDOFF_DIR)/views_accuracy.rst
+	@echo "hand-off files listed in $(HANDOFF_DIR)/MANIFEST.rst"

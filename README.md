@@ -62,12 +62,12 @@ measured result.
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/cases/` | generated test cases (model output) and the bad inputs of the project's own checks |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, GDS and view scripts of both levels |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, GDS, view and hand-off scripts of both levels |
 | `tools/` | synthesis script, tool commands and notes (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints and design review |
 | `runs/` | runs table, run records, recorded sign-off figures and layout pictures |
-| `scripts/` | table generator, floorplan, trunk and flat checks, CI step runner |
+| `scripts/` | table generator, floorplan, trunk, flat and hand-off constraint checks, hand-off reports, CI step runner |
 
 ## Building and checking
 
@@ -78,12 +78,12 @@ judges every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, table check, lock, design, bench, coverage and mutants of both levels through the sign-off command, synthesis and placement with the floorplan and scan check, equivalence of the placed partition with its RTL, the early constraint checks, the four-state check of the control outputs and the scan shift check |
+| `make ci` | the test command: model checks, table check, lock, design, bench, coverage and mutants of both levels through the sign-off command, synthesis and placement with the floorplan and scan check, equivalence of the placed partition with its RTL, the early constraint checks, the four-state check of the control outputs, the scan shift check and the cases of the hand-off checks |
 | `make model` | the reference model's own checks |
 | `make bench` | every bench run in the simulator |
 | `make synth` | synthesis of both levels |
 | `make layout-beacon_group`, `make layout-fayette_core` | floorplan to GDS of each level |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, abstract, netlist, Liberty and SPEF of each corner and stand-alone SDC of each mode for both levels in `build/handoff`, checked against the netlists, with the accuracy of the partition's views against flat timing and a manifest |
 
 Build output goes to `build/`, which is never committed.
