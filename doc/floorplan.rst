@@ -488,9 +488,9 @@ top's counts its own cells over the rows of the strips and channels. Fill
 cells are left out. The sign-off report gives a higher figure for the
 partition because it takes the extent of the rows as the core.
 
-Before the top's sign-off run exists, ``make flat-timing FLAT_TOP=final``
-takes the top's routed netlist with the flow's own extraction, which has one
-nominal RC for both corners, and ``FLAT_TOP=placed`` takes its detailed
+Before the sign-off runs exist, ``make flat-timing FLAT_TOP=final`` takes
+the routed netlists of both levels with the SPEF of each corner from their
+final stages (section 14), and ``FLAT_TOP=placed`` takes the top's detailed
 placement with estimated wires. ``make checks-selftest`` runs every check on
 its cases in ``tests/cases/checks``. Two instances of a partition of two
 registers and one memory are timed with complete parasitics, with one top
@@ -540,13 +540,13 @@ levels lies later than that of the top's registers alone. Inside the partitions 
 ----------------
 
 The top reads the routed partition's abstract and its timing views of the
-slow, typical and fast corners, each written in a session of its own. The
-``clk_core`` pin lies at the middle of the west edge, in the middle
-channel. Every trunk buffer is an ``sg13g2_buf_16`` and stands in one
-column at the east edge of the west strip, so that each trunk net meets its
-buffer pins in a straight line. The feed buffers are mirrored, so that
-their inputs lie under the outputs of the spine drivers. The following
-table lists the trunk nets.
+slow, typical and fast corners, each written in a session of its own from
+the parasitics of that corner (section 14). The ``clk_core`` pin lies at the
+middle of the west edge, in the middle channel. Every trunk buffer is an
+``sg13g2_buf_16`` and stands in one column at the east edge of the west
+strip, so that each trunk net meets its buffer pins in a straight line. The
+feed buffers are mirrored, so that their inputs lie under the outputs of the
+spine drivers. The following table lists the trunk nets.
 
 ==================== ======================== ========= =============================
 Net                  From, to                 Layer     Route
@@ -710,12 +710,12 @@ Cell area (final stage)            507,967 um2  510,189 um2
 
 Each level has an ECO stage between detailed routing and the final stage
 (``12_1_eco`` at the top, ``13_1_eco`` in the partition). It extracts the
-routed database and times it at the slow and fast corners. Where no setup
-or hold slack lies below its margin (``eco_setup_margin`` and
-``eco_hold_margin``, 0 ns in the common settings), the stage copies the
-routed database and its DEF unchanged, and says so in its log and report.
-The final stage, the GDS and the views then read exactly what routing
-wrote.
+routed database as the final stage does (section 14) and times it at the
+slow and fast corners. Where no setup or hold slack lies below its margin
+(``eco_setup_margin`` and ``eco_hold_margin``, 0 ns in the common settings),
+the stage copies the routed database and its DEF unchanged, and says so in
+its log and report. The final stage, the GDS and the views then read exactly
+what routing wrote.
 
 Otherwise the stage repairs in rounds, at most three. A round takes the
 fill out, repairs the side that misses on the extracted parasitics, places
@@ -732,3 +732,31 @@ Setup repair runs only when setup misses, because on a routed database it
 otherwise resizes cells over the whole die (1,731 cells in a trial of run
 012). Hold repair estimates the nets that it adds without their final
 wires, so a round can end a few ps short, and the next round adds the rest.
+
+14 Extraction
+=============
+
+The routed ECO and the final stage of each level extract the routed
+database once with the kit's nominal rules and write one SPEF for each
+corner. The constraints source the platform's wire values, which serve the
+estimates before routing but also replace the cut resistances in the
+database (2 ohms for Via1 against 20 in the technology LEF). The LEF's cut
+resistances are therefore put back before every extraction, as sign-off
+does. Sign-off takes maximum RC at the slow corner and minimum RC at the
+fast one by scaling every capacitance of its nominal extraction, and
+carries the factor in the capacitance unit of the SPEF header. The flow's
+files are written the same way, with the factors of the following table.
+
+======= ==================================================== ==============================
+Corner  Files of the partition and the top                   Capacitance unit (``*C_UNIT``)
+======= ==================================================== ==============================
+slow    ``14_final_slow.spef``, ``13_final_slow.spef``       1.12 PF
+typical ``14_final_typical.spef``, ``13_final_typical.spef`` 1.00 PF
+fast    ``14_final_fast.spef``, ``13_final_fast.spef``       0.88 PF
+======= ==================================================== ==============================
+
+The final stage reads each file into its own corner for its figures. Each
+timing view of a level is written in a session of one corner from the SPEF
+of that corner, and ``make handoff`` copies the final stage's SPEF files
+and the flow's views without extracting again. The ECO stage deletes its
+files once it has timed the database.

@@ -178,6 +178,9 @@ $(eval $(call LATE_STAGE,beacon_group,detail_route,13,route,$(FLOW_DIR)/common/d
 $(eval $(call LATE_STAGE,beacon_group,eco,13_1,route,$(FLOW_DIR)/common/eco.tcl,$(PARTITION_BUILD)/route/13_detail_route.odb))
 $(eval $(call LATE_STAGE,beacon_group,final,14,final,$(FLOW_DIR)/common/final.tcl,$(PARTITION_BUILD)/route/13_1_eco.odb))
 
+# The routed ECO and the final stage extract
+$(PARTITION_BUILD)/route/13_1_eco.odb $(PARTITION_BUILD)/final/14_final.odb: $(FLOW_DIR)/common/parasitics.tcl
+
 # ----------------------------------------------------------------------------
 # Hand-off: GDS, abstract and one timing view for each corner
 # ----------------------------------------------------------------------------
@@ -197,6 +200,7 @@ $(PARTITION_BUILD)/final/beacon_group.gds: $(PARTITION_BUILD)/final/14_final.odb
 	    $(addprefix --lef ,$(PARTITION_LEFS)) $(addprefix --gds ,$(PARTITION_GDS)) --map $(LAYER_MAP) \
 	    --top beacon_group --output $@ > $@.log 2>&1 || { cat $@.log; exit 1; }
 
+# Each timing view reads the final stage's SPEF of its own corner
 # $(1) corner or abstract, $(2) file
 define VIEW
 $(2): $(PARTITION_BUILD)/final/14_final.odb $(FLOW_DIR)/common/views.tcl $(LATE_COMMON) $(beacon_group_SDC)
@@ -204,7 +208,7 @@ $(2): $(PARTITION_BUILD)/final/14_final.odb $(FLOW_DIR)/common/views.tcl $(LATE_
 	@echo "beacon_group: view $(1)"
 	@DESIGN=beacon_group FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	 SDC_FILE=$(beacon_group_SDC) EXTRA_LEFS= EXTRA_LIBS= VIEW_CORNER=$(1) VIEW_FILE=$(2) \
-	 STAGE_IN=$(PARTITION_BUILD)/final/14_final.odb STAGE_OUT=$(basename $(2)) SPEF_FILE=$(PARTITION_BUILD)/final/14_final.spef \
+	 STAGE_IN=$(PARTITION_BUILD)/final/14_final.odb STAGE_OUT=$(basename $(2)) SPEF_PREFIX=$(PARTITION_BUILD)/final/14_final \
 	 $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/common/views.tcl > $(basename $(2)).log 2>&1 \
 	 || { tail -n 30 $(basename $(2)).log; exit 1; }
 endef
@@ -296,6 +300,8 @@ $(eval $(call TOP_STAGE,detail_route,12,route,$(FLOW_DIR)/common/detail_route.tc
 $(eval $(call TOP_STAGE,eco,12_1,route,$(FLOW_DIR)/common/eco.tcl,$(TOP_BUILD)/route/12_detail_route.odb))
 $(eval $(call TOP_STAGE,final,13,final,$(FLOW_DIR)/common/final.tcl,$(TOP_BUILD)/route/12_1_eco.odb))
 
+$(TOP_BUILD)/route/12_1_eco.odb $(TOP_BUILD)/final/13_final.odb: $(FLOW_DIR)/common/parasitics.tcl
+
 # ----------------------------------------------------------------------------
 # GDS of the top with the routed partition's layout
 # ----------------------------------------------------------------------------
@@ -321,7 +327,7 @@ $(2): $(TOP_BUILD)/final/13_final.odb $(FLOW_DIR)/common/views.tcl $(TOP_COMMON)
 	@DESIGN=fayette_core FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	 SDC_FILE=$(fayette_core_SDC) EXTRA_LEFS= EXTRA_LIBS= LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
 	 PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR) VIEW_CORNER=$(1) VIEW_FILE=$(2) \
-	 STAGE_IN=$(TOP_BUILD)/final/13_final.odb STAGE_OUT=$$(basename $(2)) SPEF_FILE=$(TOP_BUILD)/final/13_final.spef \
+	 STAGE_IN=$(TOP_BUILD)/final/13_final.odb STAGE_OUT=$$(basename $(2)) SPEF_PREFIX=$(TOP_BUILD)/final/13_final \
 	 $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/common/views.tcl > $$(basename $(2)).log 2>&1 \
 	 || { tail -n 30 $$(basename $(2)).log; exit 1; }
 endef

@@ -65,43 +65,23 @@ $(HANDOFF_TOP)/fayette_core.v: $(fayette_core_ROUTED).odb
 	cp $(fayette_core_ROUTED).v $@
 
 # ============================================================================
-# Parasitics
+# Parasitics and timing views
 # ============================================================================
-# One extraction of each routed level, written once for each corner
-define HANDOFF_SPEF
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) &: \
-        $($(1)_ROUTED).odb $(FLOW_DIR)/handoff/parasitics.tcl $(FLOW_COMMON) $(FLOW_DIR)/$(1)/settings.tcl
-	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
-	@echo "$(1): hand-off parasitics"
-	@DESIGN=$(1) $(HANDOFF_SESSION) STAGE_IN=$($(1)_ROUTED).odb STAGE_OUT=$(HANDOFF_DIR)/$(1)/$(1) \
-	 $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/handoff/parasitics.tcl > $(HANDOFF_WORK)/$(1)/parasitics.log 2>&1 \
-	 || { tail -n 30 $(HANDOFF_WORK)/$(1)/parasitics.log; exit 1; }
-endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_SPEF,$(level))))
-
-# ============================================================================
-# Timing views
-# ============================================================================
-# Each corner in a session of its own, from the functional constraints
-# without the port driver and with that corner's parasitics. The top's views
-# take the partition's hand-off views of the same corner.
-beacon_group_VIEW_INPUTS  = $(PARTITION_BUILD)/final/14_final.odb
-fayette_core_VIEW_INPUTS  = $(TOP_BUILD)/final/13_final.odb $(HANDOFF_PART)/beacon_group_$(1).lib
-
+# The final stage of each level writes one SPEF a corner, and the flow writes
+# each timing view from the SPEF of its corner, so both are handed off as
+# the flow made them
 # $(1) level, $(2) corner
-define HANDOFF_VIEW
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(call $(1)_VIEW_INPUTS,$(2)) $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
-        $(FLOW_DIR)/common/views.tcl $(HANDOFF_LEVEL_COMMON) $(CONSTRAINTS)
-	@mkdir -p $(HANDOFF_WORK)/$(1)
-	@echo "$(1): hand-off view $(2)"
-	@DESIGN=$(1) $(HANDOFF_SESSION) SDC_FILE=constraints/$(1).func.sdc VIEW_CORNER=$(2) VIEW_FILE=$$@ \
-	 STAGE_IN=$($(1)_ROUTED).odb STAGE_OUT=$(HANDOFF_WORK)/$(1)/view_$(2) \
-	 SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
-	 $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/common/views.tcl > $(HANDOFF_WORK)/$(1)/view_$(2).log 2>&1 \
-	 || { tail -n 30 $(HANDOFF_WORK)/$(1)/view_$(2).log; exit 1; }
+define HANDOFF_CORNER
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $($(1)_ROUTED).odb
+	@mkdir -p $$(@D)
+	cp $($(1)_ROUTED)_$(2).spef $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/views/$(1)_$(2).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call HANDOFF_VIEW,$(level),$(corner)))))
+    $(eval $(call HANDOFF_CORNER,$(level),$(corner)))))
 
 # ============================================================================
 # Constraints

@@ -55,12 +55,13 @@ FLAT_SDC_func   ?= constraints/fayette_core.func.sdc
 FLAT_SDC_shift  ?= constraints/fayette_core.shift.sdc
 
 # ----------------------------------------------------------------------------
-# Top before its sign-off run
+# Levels before their sign-off runs
 # ----------------------------------------------------------------------------
-# FLAT_TOP=final takes the top's routed netlist and the flow's own extraction,
-# which holds one nominal RC for both corners. FLAT_TOP=placed takes the
-# detailed placement with wires estimated from the platform's values, which
-# are also the same at both corners.
+# FLAT_TOP=final takes the routed netlists of both levels and the SPEF of each
+# corner that their final stages write, scaled from one extraction as
+# sign-off scales its own. FLAT_TOP=placed takes the top's detailed placement
+# with wires estimated from the platform's values, which are the same at both
+# corners.
 PARTITION_FINAL ?= $(BUILD)/beacon_group/final/14_final
 TOP_FINAL       ?= $(BUILD)/fayette_core/final/13_final
 PLACED_TOP      ?= $(BUILD)/fayette_core/place/8_detail_place.odb
@@ -68,9 +69,12 @@ PARTITION_VIEW  ?= $(BUILD)/beacon_group/views/beacon_group_slow.lib
 ESTIMATE_DIR    := $(CHECKS_DIR)/placed_top
 
 ifeq ($(FLAT_TOP),final)
-FLAT_TOP_NETLIST   := $(TOP_FINAL).v
-FLAT_TOP_SPEF_slow := $(TOP_FINAL).spef
-FLAT_TOP_SPEF_fast := $(TOP_FINAL).spef
+FLAT_PARTITION_NETLIST   := $(PARTITION_FINAL).v
+FLAT_PARTITION_SPEF_slow := $(PARTITION_FINAL)_slow.spef
+FLAT_PARTITION_SPEF_fast := $(PARTITION_FINAL)_fast.spef
+FLAT_TOP_NETLIST         := $(TOP_FINAL).v
+FLAT_TOP_SPEF_slow       := $(TOP_FINAL)_slow.spef
+FLAT_TOP_SPEF_fast       := $(TOP_FINAL)_fast.spef
 endif
 
 ifeq ($(FLAT_TOP),placed)

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/$stage_corners
+source $::env(FLOW_DIR)/common/parasitics.tcl
 source $::env(LAYOUT_OPTIONS)
 
 set corners {slow fast}
@@ -16,15 +17,15 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 
 set block [ord::get_db_block]
 
-# The kit's rules hold one model, which every corner takes
-set spef_file $::env(STAGE_OUT).spef
-define_process_corner -ext_model_index 0 nominal
-
 proc extract_routes {} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::spef_file
-    read_spef $::spef_file
+    extract_corners $::env(STAGE_OUT) $::corners
     read_built_constraints
+}
+
+proc delete_spefs {} {
+    foreach corner $::corners {
+        file delete $::env(STAGE_OUT)_$corner.spef
+    }
 }
 
 # Worst slack over the corners less the margin, in ns
@@ -71,7 +72,14 @@ if {$setup_short >= 0 && $hold_short >= 0} {
     puts "eco: no slack below its margin, [file tail $::env(STAGE_IN)] passes through unchanged"
     file copy -force $::env(STAGE_IN) $::env(STAGE_OUT).odb
     file copy -force [file rootname $::env(STAGE_IN)].def $::env(STAGE_OUT).def
-    file delete $spef_file
+    delete_spefs
+
+    # The copies keep their source's time cut to the whole second, so make
+    # would find them older than the routed database and run this stage on
+    # every call. They are dated after it.
+    set stamp [expr {max([clock seconds], [file mtime $::env(STAGE_IN)] + 1)}]
+    file mtime $::env(STAGE_OUT).def $stamp
+    file mtime $::env(STAGE_OUT).odb $stamp
     exit
 }
 
@@ -210,7 +218,7 @@ puts $stream [format "%-24s %12d" "cells changed or moved" $changed]
 puts $stream [format "%-24s %12d" "cells removed" $removed]
 puts $stream [format "%-24s %12d" "nets routed again" $rerouted]
 close $stream
-file delete $spef_file
+delete_spefs
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
     > $::env(STAGE_OUT).setup.rpt

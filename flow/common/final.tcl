@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/$stage_corners
+source $::env(FLOW_DIR)/common/parasitics.tcl
 
 set corners {slow typical fast}
 open_corners $corners
@@ -20,12 +21,8 @@ check_supply
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# The kit's rules hold one model, which every corner takes
-set spef_file $::env(STAGE_OUT).spef
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef_file
-read_spef $spef_file
+# The views and the hand-off read these files, one a corner
+extract_corners $::env(STAGE_OUT) $corners
 read_built_constraints
 
 # ----------------------------------------------------------------------------

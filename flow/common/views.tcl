@@ -24,7 +24,7 @@ if {$corner eq "abstract"} {
 
 read_corners $corner
 read_db $::env(STAGE_IN)
-read_spef $::env(SPEF_FILE)
+read_spef $::env(SPEF_PREFIX)_$corner.spef
 read_constraints
 set_propagated_clock [all_clocks]
 
