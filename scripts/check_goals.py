@@ -108,8 +108,14 @@ def main():
         return report.finish()
 
     report.note("source", options.source)
+    judged = 0
     for goal in goals:
         name = goal["figure"]
+        names = [name] + re.findall(r"[A-Za-z_]\w*", goal.get("value", ""))
+        if not any(figure.startswith(PREFIX) for figure in names):
+            report.note("not judged", f"{name} is a layout figure, which sign-off's own goals check judges")
+            continue
+        judged += 1
         try:
             value = evaluate(goal["value"], figures) if "value" in goal else figures.get(name)
             if value is None:
@@ -126,6 +132,8 @@ def main():
             bounds.append(f"at most {goal['max']:g}")
             passed &= value <= goal["max"]
         report.item(name, passed, f"{value:g} ({', '.join(bounds)})")
+    if judged == 0:
+        report.item("inputs", False, f"{options.limits}: no goal on a figure of the sustained run")
     return report.finish()
 
 
