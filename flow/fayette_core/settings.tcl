@@ -7,13 +7,18 @@ set level                   top
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_margin             10.0
-# Each strip is sized from its own cells at 52%, and the west strip is then
-# widened for the four write paths that run north and south along it: at
-# 77 um global routing left 3,374 gcell edges over the adjusted capacity,
-# with vertical demand up to 1.35 times the tracks beside the host ingress.
-set west_strip              160.0
-set east_strip              236.0
+# The core margin takes the fan-in of the 145 west pins. With 10 um global
+# routing left 45 to 227 gcell edges over the adjusted capacity, most along
+# the strips' edges, and with 20 um 12 to 23.
+set core_margin             20.0
+
+# Each strip is sized from its own cells at 52% and then widened for the
+# buses that run north and south along it: at 77 um the west strip left
+# 3,374 gcell edges over the adjusted capacity, with vertical demand up to
+# 1.35 times the tracks beside the host ingress, and the east strip took
+# the partitions' outputs and the slices' hold buffers
+set west_strip              145.0
+set east_strip              216.0
 set strip_utilization       0.52
 set strip_gap               20.0
 set channel_width           35.0
