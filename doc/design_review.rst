@@ -87,7 +87,8 @@ by their plusargs (``+test=NAME``).
        the 1,698 um that the south macro row and its halos need.
      - serious
      - The width is fixed at 1,720 um and the height follows from 52%
-       utilization of the synthesized area.
+       utilization of the synthesized area. This outline came out at
+       2.79:1 and is replaced by the three macro rows of R12.
      - CI floorplan check; ``signoff run --early`` on the placed partition
    * - R8
      - A path from ``psum_data`` into an adding crossbar slice has about
@@ -183,8 +184,87 @@ was checked against the specification and the design as they stand.
        section 2.1).
      - ``reset_core`` run (reload and compare)
 
-3 Points settled by the specification
-=====================================
+3 Review of the partition outline
+=================================
+
+The first layouts (runs 007 and 010) showed the partition at 1,720.32 x
+616.14 um, 2.79:1, because its width had been fixed for a south row of
+three macros at a cell estimate about twice the real one. The plan was
+changed to three macro rows, and the change was reviewed in the same way
+against the budgets and the physical plan. The outline, utilization, row
+capacity, band heights, edge pin pitches, the detour round the middle
+macro, the memory read path, the trunk's place between the Metal5 supply
+straps and the macro supply connection were recomputed and hold. The
+following table keeps the faults that could be shown, with the state of
+the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 22 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R12
+     - At the frozen RTL's 169,391 um2 of cells the 1,720 um width gives
+       2.79:1 at 51.7%. Two 256x64 macros side by side need 1,609 um, so
+       no arrangement in two rows reaches 2:1 at 52% (a 1,609 um core is
+       2.46:1).
+     - serious
+     - Three macro rows, one 256x64 macro in each, with the core taken
+       from the netlist's area at 52% and 2:1 (Fayette-BSG floorplan,
+       sections 1 and 2).
+     - Floorplan check of the aspect and the utilization, which fails the
+       2.79:1 outline (case ``two_row_outline``); placement and global
+       route of the new floorplan without overflow; the whole sign-off
+       run of both levels
+     - Run 013: 1,452.00 x 725.76 um, 2.00:1, 51.99%, and 2 gcell edges
+       over the reduced capacity, both with free tracks. The partition's
+       29 sign-off checks pass, the record once its figures were renewed
+       for the new outline. The top's sign-off on the new partition is
+       open.
+   * - R13
+     - The partition's trunk runs about 810 um on Metal5, 0.40 um wide,
+       from the pin over the middle macro to the first branch buffer, with
+       no cell beneath it. With the partition alone the pin has no driver
+       diffusion, so 324 um2 of metal reaches one gate: a ratio of 447 on
+       ``sg13g2_buf_8`` (223 on ``sg13g2_buf_16``) against the limit of
+       200.
+     - moderate
+     - An ``sg13g2_antennanp`` at the input of the branch buffer
+       (``sg13g2_buf_16``), just east of the macro's halo.
+     - Sign-off antenna check of the partition
+     - Passes in run 013.
+   * - R14
+     - The four write paths (76 wires each) run north and south from the
+       host ingress in the west strip, and the running sums pass north in
+       the east strip, which also takes the partitions' 660 outputs and
+       the 132 output wires. A strip sized from its own cells is too
+       narrow: the first top layout left 4,090 gcell edges over the
+       reduced capacity in the west strip.
+     - moderate
+     - Each strip is widened until global routing leaves no overflow
+       (floorplan, section 7).
+     - Global route report of the top
+     - Open. In run 014, strips of 145.60 and 216.16 um leave 12 gcell
+       edges one track over the reduced capacity, each with free tracks
+       (4,090 in the first top layout). Strips as wide as the die-area
+       goal allows do not take the count to zero.
+
+Three further points were suspected and not shown. The east output
+budget of 3.4 ns leaves the output stage's clock latency about 3 ns at
+most, while the root is at the west edge. Run 010 met it with +1.5 ns of
+setup slack, so it is watched, not fixed. Macro origins off the row or
+Metal2 track grid could be moved by legalization, so they are placed on
+both grids, and the floorplan check holds them there. The top's die goal
+of 5.9 mm2 is about 5% over the 5.60 mm2 that strips at 52% of their cells
+give, and the present die is 5.866 mm2 (run 014, floorplan, section 7).
+
+4 Points the reviews could not show
+===================================
 
 The following table settles the points that the review suspected but
 could not show.
@@ -202,18 +282,24 @@ could not show.
        bounds over a one-second segment are 0.03 chip and 0.007 cycle.
    * - Whether the top's ``clk_core`` flops fit two chains of at most
        1,000 flops
-     - Open until the first synthesis of the top.
+     - They do not. The top's 2,966 ``clk_core`` flops form four chains
+       of 741 and 742 (floorplan, section 5).
    * - Whether the west strip carries four write paths and the trunk
-     - Open until the first top placement.
+     - Not at the width of its own cells (R14). The strips are widened for
+       the buses, and 12 gcell edges stay one track over the reduced
+       capacity (run 014).
    * - Whether trunk nets show short Metal2 or Metal3 wires at buffer pins
-     - Open until the first clock tree; the trunk report lists every
-       segment.
+     - They did, as Metal3 jogs at the top's buffers (run 008) and a
+       single-width Metal4 run at the partition's branch buffer (run 013).
+       Trunk nets are now routed first, every run of a trunk net on Metal4
+       and Metal5 takes the trunk's width, and the trunk report lists
+       every segment.
    * - Whether first-generation bursts need the residual carrier of their
        standard
      - They get one: biphase-L bursts are a phase modulation of
        +/- 1.107 rad with a residual carrier (section 7.2).
 
-4 Proposals not taken
+5 Proposals not taken
 =====================
 
 A derate of 10% at the slow corner only and 5% elsewhere was proposed.

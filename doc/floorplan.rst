@@ -9,94 +9,138 @@ Fayette-BSG floorplan
 1 Partition outline
 ===================
 
-The partition ``beacon_group`` is a band of logic between two rows of SRAM
-macros. Data enters on the west edge, passes through the units of the
-slot pipeline and leaves as partial sums on the east edge (Fayette-BSG
-specification, sections 3.2 and 4). The core width is fixed by the south
-macro row and the height follows from the utilization, so the outline
-grows only in height when the logic grows.
+The partition ``beacon_group`` holds three 256x64 path-state macros and
+two 256x32 macros in three rows. Between the rows lie two logic bands
+across the west part of the core, and an open region takes the east part.
+Data enters on the west edge, passes through the units of the slot
+pipeline and leaves as partial sums on the east edge (Fayette-BSG
+specification, sections 3.2 and 4).
 
-The south row holds one 256x64 macro and both 256x32 macros, with a gap
-of two halos between neighbours. It needs
+The core is about 2:1 at the specification's starting utilization of
+52%. The floorplan script sums the area of the macros and of the
+synthesized cells over the netlist's instances, so no area is typed in.
+The core area is that sum divided by 0.52. Its height is rounded to
+whole rows at 2:1, and the width then to whole sites:
 
-    784.48 + 2 x 416.64 + 2 x (2 x 20) = 1,697.76 um,
+    A = (378,518.6 um2 + A_cells) / 0.52
 
-so the core is 1,720 um wide, rounded up to 3,584 sites (1,720.32 um).
-The height is the smallest number of rows that holds the macros and the
-synthesized cells at the specification's utilization of 52%:
+    H = round(sqrt(A / 2) / 3.78) x 3.78 um
 
-    H = ceil((378,518.6 + A_cells) / (0.52 x 1,720.32) / 3.78) x 3.78 um.
+    W = ceil(A / H / 0.48) x 0.48 um
 
-The floorplan script sums ``A_cells`` over the netlist's instances, so no
-area is typed in. Scan flops and repair buffers come later and are not
-counted. The following table gives the outline at the plan's estimate and
-at the present netlist.
+Scan flops and repair buffers come later and are not counted. The
+following table gives the outline at the plan's cell estimate and at the
+present netlist, which run 013 placed and routed.
 
-======================================= ============== ==============
-Figure                                  Plan estimate  Present netlist
-======================================= ============== ==============
-Synthesized cell area                   360,000 um2    164,122 um2
-Core height                             827.82 um      608.58 um
-Core aspect ratio                       2.08           2.83
-Utilization at the floorplan            51.86%         51.83%
-Logic band between the macro rows       590.26 um      371.02 um
-======================================= ============== ==============
+=================================== ====================== ======================
+Figure                              Plan estimate          Present netlist
+=================================== ====================== ======================
+Synthesized cell area               360,000 um2            169,391 um2
+Core                                1,685.28 x 842.94 um   1,452.00 x 725.76 um
+Sites by rows                       3,511 by 223           3,025 by 192
+Aspect ratio                        2.00                   2.00
+Utilization at the floorplan        51.99%                 51.99%
+South and north logic bands         204.10 and 200.32 um   143.62 and 143.62 um
+=================================== ====================== ======================
+
+Two 256x64 macros side by side need 2 x 784.48 + 40 = 1,608.96 um, more
+than the present core is wide. A row therefore holds one 256x64 macro and
+at most one 256x32 macro (784.48 + 40 + 416.64 = 1,241.12 um), and the
+three 256x64 macros stand in three rows.
 
 The die is the core with a margin of one row height (3.78 um) above and
-below and 3.84 um (8 sites) on each side. The margin keeps the rails and
-the macro straps off the die edge, so only the TopMetal1 straps become
-supply pins.
+below and 3.84 um (8 sites) on each side, which gives 1,459.68 x
+733.32 um (1,070,413 um2) against the die-area goal of 1,080,000 um2 in
+the partition's limits. The margin keeps the rails and the macro straps
+off the die edge, so only the TopMetal1 straps become supply pins.
 
 2 Macro placement
 =================
 
-Every macro pin lies on its bottom edge (Metal2), so the pins of both rows
-face the band. The following table gives the rows, listed west to east
-in the order of the data flow.
+Every macro pin lies on its bottom edge (Metal2). Each 256x64 macro is
+flush with the west core edge, and each 256x32 macro with the east edge of
+the north or south row. The following table gives the macros of the
+present floorplan, north to south.
 
-============ ================================== =========== ==================
-Row          Instances                          Orientation Pins face
-============ ================================== =========== ==================
-North        path-state words 0 and 1 (256x64)  R0 (N)      south, into band
-South        path-state word 2 (256x64),        MX (FS)     north, into band
-             schedule, message (256x32)
-============ ================================== =========== ==================
+====== ============================ ============ ===================== ==============
+Row    Macro                        Orientation  Lower-left corner     Pins face
+====== ============================ ============ ===================== ==============
+North  path-state word 0 (256x64)   R0 (N)       3.84, 608.58 um       north band
+North  message (256x32)             R0 (N)       1,039.20, 608.58 um   open region
+Middle path-state word 1 (256x64)   R0 (N)       3.84, 306.18 um       south band
+South  path-state word 2 (256x64)   MX (FS)      3.84, 3.78 um         south band
+South  schedule (256x32)            MX (FS)      1,039.20, 3.78 um     open region
+====== ============================ ============ ===================== ==============
 
-The outer macros of each row are flush with the west and east core edges,
-and the middle macro of the south row is centred in the remaining space.
-The schedule macro lies west of the message macro because the trajectory
-stepper reads the beacon's mode from schedule word 0 before the chip
-generator reads the message. The north row leaves a gap of 151.36 um in
-the middle of the core, which the band's cells use.
+The message macro stands in the north row because its address comes from
+the code phase held in word 0. The phase step of word 1 takes the phase
+acceleration held in word 2, so the middle macro is left unmirrored and
+faces the south band together with word 2. The schedule macro takes the
+east end of the south row. The open region is 647.52 um wide, from the
+halo of the 256x64 macros to the east edge.
+
+The south row is flush with the south core edge. A 256x64 macro is
+118.78 um tall, which is not a whole number of rows, so the north row
+stands one row lower than flush and ends 2.18 um below the north core
+edge. The middle macro is centred in height to within one row. Every
+macro origin lies on the row grid in y and on the Metal2 tracks in x, so
+that legalization never moves a macro.
 
 Each macro has a 20 um keep-out. Rows are cut around the macros with that
 halo, and row pieces narrower than one supply strap pitch (75.6 um) are
 removed, because no strap would reach them. The script finds each macro by
-an instance pattern in the partition's settings and stops if a pattern
-matches no macro or several, or if a macro is left without a row.
+an instance pattern in the partition's settings. It stops if a pattern
+matches no macro or several, if a macro is in no row or in two, or if a
+row leaves less than two halos between its macros.
 
-3 Pin placement
-===============
+The middle macro's obstructions cover Metal1 to Metal4, so north-south
+wires of the west part go round its east end, and Metal5 stays open over
+it for the clock trunk. The 3.84 um strip between the die's west edge and
+the middle macro carries a routing blockage on Metal1 to Metal4 over the
+macro's height. Global routing had used that strip as a short way from
+band to band and put eight wires into its seven tracks (run 013).
 
-Inputs lie on the west edge and outputs on the east edge, within the band
-and clear of the macro halos. The clock pin ``clk_core`` is placed on
-Metal5 at the middle of the west edge, where the clock trunk of the
-partition starts. The other pins lie on Metal3 and are ordered by the pin
-placer for wire length. The following table gives the pin counts.
+3 Pins and clock trunk
+======================
 
-========== ========== ========= ============================== =============
-Edge       Layer      Pins      Ports                          Mean pitch
-========== ========== ========= ============================== =============
-West       Metal5     1         clk_core                       at y = H / 2
-West       Metal3     85        rst_core_n, frame_start,       3.9 um
-                                frame_swap, hw_*, scan_en,
-                                test_mode, scan_in[3:0]
-East       Metal3     165       psum_valid, psum_data[159:0],  2.0 um
-                                scan_out[3:0]
-========== ========== ========= ============================== =============
+Inputs lie on the west edge, half of them in each logic band, and
+outputs on the east edge between the halos of the two 256x32 macros. No
+input other than the clock faces the middle macro, so no input wire has
+to go round it. The inputs are split in the order of the netlist's
+ports. The clock pin ``clk_core`` is placed on Metal5 at the middle of the
+west edge. The other pins lie on Metal3, and the pin placer orders them
+within their regions for wire length. The following table gives the pins
+of the present floorplan.
 
-The pitches are those of the present band (331 um between the halos). The
-east pitch of 2.0 um is about five Metal3 tracks.
+================ ======= ===== ================================ ===================
+Edge             Layer   Pins  Ports                            Region (y)
+================ ======= ===== ================================ ===================
+West             Metal5  1     clk_core                         364.98 um
+West, south band Metal3  42    frame_start, frame_swap,         142.56 to 286.18 um
+                               hw_addr, first part of hw_data
+West, north band Metal3  43    rest of hw_data, hw_target,      444.96 to 588.58 um
+                               hw_valid, rst_core_n, scan_en,
+                               test_mode, scan_in[3:0]
+East             Metal3  165   psum_valid, psum_data[159:0],    142.56 to 588.58 um
+                               scan_out[3:0]
+================ ======= ===== ================================ ===================
+
+The regions give a mean pitch of 3.4 um on the west edge and 2.7 um (about
+six Metal3 tracks) on the east edge.
+
+The clock pin lies in the 8 um gap between two Metal5 supply straps of the
+middle macro (section 4.1), the gap nearest the macro's centre line, and
+on the 0.42 um track grid. The trunk runs east from it on Metal5 over the
+macro, in that gap, to an ``sg13g2_buf_16`` just east of the macro's halo
+(x = 809.76 um), which drives the tap of the clock tree. The trunk is
+about 810 um long. No cell can stand over the macro, so while the
+partition stands alone all of that metal reaches one gate and breaks the
+antenna ratio. An ``sg13g2_antennanp`` beside the buffer's input
+discharges it. The trunk net carries a rule of double width and spacing
+(0.40 um on Metal5), and detailed routing treats it as at the top
+(section 12.4). The trunk stage stops if the pin does not face the middle
+macro, if the trunk's track lies within the rule's spacing of a supply
+strap, or if no row runs at the trunk's height east of the macro.
 
 4 Power grid
 ============
@@ -116,30 +160,33 @@ TopMetal1     vertical     4.0 um    75.6 um   straps and supply pins
 ============= ============ ========= ========= =============================
 
 VDD and VSS straps alternate at half the pitch. The rails join the
-TopMetal1 straps through via stacks. Over each macro, Metal5 straps cross
-the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and
-join the TopMetal1 straps above them. ``VDDARRAY!`` is connected to VDD.
-The TopMetal1 straps are the partition's only supply pins, and the top
-joins them from TopMetal2.
+TopMetal1 straps through via stacks. Over every macro of the three rows,
+Metal5 straps cross the macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and join the TopMetal1 straps above them.
+``VDDARRAY!`` is connected to VDD. The Metal5 straps leave gaps of 8 um,
+and the clock trunk runs in one of them over the middle macro. The
+TopMetal1 straps are the partition's only supply pins, and the top joins
+them from TopMetal2.
 
 4.2 Static drop
 ---------------
 
 The partition holds 2% of the 3% static drop that the specification
-allows, which is 24 mV at 1.2 V. The sizing assumes 60 mW in the partition, about twice
-the placement estimate of 33 mW at an input activity of 0.2 (an estimate
-with ideal clocks). Over the present band of 1,720 x 371 um this is a current
-density of 0.078 A/mm2, so a VDD rail, which feeds one row height of
-cells, carries 0.30 uA per um. The rail resistance is 0.135 / 0.44 =
+allows, which is 24 mV at 1.2 V. The sizing assumes 60 mW in the
+partition, more than four times the 13.2 mW of run 013. Over the rows of
+the present core, 0.571 mm2 once they are cut around the macros, this is a
+current density of 0.088 A/mm2, so a VDD rail, which feeds one row height
+of cells, carries 0.33 uA per um. The rail resistance is 0.135 / 0.44 =
 0.31 ohm/um, and a rail fed by straps of its net 75.6 um apart drops at
 most
 
-    0.30 uA/um x 0.31 ohm/um x 75.6^2 / 8 = 0.07 mV.
+    0.33 uA/um x 0.31 ohm/um x 75.6^2 / 8 = 0.07 mV.
 
-A TopMetal1 strap collects the current of a 75.6 um wide stripe, 2.2 mA,
-and is fed by a TopMetal2 strap of the top every 75.6 um, so its own drop
-is about 0.02 mV. The drop in the partition is therefore set by the vias
-and the top's feed, not by the rails. The strap pitch was chosen for the
+A TopMetal1 strap collects 6.6 uA per um of its length from a 75.6 um
+wide stripe of rows and is fed by a TopMetal2 strap of the top every
+75.6 um, so its own drop is about 0.025 mV. The drop in the partition is
+therefore set by the vias and the top's feed, not by the rails. Run 013
+gives a static drop of 0.046%. The strap pitch was chosen for the
 routing tracks that the via stacks under the straps take (about 11% of
 the vertical tracks) and to give each macro at least five Metal5 straps
 of each net. Current density is far below the limits of the technology
@@ -201,7 +248,8 @@ ties the scan input of the first flop of chain 1 low and bypasses the last
 flop of chain 2 in a copy of the partition's netlist, and expects exactly
 these two chains to fail.
 
-The following table gives the results on the present placed databases.
+The following table gives the results of run 010, on the two-row
+partition, which had the same 1,946 flops as the present one.
 
 ============= ====== =========================== ============ ======
 Level         Chains Lengths (flops)             Shift cycles Result
@@ -223,13 +271,18 @@ at a target density of 0.60. Timing at placement is taken at the slow
 corner with the 10% derate and the clock uncertainty of the constraints,
 and with ideal clocks.
 
-The order of the units in the band follows from the pins and the macro
-rows, not from fences. The placement report lists the mean position of
-each unit. In the present placement the accumulators lie at the east edge
-and the sequencer, stepper, chip generator and interpolator in the
-middle of the band, close to the macros that they read. Fences were tried
-and rejected, because a fence keeps every cell outside its group out of
-its area, and the unnamed cells of a flat netlist then have no room.
+The order of the units follows from the pins and the macro rows, not from
+fences. The stepping logic of each path-state word lies in the band that
+its macro's pins face, and the units after it fill the open region towards
+the east edge. The placement report lists the mean position of each unit.
+In the present placement the stepper lies in the west bands, the
+sequencer at the middle macro's east end, the interpolator, rotator, chip
+generator and gain stage in the open region, and the accumulators at the
+east edge. North-south wires of the west part go round the middle macro's
+east end, which made the routed wire 11% longer than in the two-row
+outline (run 013). Fences were tried and rejected, because a fence keeps
+every cell outside its group out of its area, and the unnamed cells of a
+flat netlist then have no room.
 
 7 Top floorplan
 ===============
@@ -244,46 +297,77 @@ output stage.
 The column sets the die height, so the strips can only grow in width. The
 script sums the cell area of each strip by query, with every flop counted
 as the scan flop that replaces it. Each strip is made as wide as its own
-cells need to fill 45% of it, and never narrower than the planned 70 um and
-130 um. The rest is left for repair buffers, the clock tree and the long
-wires to the partitions. The crossbar holds about three quarters of the
-top's cell area, so the east strip is about three times as wide as the
-west strip. The following table derives the die from the partition's
-abstract, whose size the script reads, for the present netlists.
+cells need to fill 52% of it, and never narrower than the floor that the
+top's settings give it. The floors come from global routing, because buses
+run along both strips. The four write paths (76 wires each) run north and
+south from the host ingress in the west strip. The running sums pass north
+in the east strip, which also takes the partitions' 660 outputs and the
+132 output wires. Repair puts the hold buffers of most of the 660
+``psum_data`` paths there as well, because the slices' registers are
+clocked about 0.3 ns after the partitions' output registers at the fast
+corner (run 014). With the present netlists the cells alone would give
+strips of 66.42 um and 209.35 um, so both strips are set by their floors.
+The following table derives the die from the partition's abstract, whose
+size the script reads.
 
-======================== ================================= ===============
-Figure                   Rule                              Present
-======================== ================================= ===============
-Partition (die)          1,728.00 x (H + 7.56) um          1,728.00 x
-                                                           623.70 um
+======================== ================================= ===================
+Figure                   Rule                              Present (run 014)
+======================== ================================= ===================
+Partition (die)          read from the abstract            1,459.68 x
+                                                           733.32 um
 Channel                  35 um, down to the Metal3 track   34.86 um
                          grid (83 x 0.42 um)
-West cell area           by query, flops as scan flops     104,829 um2
-East cell area           by query, flops as scan flops     330,707 um2
-West strip               west cells at 45%, at least 70 um 89.92 um
-East strip               east cells at 45%, at least       283.36 um
-                         130 um
+West cell area           by query, flops as scan flops     104,930 um2
+East cell area           by query, flops as scan flops     330,718 um2
+West strip               west cells at 52%, at least       145.60 um
+                         145 um, up to whole sites
+East strip               east cells at 52%, at least       216.16 um
+                         216 um, up to whole sites
 Gap, strip to partition  20 um                             20 um
 Core margin              20 um, up to whole sites and rows 20.16 x 22.68 um
-Die                      margins, strips, gaps, column     2,181.60 x
-                                                           2,646.00 um
-======================== ================================= ===============
+Die                      margins, strips, gaps, column     1,901.76 x
+                                                           3,084.48 um
+======================== ================================= ===================
 
-The present top has 23,102 synthesized cells, against the plan's estimate
-of 13,000, and the partitions are shorter than planned, so the die is
-wider and shorter than the plan's 2.0 x 3.45 mm.
+The die is 5.866 mm2, within the top's die-area goal of 5.9 mm2. Strips
+from their cells alone would give 1,816.80 x 3,084.48 um (5.604 mm2).
+
+The floors were found by global routing of the placed top with the
+partition of run 013. With both strips at 45% of their cells the vertical
+demand beside the host ingress reached 1.35 times the tracks. The
+following table gives the trials of run 014, each with the edges over the
+reduced capacity after the repair on the global routes, which is the
+figure before detailed routing. Every such edge had free tracks.
+
+============ ============ ============ ========== =========================
+West strip   East strip   Core margin  Die        Edges over capacity
+============ ============ ============ ========== =========================
+76.96 um     242.56 um    20 um        5.736 mm2  3,360
+125.44 um    209.92 um    20 um        5.784 mm2  160
+145.60 um    216.16 um    20 um        5.866 mm2  12 and 23
+150.40 um    226.24 um    10 um        5.807 mm2  96
+160.48 um    236.32 um    10 um        5.868 mm2  37 and 227
+150.40 um    216.16 um    20 um        5.881 mm2  166
+============ ============ ============ ========== =========================
+
+Where two figures are given, they come from two placements of the same
+floorplan. The count moved between tens and hundreds at the same widths,
+so the widths were not swept further. The 145 west pins fan in through the core margin, which is
+therefore kept at 20 um. The present layout has the strips of the third
+row, and its global route leaves 12 edges, each one track over (section
+12.4). Strips as wide as the die-area goal allows do not take the count
+to zero.
 
 The channels lie on the track grid so that the partitions' pins stay on
 the top's tracks. Rows are removed over the partitions and within a halo
 of 10 um above and below each partition and 20 um to each side. The top's
 cells therefore stand in the strips and in a band of three rows (11.34 um)
 along the middle of each channel. A wire that crosses the column from
-strip to strip is about 1.8 mm long, which no driver carries within the
-0.75 ns slew limit, so repair puts its repeaters in the band. The top's
-inputs are on the west edge with ``host_ready`` and the APB outputs,
-which the specification places there, and the output channels and scan
-outputs are on the east edge. The output channels lie beside the last
-slice and the output stage.
+strip to strip is about 1.5 mm long, and repair puts its repeaters in the
+band. The top's inputs are on the west edge with ``host_ready`` and the
+APB outputs, which the specification places there, and the output
+channels and scan outputs are on the east edge. The output channels lie
+beside the last slice and the output stage.
 
 Global placement keeps every cell in a fence. Synthesis keeps the
 hierarchy of the crossbar's units, so their cells carry the path of their
@@ -291,20 +375,20 @@ unit, and every cell that is not under ``u_crossbar`` goes to the west
 fence, which is the whole west strip. Each east fence spans the strip, and
 the strip's height is shared out in proportion to their cells, so every
 slice lies beside its partition and the output stage at the north end.
-The following table gives the fences of the present netlist, south to
-north.
+The following table gives the fences of the present floorplan (run 014),
+south to north.
 
 ================= ===================================== ===================== ============
 Fence             Cells                                 Rows (y, um)          Area (um2)
 ================= ===================================== ===================== ============
-west              every cell outside ``u_crossbar``     whole west strip      104,829
-slice 0           ``g_slice[0].u_slice``,               22.68 to 619.92       75,994
+west              every cell outside ``u_crossbar``     whole west strip      104,930
+slice 0           ``g_slice[0].u_slice``,               22.68 to 721.98       76,089
                   ``valid_delay``
-slice 1           ``g_slice[1].u_slice``, the rest of   619.92 to 1,258.74    81,305
+slice 1           ``g_slice[1].u_slice``, the rest of   721.98 to 1,466.64    81,055
                   ``u_crossbar``
-slice 2           ``g_slice[2].u_slice``                1,258.74 to 1,893.78  80,568
-slice 3           ``g_slice[3].u_slice``                1,893.78 to 2,506.14  77,858
-output stage      ``u_output``                          2,506.14 to 2,623.32  14,982
+slice 2           ``g_slice[2].u_slice``                1,466.64 to 2,207.52  80,623
+slice 3           ``g_slice[3].u_slice``                2,207.52 to 2,925.72  77,963
+output stage      ``u_output``                          2,925.72 to 3,061.80  14,989
 ================= ===================================== ===================== ============
 
 The fences are released as soon as global placement ends. Buffers that a
@@ -344,11 +428,11 @@ of ``u_group0`` beside it, and the term marks pass north with the running
 sums. The plan puts every crossing into the middle channel, level with
 the clock root. Placement chooses the channel instead, since each channel
 has 83 horizontal tracks on each of Metal3 and Metal5 and the 45 wires fit
-on one layer of any of them. In the present placement the register file
-lies at the south end of the west strip, so the crosspoint bus crosses
+on one layer of any of them. In the placement of run 004 the register file
+lay at the south end of the west strip, so the crosspoint bus crossed
 between ``u_group0`` and ``u_group1``, where 147 of the 164 repeaters in
-the channels stand. The clock branch is to be built as a double-width
-trunk on Metal4 and Metal5 with the other clock trunks.
+the channels stood. The clock branch is a trunk net of double width on
+Metal4 and Metal5, like the other clock trunks (section 12.1).
 
 9 Stages and checks
 ===================
@@ -389,12 +473,19 @@ Check          Target
 ============== ===============================================================
 utilization    partition: 52% +/- 1 point at the floorplan, at most 62%
                placed; top: at most 70% of the rows in the strips
-macro_rows     north row R0 flush with the north edge, south row MX flush
-               with the south edge, rows flush west and east, two halos apart
+aspect         partition: core 1.8:1 to 2.2:1 and wider than tall
+macro_rows     partition: three rows, every macro in exactly one, on the
+               row grid and the Metal2 tracks; north row R0 within one row
+               of the north edge, middle row in its set orientation within
+               one row of the core's middle, south row MX flush with the
+               south edge; first macro of a row flush west, last of two
+               flush east, two halos apart
 partitions     top: the four partitions in one column, unmirrored, 35 um
                channels
 keepouts       no cell within the halo of a macro or partition
-pin_sides      inputs west, outputs east, clock within 10 um of mid-west
+pin_sides      inputs west, outputs east, clock within 10 um of mid-west;
+               partition: clock facing the middle macro and no other west
+               pin between its halo lines
 layers         signals on Metal1 to Metal5, supply pins on TopMetal1
                (partition) or TopMetal2 (top)
 scan           every flop a scan flop, no ``sg13g2_lgcp_1``, clock gates
@@ -403,19 +494,27 @@ scan           every flop a scan flop, no ``sg13g2_lgcp_1``, clock gates
                1,000 flops a chain, no chain ending on a synchronizer
 ============== ===============================================================
 
+Each case in ``tests/cases/floorplan`` must fail the check that it names.
+One of them has the two-row outline of runs 007 and 010, which fails
+``aspect``::
+
+    FAIL aspect         core 1720.32 x 616.14 um is 2.79:1, outside 1.8 to 2.2
+
 10 Figures at placement
 =======================
 
-The following table gives the figures of the present netlists after
-detailed placement, at the slow corner with the 10% derate and the setup
-uncertainty of the constraints, and with ideal clocks. The top's figures
-rest on the partition's abstract and timing view written at placement,
-so they are estimates.
+The following table gives the figures after detailed placement, at the
+slow corner with the 10% derate and the setup uncertainty of the
+constraints, and with ideal clocks. They are those of run 003 for the
+partition, on the two-row outline at ``INTERP_SPAN`` 4, and of run 004 for
+the top, on its first floorplan. No run record gives these figures for
+the present layouts. The top's figures rest on the partition's abstract
+and timing view written at placement, so they are estimates.
 
 ============================== ================ ==================
 Figure                         beacon_group     fayette_core
 ============================== ================ ==================
-Synthesized cells              9,369            23,102
+Synthesized cells              9,364            23,102
 Placed cells                   11,927           26,414
 Utilization                    57.41% of core   44.75% of the rows
 Worst setup slack              +0.616 ns        +0.664 ns
@@ -425,11 +524,12 @@ Scan chains                    4 (475, 476)     6 (69 to 742)
 Scan enable tree               319 cells        645 cells
 ============================== ================ ==================
 
-Both levels meet timing at placement. The top's worst path lies inside
-slice 3, from a field select through the gain shift and the four-term
-adder to the local sum. Each slice selects its I or Q fields with
-registers of its own, one a satellite, so no select runs along the strip,
-and the fences keep every slice in the rows beside its own partition.
+Both levels met timing at placement in these runs. The top's worst path
+lay inside slice 3, from a field select through the gain shift and the
+four-term adder to the local sum. Each slice selects its I or Q fields
+with registers of its own, one a satellite, so no select runs along the
+strip, and the fences keep every slice in the rows beside its own
+partition.
 
 11 Flat checks
 ==============
@@ -502,7 +602,8 @@ levels, which meets the constraints but not the check.
 The following table gives the results on the routed levels, each with the
 parasitics of its own sign-off run. The flat-timing figures are those of
 run 012, with the hold margin of section 12.6, and the others those of run
-010. Slack is in ns.
+010. Both runs have the two-row partition of run 007, and the flat checks
+have not yet run on the present layouts. Slack is in ns.
 
 ============== ========================================================= ======
 Target         Figures                                                   Result
@@ -583,10 +684,10 @@ The west tap takes every ``clk_core`` clock pin of the west strip and the
 east tap every one of the east strip. The tree builder runs from the clock
 with the trunk held, roots a tree at each tap and balances it against the
 partitions' insertion delay, which it reads from the views
-(``max_clock_tree_path``, 1.18 to 1.42 ns at the slow corner over the input
-slew). Leaves are built to 0.2 ns at the slow corner and at most 8 loads.
-The following table gives the tree of the present database at the slow
-corner, on extracted wires.
+(``max_clock_tree_path``). Leaves are built to 0.2 ns at the slow corner
+and at most 8 loads. The following table gives the tree of run 009 at the
+slow corner, on extracted wires. In that run the two-row partition's views
+gave 1.18 to 1.42 ns of insertion delay over the input slew.
 
 =============================================== ====================
 Figure                                          Value
@@ -613,21 +714,36 @@ is on its net and that each net is one grid.
 -----------
 
 Signals are routed on Metal2 to Metal5 with the track reductions of
-section 6, and clock nets above the leaves on Metal4 and Metal5. The
+section 6, and clock nets above the leaves on Metal4 and Metal5. Both
+levels run the same scripts for every stage after the clock trunk, and the
+settings of each level give its corners and the sites of its diodes. The
 partition's abstract carries antenna figures, but the kit's antenna rule
-counts a driver that only a higher metal joins, so an ``sg13g2_antennanp``
-is placed beside each input of each partition (340) and beside each gate
-that a partition drives (661) before global routing. Repair on the global
-routes keeps 50% of each slew limit in hand, against 15% in the partition,
-and frees ``test_mode`` as well as ``scan_en`` from their case analysis,
-because ``test_mode`` drives the reset bypass muxes across the west strip.
-Plain fill cells go in before detailed routing, and antenna repair runs
-again after it until ``check_antennas`` is clean. The following table
-gives the figures of each stage of run 009, with estimated wires before
-the final stage and extracted ones in it. After the feed buffer of
-``u_group3`` moved one site west (section 12.5), the extracted figures
-read +1.646 ns setup at the slow corner and +0.047 ns hold at the fast
-corner, with 29,644 placed cells.
+counts a driver that only a higher metal joins, so before global routing
+an ``sg13g2_antennanp`` is placed beside each input of each partition
+(340) and beside each gate that a partition drives (661). The partition
+alone places one beside each of its 85 inputs other than the clock. Repair
+on the global routes keeps 50% of each slew limit in hand at the top,
+against 30% in the partition, and frees ``test_mode`` as well as
+``scan_en`` from their case analysis, because ``test_mode`` drives the
+reset bypass muxes across the west strip. At both levels repair also holds
+the data inputs to 0.2 ns of hold slack beyond their budget
+(``input_hold_margin``, which the constraints of both levels read). The
+budgets count from the mean clock arrival, and the tree reaches the input
+registers at the west edge later than that. Plain fill cells go in before
+detailed routing, and antenna repair runs again after it until
+``check_antennas`` is clean.
+
+The detailed router routes the trunk nets first, so that no other clock
+wire takes their tracks. It narrows a trunk wire to the default width
+where the wire enters a pin or drops through a via stack to a buffer, so
+the stage then gives every run of a trunk net on Metal4 and Metal5 the
+trunk's width and runs the router's checker on the whole design again.
+
+The global route of the present top leaves 12 gcell edges over the
+reduced capacity, each one track over and all with free tracks (run 014).
+The following table gives the figures of each stage of run 009, on the
+two-row partitions and the first top floorplan, with estimated wires
+before the final stage and extracted ones in it.
 
 ========================== ========== ========== ========== ========== ==========
 Figure                     After the  After      Global     Detailed   Extracted
@@ -643,18 +759,11 @@ Antenna violations         -          -          0          0          -
 Placed cells               -          28,933     29,640     29,640     29,640
 ========================== ========== ========== ========== ========== ==========
 
-The gcell edges exceed only the reduced capacity, all with free tracks,
-and lie almost all in the west strip, where the write paths to the
-partitions run north and south. The global router drops the double width
-of the four feed nets there, but the detailed router keeps it. The placed
-cells leave out the 1,001 diodes at the partitions' edges, and the
-utilization is 86.5% of the core with the partitions.
-
-The detailed router narrows a trunk wire to the default width where it
-enters a pin. On the Metal5 pins of ``clk_core`` and of the partitions this
-left 0.36 to 0.42 um of single width outside each pin, so the detailed
-routing stage gives these five runs the trunk's width and then runs the
-router's checker on the whole design again.
+In run 009 the gcell edges over the reduced capacity lay almost all in the
+west strip, where the write paths to the partitions run north and south,
+and the strips were widened for them (section 7). The placed cells leave
+out the 1,001 diodes at the partitions' edges, and the utilization was
+86.5% of the core with the partitions.
 
 12.5 Trunk report
 -----------------

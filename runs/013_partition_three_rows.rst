@@ -45,7 +45,10 @@ to a ``sg13g2_buf_16`` with an ``sg13g2_antennanp`` at its input, just
 east of the halo.
 
 The placed picture showed the two west bands and the open east region as
-planned. The first routes showed four faults, each mended before the
+planned. The first placement read +0.560 ns of setup slack at the slow
+corner with ideal clocks; with the routing blockage of the table below it
+reads -0.036 ns (TNS -0.309 ns), on paths that the repair after the clock
+tree closes (+0.745 ns at global routing). The first routes showed four faults, each mended before the
 next run:
 
 ================================= ============================================ ======================================
@@ -85,6 +88,7 @@ Aspect                       2.79:1                 2.00:1
 Die                          1,728.00 x 623.70 um   1,459.68 x 733.32 um
 Die area                     1,077,754 um2          1,070,413 um2
 Utilization at floorplan     51.7%                  51.99%
+Placed slow WNS, ideal clocks +0.591 ns (run 003)      -0.036 ns (TNS -0.309)
 Placed cells (routed)        13,791                 14,544
 Setup WNS slow (sign-off)    +0.958 ns              +0.699 ns
 Setup TNS                    0                      0
