@@ -298,6 +298,10 @@ $(eval $(call TOP_STAGE,cts_repair,10,cts,$(FLOW_DIR)/common/cts_repair.tcl,$(TO
 $(eval $(call TOP_STAGE,global_route,11,route,$(FLOW_DIR)/common/global_route.tcl,$(TOP_BUILD)/cts/10_cts_repair.odb))
 $(eval $(call TOP_STAGE,detail_route,12,route,$(FLOW_DIR)/common/detail_route.tcl,$(TOP_BUILD)/route/11_global_route.odb))
 $(eval $(call TOP_STAGE,eco,12_1,route,$(FLOW_DIR)/common/eco.tcl,$(TOP_BUILD)/route/12_detail_route.odb))
+
+# The detail route stage of either level routes the trunk nets alone first
+$(PARTITION_BUILD)/route/13_detail_route.odb $(TOP_BUILD)/route/12_detail_route.odb: \
+        $(FLOW_DIR)/common/trunk_route.tcl
 $(eval $(call TOP_STAGE,final,13,final,$(FLOW_DIR)/common/final.tcl,$(TOP_BUILD)/route/12_1_eco.odb))
 
 $(TOP_BUILD)/route/12_1_eco.odb $(TOP_BUILD)/final/13_final.odb: $(FLOW_DIR)/common/parasitics.tcl

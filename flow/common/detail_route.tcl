@@ -43,6 +43,64 @@ if {[llength $trunk_nets] == 0} {
     fail "no net has the trunk rule $trunk_rule"
 }
 
+# The trunk nets are first routed alone, in a session of their own on the
+# same input (flow/common/trunk_route.tcl), and their wires are laid in here.
+# The router keeps sound wires that it finds, so each trunk net keeps the
+# straight via stacks into its buffers that it gets with no other net about.
+set ::env(TRUNK_WIRES) $::env(STAGE_OUT).trunk_wires.tcl
+file delete $::env(TRUNK_WIRES)
+if {[catch {exec [info nameofexecutable] -exit -no_init $::env(FLOW_DIR)/common/trunk_route.tcl \
+                > $::env(STAGE_OUT).trunk_route.log 2>@1} message]} {
+    fail "routing the trunk nets alone failed ($::env(STAGE_OUT).trunk_route.log): $message"
+}
+if {![file exists $::env(TRUNK_WIRES)]} {
+    fail "routing the trunk nets alone wrote no wires ($::env(STAGE_OUT).trunk_route.log)"
+}
+
+proc lay_wire {net paths} {
+    set tech [ord::get_db_tech]
+    set rule [$net getNonDefaultRule]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach path $paths {
+        set layer [$tech findLayer [dict get $path layer]]
+        if {[dict get $path rule]} {
+            $encoder newPath $layer [dict get $path type] [$rule getLayerRule $layer]
+        } else {
+            $encoder newPath $layer [dict get $path type]
+        }
+        foreach item [dict get $path items] {
+            switch -- [lindex $item 0] {
+                point { $encoder addPoint {*}[lrange $item 1 end] }
+                via   { $encoder addTechVia [$tech findVia [lindex $item 1]] }
+                rect  { $encoder addRect {*}[lrange $item 1 4] }
+            }
+        }
+    }
+    $encoder end
+}
+
+set laid {}
+set stream [open $::env(TRUNK_WIRES)]
+while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    lassign $line name paths
+    if {[lsearch -exact $trunk_nets $name] < 0} {
+        fail "the trunk wires name $name, which carries no trunk rule here"
+    }
+    lay_wire [[ord::get_db_block] findNet $name] $paths
+    lappend laid $name
+}
+close $stream
+if {[llength $laid] != [llength $trunk_nets]} {
+    fail "[llength $laid] of [llength $trunk_nets] trunk nets were routed alone"
+}
+
 detailed_route -output_drc $drc_report -verbose 1 -first_nets $trunk_nets
 set violations [router_violations $drc_report]
 set antenna_violations [check_antennas]

@@ -107,40 +107,200 @@ if {[llength $partition_pins] != [llength $partitions]} {
 # ----------------------------------------------------------------------------
 # Trunk buffers
 # ----------------------------------------------------------------------------
-# Every trunk buffer stands in one column at the east edge of the west strip,
-# so that each trunk net meets its buffer pins in a straight line and reaches
-# them by via stacks. Four buffers stand in the rows at the clock pin: the
-# south and north spine drivers (one driver for the whole spine gave 0.31 ns
-# edges at the partitions' pins), the branch driver and the west tap. Their
-# inputs line up for the net from the pin. A feed buffer level with each
-# partition's clock pin takes the partition off the spine: the router keeps
-# clock nets on Metal4 and Metal5 only where they reach no clock pin of a
-# register or block. The feed buffers are mirrored, so that their inputs lie
-# under the outputs of the spine drivers, and the column stands three sites
-# inside the strip, clear of the global router's cells that reach into the
-# gap. The east tap stands at the west edge of the east strip, at the end of
-# the branch through the middle channel.
+# The detailed router drops a trunk wire to Metal2 for a short jog wherever
+# the wire runs on through an input pin, while it reaches the pin at a wire's
+# end by a plain via stack. Every trunk net is therefore laid out so that each
+# of its pins is an end of its shortest rectilinear tree: the lines of a net
+# meet at Steiner points off the pins, and a pin that lies between two others
+# of its net stands at least three global-routing cells to the side, where a
+# stub of its own reaches it.
+#
+# The partition feeds stand in a column at the east edge of the west strip,
+# three sites inside it, clear of the global router's cells that reach into
+# the gap. A feed buffer level with each partition's clock pin takes the
+# partition off its spine: the router keeps clock nets on Metal4 and Metal5
+# only where they reach no clock pin of a register or block. Each spine (one
+# driver for the whole column gave 0.31 ns edges at the partitions' pins)
+# runs on Metal4 from its driver to the feed of the farthest partition, which
+# stands one stub's length west of the column; the nearer feed stays in the
+# column and takes a Metal5 stub from the spine. Feeds are mirrored, inputs
+# to the west.
+#
+# The root net runs from the clock pin east on Metal5 to the branch driver in
+# the column, whose output continues east through the middle channel to the
+# east tap. The two spine drivers stand four rows above and below the pin,
+# unmirrored so that their outputs lie over the spines and their inputs meet
+# one Metal4 line across the root wire; the west tap stands further west in
+# the lower row, reached by a stub of its own.
 set row_height [[row_site] getHeight]
+set site_width [[row_site] getWidth]
 set cell_width [$trunk_master getWidth]
-set column_x [expr {$column_x0 - [dbu $strip_gap] - $cell_width - 3 * [[row_site] getWidth]}]
+set column_x [expr {$column_x0 - [dbu $strip_gap] - $cell_width - 3 * $site_width}]
 set east_x [expr {$column_x1 + [dbu $strip_gap]}]
 
 # Buffers on one net stand four rows apart, two routing cells of the global
-# router. In one cell the router joined their inputs on Metal2.
+# router, and stubs are three routing cells long or more.
 set spacing [expr {4 * $row_height}]
-set south [place_trunk_buffer clock_south $column_x [expr {$root_y - $spacing}]]
-set west_tap [place_trunk_buffer clock_west_tap $column_x [expr {$root_y - 2 * $spacing}]]
-set branch [place_trunk_buffer clock_branch $column_x $root_y]
-set north [place_trunk_buffer clock_north $column_x [expr {$root_y + $spacing}]]
+set stub [dbu 48.0]
+
+# The supply grid drops from each TopMetal1 strap to every rail through via
+# stacks 4 um wide, which fill Metal2 to Metal5 in a column under the strap.
+# A trunk pin under or beside such a column gets no straight via stack: the
+# router then steps aside on Metal2 or Metal3. Each trunk input, and so each
+# trunk line, keeps this clearance from every column.
+set strap_clearance [dbu 1.5]
+set strap_columns {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                lappend strap_columns [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set strap_columns [lsort -unique $strap_columns]
+if {[llength $strap_columns] == 0} {
+    fail "the supply grid has no via stacks to keep the trunk pins clear of"
+}
+
+proc pin_clear {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    set x0 [expr {[$box xMin] - $::strap_clearance}]
+    set x1 [expr {[$box xMax] + $::strap_clearance}]
+    foreach column $::strap_columns {
+        if {[lindex $column 0] < $x1 && $x0 < [lindex $column 1]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Moves a trunk buffer along its row
+proc move_trunk_buffer {inst x} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [lindex [$inst getLocation] 1]
+    $inst setPlacementStatus FIRM
+}
+
+# Moves a placed trunk buffer west, a site at a time, until its input is
+# clear of every via column
+proc clear_input {inst} {
+    set site_width [[row_site] getWidth]
+    for {set step 0} {$step < 40} {incr step} {
+        if {[pin_clear $inst A]} {
+            return [lindex [$inst getLocation] 0]
+        }
+        move_trunk_buffer $inst [expr {[lindex [$inst getLocation] 0] - $site_width}]
+    }
+    fail "no place within 40 sites keeps the input of [$inst getName] clear of the supply grid"
+}
+
+# The branch driver fixes the column of the near feeds; the far feeds stand a
+# stub's length west of it
+set branch [place_trunk_buffer clock_branch $column_x $root_y 1]
+set column_x [clear_input $branch]
 set east_tap [place_trunk_buffer clock_east_tap $east_x $root_y 1]
+clear_input $east_tap
+
+# The farthest partition of each spine from the root takes the far feed
+set south_far ""
+set north_far ""
+foreach iterm $partition_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_y < $root_y} {
+        if {$south_far eq "" || $pin_y < [lindex $south_far 1]} {
+            set south_far [list $iterm $pin_y]
+        }
+    } elseif {$north_far eq "" || $pin_y > [lindex $north_far 1]} {
+        set north_far [list $iterm $pin_y]
+    }
+}
 
 set feeds {}
 set feed_nets {}
+set far_x [expr {$column_x - $stub}]
 foreach iterm $partition_pins {
     set name [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    lappend feeds [place_trunk_buffer clock_feed_$name $column_x $pin_y 1]
+    if {$iterm eq [lindex $south_far 0] || $iterm eq [lindex $north_far 0]} {
+        set feed [place_trunk_buffer clock_feed_$name $far_x $pin_y 1]
+        set far_x [clear_input $feed]
+    } else {
+        set feed [place_trunk_buffer clock_feed_$name $column_x $pin_y 1]
+    }
+    lappend feeds $feed
     lappend feed_nets [new_clock_net clock_pin_$name]
+}
+# Both far feeds stand at the last clear place
+foreach feed $feeds {
+    if {[lindex [$feed getLocation] 0] < $column_x} {
+        move_trunk_buffer $feed $far_x
+    }
+}
+
+# The spine drivers are unmirrored, so that their outputs span the spine
+# line (the far feeds' inputs) and their inputs meet one Metal4 line across
+# the root wire, clear of the via columns. The west tap stands further west
+# in the lower row, reached by a stub of its own.
+set south [place_trunk_buffer clock_south $far_x [expr {$root_y - $spacing}]]
+set north [place_trunk_buffer clock_north $far_x [expr {$root_y + $spacing}]]
+set line_box [[[lindex $feeds [lsearch $partition_pins [lindex $south_far 0]]] findITerm A] getBBox]
+set line_x [expr {([$line_box xMin] + [$line_box xMax]) / 2}]
+set driver_found 0
+for {set step 0} {$step < 20 && !$driver_found} {incr step} {
+    foreach driver [list $south $north] {
+        move_trunk_buffer $driver [expr {$far_x - $step * $site_width}]
+    }
+    set box [[$south findITerm X] getBBox]
+    if {[$box xMin] <= $line_x && $line_x <= [$box xMax] && [pin_clear $south A]} {
+        set driver_found 1
+    }
+}
+if {!$driver_found} {
+    fail "no place of the spine drivers spans the spine line with their inputs clear of the supply grid"
+}
+set west_tap [place_trunk_buffer clock_west_tap \
+    [expr {[lindex [$south getLocation] 0] - [dbu 40.0]}] [expr {$root_y - $spacing}]]
+clear_input $west_tap
+
+# Each pin of a trunk net must end a line of its tree. The checks below fail
+# the stage if the site grid or the core moves a buffer off that rule.
+proc pin_x {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc covers {inst pin x} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [expr {[$box xMin] <= $x && $x <= [$box xMax]}]
+}
+set line_x [pin_x [lindex $feeds [lsearch $partition_pins [lindex $south_far 0]]] A]
+foreach driver [list $south $north] {
+    if {![covers $driver X $line_x]} {
+        fail "the output of [$driver getName] does not span the spine line at [micron $line_x] um"
+    }
+}
+foreach feed $feeds {
+    set offset [expr {abs([pin_x $feed A] - $line_x)}]
+    if {$offset != 0 && $offset < 2 * $spacing} {
+        fail "the stub to [$feed getName] is [micron $offset] um long"
+    }
+}
+set root_line_x [pin_x $south A]
+if {[pin_x $north A] != $root_line_x} {
+    fail "the inputs of the spine drivers do not share one line"
+}
+if {[pin_x $branch A] - $root_line_x < 2 * $spacing
+        || $root_line_x - [pin_x $west_tap A] < 2 * $spacing} {
+    fail "the root net's pins stand too close to its line across the root wire"
+}
+foreach inst [concat $feeds [list $south $north $branch $west_tap $east_tap]] {
+    if {![pin_clear $inst A]} {
+        fail "the input of [$inst getName] lies within [micron $strap_clearance] um of the supply grid's via stacks"
+    }
 }
 
 set south_net [new_clock_net clock_spine_south]
