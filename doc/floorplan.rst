@@ -644,23 +644,48 @@ The top reads the routed partition's abstract and its timing views of the
 slow, typical and fast corners, each written in a session of its own from
 the parasitics of that corner (section 14). The ``clk_core`` pin lies at the
 middle of the west edge, in the middle channel. Every trunk buffer is an
-``sg13g2_buf_16`` and stands in one column at the east edge of the west
-strip, so that each trunk net meets its buffer pins in a straight line. The
-feed buffers are mirrored, so that their inputs lie under the outputs of the
-spine drivers. The following table lists the trunk nets.
+``sg13g2_buf_16`` in the west strip, except the east tap. Each trunk net is
+laid out so that every one of its pins ends a wire of its shortest tree,
+because the router steps down to Metal2 or Metal3 where a trunk line runs on
+through an input pin. The following table lists the trunk buffers.
+
+================== =============================== ============================
+Buffer             Place                           Input reached by
+================== =============================== ============================
+clock_branch       column at the strip's east      end of the Metal5 wire from
+                   edge, row of the clock pin      the clock pin
+clock_south,       48 um west of the column, four  ends of one Metal4 line
+clock_north        rows below and above the pin    across the root wire
+clock_west_tap     40 um west of clock_south       Metal4 stub from the root
+                                                   wire
+near feeds         column, level with the pins of  Metal5 stub from the spine
+(u_group1, 2)      their partitions
+far feeds          48 um west of the column        end of the Metal4 spine
+(u_group0, 3)
+clock_east_tap     west edge of the east strip     end of the branch wire
+================== =============================== ============================
+
+The following table lists the trunk nets.
 
 ==================== ======================== ========= =============================
 Net                  From, to                 Layer     Route
 ==================== ======================== ========= =============================
-clk_core             pin, 4 root buffers      Metal5,   east along the channel, then
-                                              Metal4    along the buffer column
-clock_spine_south    south driver, feeds of   Metal4    south in the west strip
-                     ``u_group0`` and 1
-clock_spine_north    north driver, feeds of   Metal4    north in the west strip
-                     ``u_group2`` and 3
+clk_core             pin, 4 root buffers      Metal5,   east along the channel,
+                                              Metal4    Metal4 across it to the
+                                                        spine drivers
+clock_spine_south    south driver, feeds of   Metal4,   south in the west strip, a
+                     ``u_group0`` and 1       Metal5    stub east to the near feed
+clock_spine_north    north driver, feeds of   Metal4,   north in the west strip, a
+                     ``u_group2`` and 3       Metal5    stub east to the near feed
 clock_pin_u_groupN   feed, partition pin      Metal5    east across the 20 um gap
 clock_east_branch    branch driver, east tap  Metal5    east through the middle channel
 ==================== ======================== ========= =============================
+
+The supply grid drops from each TopMetal1 strap to every rail through via
+stacks 4 um wide, which fill Metal2 to Metal5 in a column under the strap.
+Every trunk input keeps 1.5 um from those columns, and a buffer that would
+stand nearer moves west by whole sites. The stubs are at least three global
+routing cells long, so that the shortest tree is unique.
 
 Every trunk net carries a non-default rule of double width and spacing
 (0.40 um on Metal4 and Metal5). The router keeps clock nets on Metal4 and
@@ -772,15 +797,17 @@ The trunk report lists every segment of the top's 8 trunk nets and of the
 partition's 2 in each instance, with its layer and width. A segment below
 Metal4 that starts at a via of its net and is no longer than the layer's
 minimum area needs at its width is the landing of a via stack, and is
-listed as such. Every segment of the present top passes. The tree's root
-net of a clock gate takes the Metal4 track over the input of the feed
-buffer of ``u_group3``, so the north spine comes down one track west of it
-and its via stack jogged 0.44 um on Metal3, more than the 0.36 um that the
-layer's minimum area needs at the trunk's width. That feed buffer now
-stands one site west of the column (``feed_site_offsets``), which puts its
-input under the spine and leaves a landing of 0.20 um. Moving every feed
-buffer, or keeping other cells out of the column, moved the jog to another
-trunk buffer instead.
+listed as such.
+
+Routed among the other nets, the trunk lines lost the Metal4 tracks over
+their buffers' inputs to the write paths and to the tree's own nets, and
+reached the pins through runs of 0.7 to 2.6 um on Metal3 or 0.84 um on
+Metal2, whatever the place of the buffers (run 015). The detail route stage
+of both levels therefore routes the trunk nets first in a session of their
+own, on a copy of the global-routed design that holds no other signal net,
+and lays their wires into the design before the whole route. The router
+keeps sound wires that it finds, so every trunk input gets a straight via
+stack, and the report passes on both levels (``make trunk-report-*``).
 
 12.6 Hold margin between the levels
 -----------------------------------

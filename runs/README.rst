@@ -40,4 +40,12 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
 012   fayette_core  routed, hold     +1.316     0           +0.047 4,055      0     515,643      012_fold_hold_margin_eco.rst
                     margin, partial
                     sign-off
+013   beacon_group  three rows, 2:1, +0.699     0           +0.061 2          0     254,613      013_partition_three_rows.rst
+                    sign-off PASS
+014   fayette_core  strips widened,  +1.370     0           +0.033 12         -     512,599      014_top_strips.rst
+                    routed, trunk    (flow)                 (flow)
+                    report FAIL
+015   both          trunk routed     +0.705,    0           +0.061 2,         0     254,613,     015_trunk_first.rst
+                    first, sign-off  +1.184                 +0.073 24               518,002
+                    PASS, recorded
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

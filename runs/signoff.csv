@@ -8,28 +8,28 @@ beacon_group,core_area_um2,1.0538e+06
 beacon_group,die_area_um2,1.07041e+06
 beacon_group,excepted_endpoints,0
 beacon_group,exceptions,4
-beacon_group,hold_slack_ns,0.061185
+beacon_group,hold_slack_ns,0.060666
 beacon_group,period_ns,7.512
-beacon_group,power_mw,13.1765
-beacon_group,setup_slack_ns,0.698551
+beacon_group,power_mw,13.173
+beacon_group,setup_slack_ns,0.704771
 beacon_group,synth_cells,9787
 beacon_group,timed_endpoints,12660
-beacon_group,wire_length_um,791847
+beacon_group,wire_length_um,791669
 fayette_core,bench_active_paths,512
 fayette_core,bench_epoch_latency_cycles,287
 fayette_core,bench_epoch_latency_spread_cycles,0
 fayette_core,bench_frame_cycles,260
-fayette_core,cell_area_um2,513421
-fayette_core,core_area_um2,5.5687e+06
-fayette_core,die_area_um2,5.77251e+06
+fayette_core,cell_area_um2,518002
+fayette_core,core_area_um2,5.65714e+06
+fayette_core,die_area_um2,5.86594e+06
 fayette_core,excepted_endpoints,2214
 fayette_core,exceptions,12
-fayette_core,hold_slack_ns,0.046837
+fayette_core,hold_slack_ns,0.073168
 fayette_core,max_delays_ns,7.512
 fayette_core,period_ns,7.512
-fayette_core,power_mw,57.3878
+fayette_core,power_mw,58.3732
 fayette_core,sample_rate_ksps,512
-fayette_core,setup_slack_ns,1.31553
+fayette_core,setup_slack_ns,1.18361
 fayette_core,synth_cells,23086
 fayette_core,timed_endpoints,16998
-fayette_core,wire_length_um,2.16905e+06
+fayette_core,wire_length_um,2.22343e+06
