@@ -224,8 +224,8 @@ the test or run that covers each.
      - Run 013: 1,452.00 x 725.76 um, 2.00:1, 51.99%, and 2 gcell edges
        over the reduced capacity, both with free tracks. The partition's
        29 sign-off checks pass, the record once its figures were renewed
-       for the new outline. The top's sign-off on the new partition is
-       open.
+       for the new outline. Run 015: both levels pass the whole sign-off
+       run on the new partition.
    * - R13
      - The partition's trunk runs about 810 um on Metal5, 0.40 um wide,
        from the pin over the middle macro to the first branch buffer, with
@@ -251,8 +251,9 @@ the test or run that covers each.
      - Global route report of the top
      - Open. In run 014, strips of 145.60 and 216.16 um leave 12 gcell
        edges one track over the reduced capacity, each with free tracks
-       (4,090 in the first top layout). Strips as wide as the die-area
-       goal allows do not take the count to zero.
+       (4,090 in the first top layout), and 24 in run 015, in the east
+       strip. Strips as wide as the die-area goal allows do not take the
+       count to zero. The router's own overflow count is zero.
 
 Three further points were suspected and not shown. The east output
 budget of 3.4 ns leaves the output stage's clock latency about 3 ns at
@@ -286,14 +287,18 @@ could not show.
        of 741 and 742 (floorplan, section 5).
    * - Whether the west strip carries four write paths and the trunk
      - Not at the width of its own cells (R14). The strips are widened for
-       the buses, and 12 gcell edges stay one track over the reduced
-       capacity (run 014).
+       the buses, and 12 to 24 gcell edges stay one track over the reduced
+       capacity (runs 014 and 015).
    * - Whether trunk nets show short Metal2 or Metal3 wires at buffer pins
      - They did, as Metal3 jogs at the top's buffers (run 008) and a
        single-width Metal4 run at the partition's branch buffer (run 013).
-       Trunk nets are now routed first, every run of a trunk net on Metal4
-       and Metal5 takes the trunk's width, and the trunk report lists
-       every segment.
+       On the 2:1 top the trunk lines passed through buffer inputs and
+       lost the tracks over them to other nets, and the report failed on
+       three short runs (run 015). Every trunk pin now ends a wire of its
+       net, clear of the supply grid's via columns, the trunk nets are
+       routed alone before the whole route, every run on Metal4 and
+       Metal5 takes the trunk's width, and the report passes on both
+       levels.
    * - Whether first-generation bursts need the residual carrier of their
        standard
      - They get one: biphase-L bursts are a phase modulation of
