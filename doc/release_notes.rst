@@ -1,0 +1,108 @@
+.. ===========================================================================
+.. release_notes.rst : release notes of Fayette-BSG 1.0
+.. ===========================================================================
+
+=====================================
+Fayette-BSG 1.0 release notes
+=====================================
+
+1 Release
+=========
+
+Release 1.0 of the Fayette-BSG core is the commit tagged ``v1.0``. It holds
+the frozen RTL, the testbench and reference model, the constraints of both
+levels in both modes, the layout flow of the partition ``beacon_group`` and
+of the top ``fayette_core``, the project's checks, and the records of every
+run. Nothing built is committed. From a clean checkout, ``make signoff``
+builds both levels from the RTL to GDS, runs the whole sign-off of each and
+the project's checks, and ``make handoff`` writes the hand-off views.
+
+2 Delivered
+===========
+
+The following table lists what chip integration takes from the release,
+all of it built under ``build/handoff`` by ``make handoff``.
+
+=============================== ===================================================
+Item                            Contents
+=============================== ===================================================
+GDS                             both levels, the top merged with the partitions
+Netlists                        routed netlists of both levels
+Parasitics                      SPEF of both levels for each sign-off corner (max RC
+                                with slow, min RC with fast, typical)
+Abstracts                       LEF of the top and of the partition
+Timing views                    Liberty of the top and of the partition for the slow,
+                                typical and fast corners in the functional mode,
+                                each written in a session of its own
+Constraints                     stand-alone SDC of both levels in the functional and
+                                shift modes, with the port budgets as numbers
+Accuracy of the views           top timed through the partition's views against
+                                flat timing, per corner and mode
+Manifest                        list of the files with their sizes and checksums
+=============================== ===================================================
+
+The integration notes (Fayette-BSG integration notes) give the outline,
+pins, supplies, clocks, resets, port budgets, scan and routing layers that
+the chip must meet.
+
+3 Figures
+=========
+
+The following table gives the figures of the release's layouts (run 015).
+Slack is sign-off's, at the slow corner with the aging derate for setup and
+at the fast corner for hold, unless marked flat.
+
+==================================== ========================= =========================
+Figure                               beacon_group              fayette_core
+==================================== ========================= =========================
+Die                                  1,459.68 x 733.32 um      1,901.76 x 3,084.48 um
+Core                                 1,452.00 x 725.76 um      1,861.44 x 3,039.12 um
+Aspect of the core                   2.00:1                    -
+Utilization at the floorplan         51.99%                    39.6% of the strips
+Placed cells                         14,544                    31,388
+Setup, func, slow / typical / fast   +0.705 / +1.833 /         +1.184 / +2.664 /
+                                     +2.476 ns                 +3.193 ns
+Setup, shift, slow                   +23.818 ns                +1.797 ns
+Hold, slow / typical / fast          +0.163 / +0.102 /         +0.246 / +0.141 /
+                                     +0.061 ns                 +0.073 ns
+Clock latency, slow                  1.261 ns                  1.675 ns
+Clock skew                           0.196 ns                  0.137 ns
+IR drop (worst rail)                 0.045%                    0.050%
+Power, sustained run                 13.17 mW                  58.37 mW with partitions
+DRC markers, LVS                     0, pass                   0, pass
+==================================== ========================= =========================
+
+Across both levels, flat timing gives setup +0.788 ns (functional) and
++1.764 ns (shift) at the slow corner, and hold +0.0487 ns at the fast
+corner, +0.0769 ns on the paths between the levels. The flat clock check
+gives 1.756 ns of insertion delay and 0.249 ns of skew over 10,750
+``clk_core`` sinks. The sustained run carries 512 paths at 512 kS/s per
+channel, with an epoch-to-output latency of 287 cycles and no spread.
+
+4 Known weaknesses
+==================
+
+The following points are open or weak in this release.
+
+* Global routing of the top leaves 24 gcell edges one track over the
+  adjusted capacity in the east strip, each with free tracks (run 015).
+  The plan asks for none, and nine floorplans within the die-area goal did
+  not reach it (run 014). Detailed routing ends without violations.
+* The timing views are written in the functional mode only. Timed with
+  them in shift mode, the top reads the setup paths into the partition
+  (the reset's recovery checks) 0.39 to 0.97 ns better than flat timing.
+  In the functional mode the views are within 7 ps of flat timing.
+* The top's netlist holds 23,086 cells, about 1.8 times its estimate, and
+  the core holds 89,564 placed cells against about 85,000.
+* The router could not keep the trunk's double spacing at three places on
+  the top and wrote 37.7 um of two partition trunk nets as taper near
+  pins. Neither is a rule of the kit, and the trunk report judges only
+  layer and width.
+* Some mutants survive that no input allowed by the specification can show
+  (Fayette-BSG testbench, section 5).
+
+5 Listed misses
+===============
+
+The sign-off command's pending list is empty at both levels. The project's
+own checks all pass. No target of the specification is relaxed or waived.

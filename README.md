@@ -10,28 +10,19 @@ ingress, APB registers, epoch timing, summing crossbar) and the partition
 `beacon_group` (32 beacons, 128 paths, five SRAM macros), which is
 hardened once and placed four times.
 
-![Routed top level](runs/pictures/fayette_core_route.png)
+<img src="runs/pictures/fayette_core_route.png" alt="Routed top level" width="300">
 
-Both levels are routed, streamed and signed off: the whole run of the
-sign-off command gives SIGNOFF PASS for `beacon_group` (run 007) and for
-`fayette_core` (run 010), and the project's own checks pass (trunk report,
-scan shift through every chain, flat timing and clock, utilization, total
-IR drop, sustained figures). The pending list `signoff/pending` is empty, and `make signoff` on a
-clean checkout of `65ac63d` repeated all of it (run 011). Run 012 gave the
-paths between the levels a further hold margin at the top, and the
-sign-off command's slack and electrical checks pass on that layout; a
-whole sign-off run has not yet repeated the rest on it.
-The RTL is frozen at commit `cb2ff55` (see the specification, section
-11). Figures below come from runs 007, 010 and 012 and the flat checks on the
-same layouts; `runs/README.rst` lists every run. The tool-specific notes
-are in `tools/README.rst`.
-
-Known weak points: flat hold at the fast corner is +0.0161 ns, on the
-top's output channels, whose budget counts from the mean clock arrival of
-both levels (paths between the levels keep +0.0495 ns); the partition is
-2.79:1 rather than about 2:1; the top holds
-30,737 placed cells against an estimate of 13,000, most of them in the
-crossbar.
+Release 1.0 is tagged `v1.0`. Both levels are routed, streamed and signed
+off on the 2:1 partition: the whole run of the sign-off command gives
+SIGNOFF PASS for `beacon_group` and for `fayette_core` with the aging derate
+and the transition limits of the specification, and the project's own
+checks pass (trunk report, scan shift through every chain, flat timing and
+clock, utilization, total IR drop, sustained figures). The pending list
+`signoff/pending` is empty. The figures below come from run 015, built
+from the flow of this release (`runs/README.rst` lists every run, and
+`doc/release_notes.rst` gives the release). The RTL is frozen at commit `cb2ff55` (see the
+specification, section 11). The tool-specific notes are in
+`tools/README.rst`.
 
 ## Targets and results
 
@@ -40,22 +31,49 @@ measured result.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, aging derate | 7.512 ns, 10% derate, 3% setup uncertainty | setup +0.958 ns (partition), +1.316 ns (top), +0.837 ns flat | runs 007, 012 |
-| Hold, fast corner unaged and slow corner aged | 50 ps uncertainty | fast +0.044 / +0.047 ns, slow +0.239 / +0.234 ns (partition / top); flat fast +0.0161 ns, +0.0495 ns between the levels | runs 007, 012 |
-| Transition limits | 0.75 ns data, 0.4 ns clock | electrical check passes at both levels | runs 007, 010 |
-| Clock trunks | Metal4 and Metal5, double width | trunk report: 18 nets, no failing segment | `make trunk-report-*`, run 010 |
-| Core-domain skew, insertion delay | 0.7 ns, 5.1 ns | 0.424 ns, 1.776 ns flat over 10,770 sinks | flat clock check, run 010 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | 0.053% + 0.062% (VDD), 0.025% + 0.125% (VSS) | runs 007, 010 |
-| Throughput | 512 paths, 512 kS/s per channel | 512 paths, 260-cycle frames, 512 kS/s | bench `+test=workload`, goals of run 010 |
-| Epoch to output | constant, at most 290 cycles | 287 cycles, spread 0 | bench `+test=workload`, goals of run 010 |
-| Placed cells | about 85,000 | 85,901 (4 x 13,791 + 30,737) | runs 007, 012 |
+| Core clock at slow, 1.08 V, 125 C, aging derate | 7.512 ns, 10% derate, 3% setup uncertainty | setup +0.705 ns (partition), +1.184 ns (top), +0.788 ns flat; shift mode +1.797 ns (top), +1.764 ns flat | run 015 |
+| Hold, fast corner unaged and slow corner aged | 50 ps uncertainty | fast +0.061 / +0.073 ns, slow +0.163 / +0.246 ns (partition / top); flat fast +0.0487 ns, +0.0769 ns between the levels (bound +0.020 ns) | run 015 |
+| Transition limits | 0.75 ns data, 0.4 ns clock | electrical check passes at both levels | run 015 |
+| Clock trunks | Metal4 and Metal5, double width | trunk report: 1 net (partition), 12 nets (top with the partitions' nets), no failing segment | run 015, `make trunk-report-*` |
+| Core-domain skew, insertion delay | 0.7 ns, 5.1 ns | 0.249 ns, 1.756 ns flat over 10,750 sinks | flat clock check, run 015 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | VDD 0.035% + 0.047%, VSS 0.045% + 0.050% (partition + top) | total IR check, run 015 |
+| Throughput | 512 paths, 512 kS/s per channel | 512 paths, 260-cycle frames, 512 kS/s | sustained run of sign-off, run 015 |
+| Epoch to output | constant, at most 290 cycles | 287 cycles, spread 0 | sustained run of sign-off, run 015 |
+| Placed cells | about 85,000 | 89,564 (4 x 14,544 + 31,388, with 1,000 antenna diodes at the top) | run 015 |
 | INTERP_SPAN | 3 to 6, nearest 85,000 cells | 6 | run 003 |
-| Partition outline | about 2:1, 52% starting utilization | 1,720.32 x 616.14 um core (2.79:1), 51.7% | utilization check; the aspect is limited by the south macro row |
-| Channels between partitions | at most 35 um | 34.86 um | top floorplan |
-| Scan chains | at most 1,000 flops each | partition 4 x 487; top 16 through partitions, 4 x 742 clk_core, 573 clk_host, 71 clk_apb; all shift clean | scan shift check |
-| Coverage | 90% of lines and branches | 100% lines, 99.0% (partition) and 99.5% (top) of branches | runs 007, 010 |
-| Mutants | 26 of 30 and 14 of 20 control | 26 and 18 (partition), 29 and 18 (top) | runs 007, 010 |
-| DRC, LVS | no marker | 0 markers, LVS pass at both levels | runs 007, 010 |
+| Partition outline | about 2:1, 52% starting utilization | 1,452.00 x 725.76 um core (2.00:1), 51.99% | utilization and floorplan checks, run 013 |
+| Top die | at most 5.9 mm2 | 1,901.76 x 3,084.48 um (5.866 mm2) | run 014 |
+| Channels between partitions | at most 35 um | 34.86 um | run 014 |
+| Scan chains | at most 1,000 flops each | partition 4 x 486 or 487; top 16 through partitions, 4 x 741 or 742 clk_core, 573 clk_host, 71 clk_apb; all shift clean | scan shift check, run 015 |
+| Coverage | 90% of lines and branches | 100% lines, 100% (partition) and 99.5% (top) of branches | run 015 |
+| Mutants | 85% of all, 70% of control | 100% and 85% (partition), 96.7% and 90% (top) | run 015 |
+| DRC, LVS | no marker | 0 markers, LVS pass at both levels | run 015 |
+| Power, sustained run, typical | - | 13.17 mW (partition), 58.37 mW (top with partitions) | run 015 |
+
+## Closed and open
+
+Closed in this release: the 2:1 partition in three macro rows (run 013),
+the top re-floorplanned around it within the die-area goal (run 014), the
+clock trunk built so that the trunk report passes by construction, the
+hold margin of the paths between the levels, the routed ECO stage, the
+folded stage scripts, and the hand-off views (`make handoff`).
+
+Open or weak, each listed with its run:
+
+- Global routing of the top leaves 24 gcell edges one track over the
+  adjusted capacity, each with free tracks, in the east strip (run 015; 12
+  in run 014). The plan asks for none. Strips as wide as the die-area goal
+  allows did not reach zero over nine tries (run 014). The router's own
+  overflow count is zero, and detailed routing ends without violations.
+- The partition's timing views are of the functional mode only. Timed
+  with them in shift mode, the top reads the setup paths into the
+  partition 0.39 to 0.97 ns better than flat timing does (accuracy of the
+  views in `make handoff`, run 015).
+- The top's netlist holds 23,086 cells, about 1.8 times its estimate of
+  13,000, mostly the crossbar, and the core holds 89,564 placed cells
+  against about 85,000.
+- Mutant survivors that no input allowed by the specification can show
+  (Fayette-BSG testbench, section 5).
 
 ## Layout of the repository
 
