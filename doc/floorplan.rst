@@ -710,19 +710,20 @@ east tap every one of the east strip. The tree builder runs from the clock
 with the trunk held, roots a tree at each tap and balances it against the
 partitions' insertion delay, which it reads from the views
 (``max_clock_tree_path``). Leaves are built to 0.2 ns at the slow corner
-and at most 8 loads. The following table gives the tree of run 009 at the
-slow corner, on extracted wires. In that run the two-row partition's views
-gave 1.18 to 1.42 ns of insertion delay over the input slew.
+and at most 8 loads. The following table gives the tree of run 015 at the
+slow corner, from the tree stage on estimated wires and from sign-off on
+extracted wires.
 
-=============================================== ====================
-Figure                                          Value
-=============================================== ====================
-Arrival at the partitions' pins                 0.52 to 0.55 ns
-Top registers, mean arrival                     1.61 ns
-Top registers, skew                             0.33 ns
-Clock buffers of the tree (clk_core)            593, 8 levels
-Worst clock pin slew, top registers             0.145 ns
-=============================================== ====================
+=============================================== ==================== ============
+Figure                                          Value                Source
+=============================================== ==================== ============
+Arrival at the partitions' pins                 0.58 to 0.64 ns      tree stage
+Arrival at the west and east taps               0.31 and 0.60 ns     tree stage
+Clock nets from the pin (clk_core)              617                  tree stage
+Worst clock pin slew, top registers             0.156 ns             tree stage
+Top registers, mean arrival                     1.675 ns             sign-off
+Top registers, skew                             0.137 ns             sign-off
+=============================================== ==================== ============
 
 The insertion delay and skew over the registers and memories of both
 levels are checked flat (section 11).
