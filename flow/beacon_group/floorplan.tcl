@@ -167,6 +167,7 @@ set clock_x [expr {[lindex $clock_pin_size 0] / 2.0}]
 place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list $clock_x $clock_y] \
     -pin_size $clock_pin_size
 place_pins -hor_layers $pin_layer -ver_layers Metal2
+mark_clock_ports
 
 # ----------------------------------------------------------------------------
 # Report

@@ -111,6 +111,19 @@ proc save_stage {} {
     write_def $::env(STAGE_OUT).def
 }
 
+# Ports that a clock of the constraints starts at, marked as clock pins for
+# the abstract and the DEF
+proc mark_clock_ports {} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL"} {
+                $bterm setSigType CLOCK
+            }
+        }
+    }
+}
+
 # Placement fences and their groups, which free their cells
 proc release_fences {} {
     set block [ord::get_db_block]

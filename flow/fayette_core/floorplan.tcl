@@ -199,6 +199,7 @@ set clock_y [expr {round(($core_y0 + $core_y1) / 2.0 / $track_pitch_y) * $track_
 place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list $clock_x $clock_y] \
     -pin_size $clock_pin_size
 place_pins -hor_layers $pin_layer -ver_layers Metal2
+mark_clock_ports
 
 # ----------------------------------------------------------------------------
 # Report
