@@ -722,7 +722,7 @@ Arrival at the west and east taps               0.31 and 0.60 ns     tree stage
 Clock nets from the pin (clk_core)              617                  tree stage
 Worst clock pin slew, top registers             0.156 ns             tree stage
 Top registers, mean arrival                     1.675 ns             sign-off
-Top registers, skew                             0.137 ns             sign-off
+Top registers, skew (worst corner)              0.137 ns             sign-off
 =============================================== ==================== ============
 
 The insertion delay and skew over the registers and memories of both

@@ -96,8 +96,10 @@ The following points are open or weak in this release.
   the core holds 89,564 placed cells against about 85,000.
 * The router could not keep the trunk's double spacing at three places on
   the top and wrote 37.7 um of two partition trunk nets as taper near
-  pins. Neither is a rule of the kit, and the trunk report judges only
-  layer and width.
+  pins. Neither is a rule of the kit. The trunk report judges only layer
+  and width, and accepts via landings below Metal4 no longer than the
+  layer's minimum area needs (pieces of up to 0.24 um on Metal3, some at
+  single width). No check holds the trunk to its double spacing.
 * Some mutants survive that no input allowed by the specification can show
   (Fayette-BSG testbench, section 5).
 

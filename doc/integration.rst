@@ -1,0 +1,758 @@
+.. ===========================================================================
+.. integration.rst : the core as a hard block of the chip
+.. ===========================================================================
+
+=====================================
+Fayette-BSG integration
+=====================================
+
+1 Design
+========
+
+The chip takes the core as one hard block, ``fayette_core``. It holds the
+top level (host stream ingress, APB register file, epoch timing and
+summing crossbar) and four instances of the hardened partition
+``beacon_group``, ``u_group0`` to ``u_group3`` from south to north
+(Fayette-BSG floorplan, section 7). The block is placed with the
+host-interface block to the west and the DAC interface block to the east.
+``make handoff`` writes its views: the GDS with the partitions' layouts
+merged, the abstract (LEF), Liberty views of the slow, typical and fast
+corners, the netlist, the parasitics (SPEF) and the constraints of both
+modes.
+
+Figures measured on a layout stand in tables with a Run column, which
+names the run record of each row (Fayette-BSG runs). These tables change
+with each new layout. All other figures follow from the constraints, the
+RTL and the specification, and do not depend on the layout. The present
+layouts are those of run 015. It rebuilt the partition on the three-row
+floorplan of run 013 and the top on the floorplan of run 014, routed the
+clock trunk nets before all other nets at both levels, and passed
+sign-off at both levels. A figure that was set by the floorplan of run 013
+or 014 and did not change names that run.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The four partitions stand in one column between a west strip and an east
+strip of the top's cells, each strip 20 um clear of the column. The
+column sets the height and the strips set the width. The block's origin is
+its lower-left corner, and it is placed unrotated (R0), with the west edge
+facing the host-interface block. The following table gives the outline of
+the present layout.
+
+============================== ========================================= ==========
+Measured figure                Value                                     Run
+============================== ========================================= ==========
+Block outline                  1,901.76 x 3,084.48 um (5.866 mm2)        run 014
+Core                           1,861.44 x 3,039.12 um                    run 014
+Margin, core to outline        20.16 um west and east, 22.68 um south    run 014
+                               and north
+West strip, east strip         145.60 um, 216.16 um                      run 014
+Channel between partitions     34.86 um                                  run 014
+Partition origins, R0          x = 185.76 um, y = 22.68, 790.86,         run 014
+                               1,559.04 and 2,327.22 um (u_group0 to
+                               u_group3)
+Partition outline              1,459.68 x 733.32 um                      run 013
+Partition core                 1,452.00 x 725.76 um                      run 013
+============================== ========================================= ==========
+
+2.2 Pin sides and layers
+------------------------
+
+Inputs enter on the west edge and outputs leave on the east edge. The
+exceptions are ``host_ready`` and the APB outputs, which the specification
+places on the west edge with the rest of their interfaces. The north and
+south edges carry no pins. The following table gives the sides and
+layers of the signal pins.
+
+====== ======================================================= ======= =====
+Edge   Ports                                                   Layer   Pins
+====== ======================================================= ======= =====
+West   clk_core                                                Metal5  1
+West   rst_core_n, epoch_strobe, clk_host, rst_host_n,         Metal3  145
+       host_valid, host_data[31:0], host_ready, clk_apb,
+       rst_apb_n, apb_psel, apb_penable, apb_pwrite,
+       apb_paddr[11:0], apb_pwdata[31:0], apb_prdata[31:0],
+       apb_pready, apb_pslverr, scan_en, test_mode,
+       scan_in[21:0]
+East   dacN_i[15:0], dacN_q[15:0], dacN_frame (N = 0 to 3),    Metal3  154
+       scan_out[21:0]
+====== ======================================================= ======= =====
+
+The ``clk_core`` pin is 2.00 x 0.40 um, so that a trunk of double width
+can land on it (section 4.2). The supply pins are TopMetal2 straps
+across the whole core (section 3).
+
+2.3 Pin map
+-----------
+
+The pin placer orders the Metal3 pins along their edge for wire length,
+so an interface spans a range of its edge and can share it with another.
+The following table gives the range of pin centres of each interface,
+measured along the edge from the lower-left corner. Metal3 pins are
+0.72 x 0.20 um on the 0.42 um track grid and touch the edge (x = 0 to
+0.72 um on the west, 1,901.04 to 1,901.76 um on the east). The abstract
+holds the coordinates of each pin.
+
+=============== =========================================== ==== ===== ====================== ========
+Interface       Ports                                       Edge Pins  y (um)                 Run
+=============== =========================================== ==== ===== ====================== ========
+Core clock      clk_core                                    West 1     1,542.24               run 015
+Core reset      rst_core_n                                  West 1     1,801.38               run 015
+Epoch           epoch_strobe                                West 1     1,772.82               run 015
+Host clock      clk_host, rst_host_n                        West 2     1,682.10, 1,729.98     run 015
+Host stream     host_valid, host_data[31:0], host_ready     West 34    1,155.42 to 1,698.06   run 015
+APB clock       clk_apb, rst_apb_n                          West 2     1,843.38, 1,828.26     run 015
+APB inputs      apb_psel, apb_pwrite, apb_paddr[11:2]       West 12    1,785.42 to 1,840.02   run 015
+APB write data  apb_pwdata[15:0]                            West 16    1,100.82 to 1,134.42   run 015
+APB outputs     apb_prdata[31:0], apb_pready, apb_pslverr   West 34    1,840.86 to 1,970.22   run 015
+APB, unread     apb_paddr[1:0], apb_penable,                West 8     3,076.50 to 3,082.38   run 015
+                apb_pwdata[20:16]
+APB, unread     apb_pwdata[31:21]                           West 11    7.14 to 15.54          run 015
+Test controls   scan_en, test_mode                          West 2     1,638.42, 1,746.78     run 015
+Scan inputs     scan_in[15:0], beside their partitions      West 16    562.38 to 2,869.02     run 015
+Scan inputs     scan_in[21:16]                              West 6     2.10 to 6.30           run 015
+Channels        dac0 to dac3, all 132 pins interleaved      East 132   2,930.34 to 3,054.66   run 015
+Scan outputs    scan_out[15:0], beside their partitions     East 16    168.42 to 2,791.74     run 015
+Scan outputs    scan_out[21:16]                             East 6     22.26 to 26.46         run 015
+=============== =========================================== ==== ===== ====================== ========
+
+3 Supply
+========
+
+3.1 Supply pins
+---------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+memories' array supply is joined to ``VDD`` inside the partitions. The
+supply pins are the TopMetal2 straps of the top's grid, which the
+following table gives with the layers below them.
+
+========== ========== ======== ========= ==============================================
+Layer      Direction  Width    Pitch     Extent
+========== ========== ======== ========= ==============================================
+Metal1     horizontal 0.44 um  3.78 um   rails on the rows of the strips and channels
+TopMetal1  vertical   4.0 um   75.6 um   straps in the strips and channels
+TopMetal2  horizontal 6.0 um   75.6 um   straps across the whole core, the supply pins
+========== ========== ======== ========= ==============================================
+
+``VSS`` and ``VDD`` straps alternate at half the pitch (37.8 um). The first
+TopMetal2 strap is ``VSS``, with its centre 18.9 um above the south edge
+of the core. Each partition has its own grid, whose TopMetal1 straps
+are its supply pins, and the top joins them to its TopMetal2 straps by
+vias (Fayette-BSG floorplan, sections 4.1 and 12.3). The following table
+gives the pin shapes of the present layout.
+
+=============================== ================================================== ==========
+Measured figure                 Value                                              Run
+=============================== ================================================== ==========
+VSS straps                      40, centres at y = 41.58 + 75.6 k um (k = 0 to 39) run 015
+VDD straps                      40, centres at y = 79.38 + 75.6 k um (k = 0 to 39) run 015
+Extent of the straps            x = 20.16 to 1,881.60 um                           run 015
+Shorter shapes in the channels  VSS at y = 778.00 um from x = 112.66 to            run 015
+                                1,704.26 um, VDD at y = 1,538.00 and
+                                2,298.00 um from x = 150.46 to 1,666.46 um
+Supply pin shapes               42 VDD, 41 VSS                                     run 015
+Partition supply pin shapes     19 VDD, 19 VSS on TopMetal1                        run 015
+=============================== ================================================== ==========
+
+3.2 Joining the chip grid
+-------------------------
+
+TopMetal2 is the top metal of the kit, and the abstract obstructs every
+layer over the whole outline, so the chip grid cannot reach the straps
+from above. It joins them on TopMetal2 at their ends, by continuing each
+strap at its own y and width across the margin to the west and east
+edges. Every full-length strap must be joined, and each should be joined
+at both ends. The shorter shapes in the channels end inside the block and
+cannot be reached. They take their supply from the TopMetal1 straps below
+them.
+
+The drop analysis of the block holds each supply pin shape at the ideal
+voltage over its whole length (section 3.3), so the drop along the
+TopMetal2 straps belongs to the chip. A strap of length L has a
+resistance of 0.0145 ohm per square (the kit's figure for TopMetal2) times
+L / 6 um. The block's current I is shared among the ``VDD`` straps and
+spread along them, so a strap fed at both ends drops I R / 8 at its
+middle, and a strap fed at one end drops I R / 2. The following table
+gives these estimates for the present layout, with the typical power of
+section 3.4.
+
+=============================== ================================================== ==========
+Estimated figure                Value                                              Run
+=============================== ================================================== ==========
+Resistance of one strap         4.5 ohm (1,861.44 um)                              run 015
+Current of one VDD strap        1.2 mA (48.6 mA over 40 straps)                    run 015
+Drop, strap fed at both ends    0.7 mV (0.06%)                                     run 015
+Drop, strap fed at one end      2.7 mV (0.23%)                                     run 015
+=============================== ================================================== ==========
+
+3.3 Static drop
+---------------
+
+The specification allows a static drop of 3% on each rail. The drops of
+the two levels add, so the block keeps 2% (24 mV) for the partition and
+1% (12 mV) for the top. Each level's sign-off analysis holds that level's
+own supply pins at the ideal voltage and draws the power of the sustained
+run at the typical corner. The total is the sum of the two levels
+(Fayette-BSG floorplan, section 11). The drop of the chip's grid, pads and
+package up to the block's pins lies outside these 3% and is budgeted by
+the chip. The following table gives the drop of the present layouts.
+
+====== ======================== ======================== ================ ================
+Rail   Partition (at most 2%)   Top (at most 1%)         Sum (at most 3%) Run
+====== ======================== ======================== ================ ================
+VDD    0.035% (0.42 mV)         0.047% (0.56 mV)         0.081%           run 015
+VSS    0.045% (0.54 mV)         0.050% (0.59 mV)         0.095%           run 015
+====== ======================== ======================== ================ ================
+
+3.4 Power by mode
+-----------------
+
+Sign-off computes the power from the activity of the sustained workload
+of the testbench (512 paths in frames of 260 cycles, 83.9 us of simulated
+time), in the functional mode at the typical corner. The activity comes
+from a simulation without cell delays, so glitch power is left out. The
+top counts each partition with the power of the partition's sign-off run.
+The memories' share rests on their typical Liberty view, so these figures
+are estimates. The following table gives the power of each level.
+
+============================== ============== ============== ================
+Measured figure (func)         Top level      One partition  Run
+============================== ============== ============== ================
+Internal                       3.88 mW        10.65 mW       run 015
+Switching                      1.79 mW        2.52 mW        run 015
+Leakage                        0.007 mW       0.004 mW       run 015
+Clock network                  2.26 mW        2.18 mW        run 015
+Registers                      2.70 mW        6.55 mW        run 015
+Logic                          0.72 mW        1.54 mW        run 015
+Memories                       none           2.90 mW        run 015
+Total                          5.68 mW        13.17 mW       run 015
+============================== ============== ============== ================
+
+The following table gives the power of the whole block in each mode. The
+block holds the top level and four partitions.
+
+======= ========= ============================================= ==========
+Mode    Corner    Measured power                                Run
+======= ========= ============================================= ==========
+func    typical   58.37 mW (5.68 + 4 x 13.17), 48.6 mA at 1.2 V run 015
+shift   none      not estimated                                 none
+======= ========= ============================================= ==========
+
+4 Clocks
+========
+
+4.1 Clocks and modes
+--------------------
+
+The block has three clock inputs, which are mutually asynchronous, and
+drives no clock out. Each interface is synchronous to one of them, so the
+neighbour on that interface clocks its side with the same clock. The
+following table gives the clocks (Fayette-BSG timing constraints, section
+1).
+
+========= ============ ============ ============ ============ ==============================
+Clock     Func         Shift        Setup        Hold         Interfaces
+                                    uncertainty  uncertainty
+========= ============ ============ ============ ============ ==============================
+clk_core  133.12 MHz   25 MHz       0.2254 ns    0.05 ns      epoch_strobe, output channels,
+          (7.512 ns)   (40 ns)                                scan chains 0 to 19
+clk_host  100 MHz      25 MHz       0.30 ns      0.05 ns      host stream, scan chain 20
+          (10.0 ns)    (40 ns)
+clk_apb   50 MHz       25 MHz       0.60 ns      0.05 ns      APB, scan chain 21
+          (20.0 ns)    (40 ns)
+========= ============ ============ ============ ============ ==============================
+
+In ``shift`` the setup uncertainty of each clock is 1.20 ns. The mode is
+set by two ports, as the following table shows.
+
+============ ====== ======= =====================================================
+Port         func   shift   Effect
+============ ====== ======= =====================================================
+scan_en      0      1       scan flops shift, and the clock gates are held open
+test_mode    0      1       the reset synchronizers pass their reset ports through
+============ ====== ======= =====================================================
+
+4.2 Clock pins and root
+-----------------------
+
+The ``clk_core`` pin is the root of the core clock inside the block. It
+stands on Metal5 at the middle of the west edge, level with the middle
+channel. From the pin a trunk of double width and spacing (0.40 um on
+Metal4 and Metal5) runs east on Metal5 to four ``sg13g2_buf_16`` root
+buffers in the west strip: the tap of the west strip, a south and a north
+spine driver four rows below and above the pin, and the branch driver in
+the column of trunk buffers at the east edge of the strip. Each spine runs
+on Metal4 to a feed buffer level with the clock pin of each of its two
+partitions, and each feed drives its partition's pin on Metal5 across the
+20 um gap. The branch runs east through the middle channel on Metal5 to
+the tap of the east strip (Fayette-BSG floorplan, section 12.1). The trunk
+nets were routed before every other net. The specification's trunk rule
+(Metal4 and Metal5 at double width, from the root to each partition's
+clock pin) holds inside the block from its pin, and the chip's part of the
+core clock, from the chip's root to this pin, must keep the same rule.
+``clk_host`` and ``clk_apb`` are plain Metal3 pins, each with a tree of
+its own and no trunk. The following table gives the positions in the
+present layout. The arrival at the partition pins was taken at the clock
+tree stage, at the slow corner with the late derate and with wires
+estimated from the placement. The transition there comes from the top's
+sign-off.
+
+=============================== ================================================== ==========
+Measured figure                 Value                                              Run
+=============================== ================================================== ==========
+clk_core pin centre             x = 1.00 um, y = 1,542.24 um                       run 015
+Root buffers, lower-left        west tap (58.56, 1,527.12) um, spine drivers       run 015
+                                (98.88, 1,527.12) and (98.88, 1,557.36) um,
+                                branch driver (146.88, 1,542.24) um
+Feed buffers, lower-left        x = 98.88 um (u_group0, u_group3) and 146.88 um    run 015
+                                (u_group1, u_group2), y = 385.56, 1,152.90,
+                                1,924.02 and 2,691.36 um
+East tap, lower-left            (1,658.88, 1,542.24) um                            run 015
+Partition clock pins            x = 186.76 um, y = 387.66, 1,155.84, 1,924.02      run 015
+                                and 2,692.20 um (u_group0 to u_group3)
+Arrival at the partition pins   0.583 to 0.637 ns                                  run 015
+Partition pin transition        0.077 ns at most, slow corner                      run 015
+Trunk report                    12 nets of the top and the four partitions, 0      run 015
+                                failing segments
+clk_host, clk_apb pins          y = 1,682.10 um and 1,843.38 um                    run 015
+=============================== ================================================== ==========
+
+4.3 Insertion delay and skew
+----------------------------
+
+Sign-off measures each level alone, and the flat check measures the core
+clock over the registers and memory clock pins of both levels. An
+arrival is the mean of the early and late arrival, which removes the
+symmetric 10% derate, and counts from the clock pin driven by
+``sg13g2_buf_4``. The specification holds the core clock to an insertion
+delay of 5.1 ns and a skew of 0.7 ns. The following table gives the
+figures of the present layouts. A dash marks a figure that was not
+measured.
+
+=================================================== ========= ========= ========= ==========
+Measured figure                                     Slow      Typical   Fast      Run
+=================================================== ========= ========= ========= ==========
+clk_core, insertion delay over both levels (flat)   1.756 ns  -         -         run 015
+clk_core, skew over both levels (flat)              0.249 ns  -         -         run 015
+clk_core, sinks of the flat check                   10,770    -         -         run 015
+clk_core, mean arrival at the top's registers       1.675 ns  1.100 ns  0.759 ns  run 015
+clk_core, skew of the top's registers               0.120 ns  0.127 ns  0.137 ns  run 015
+clk_core, port registers off the reference          0.058 ns  0.064 ns  0.076 ns  run 015
+clk_core, mean arrival in a partition from its pin  1.261 ns  0.794 ns  0.524 ns  run 015
+clk_core, skew in a partition                       0.196 ns  -         -         run 015
+clk_host, mean arrival                              1.143 ns  0.741 ns  0.510 ns  run 015
+clk_host, port registers off the reference          0.037 ns  0.020 ns  0.007 ns  run 015
+clk_apb, mean arrival                               1.047 ns  0.671 ns  0.455 ns  run 015
+clk_apb, port registers off the reference           0.029 ns  0.038 ns  0.039 ns  run 015
+Worst clock pin transition (at most 150 ps)         -         95.7 ps   -         run 015
+=================================================== ========= ========= ========= ==========
+
+4.4 Latency in the Liberty views
+--------------------------------
+
+Each Liberty view is a timing model of the routed block at one corner,
+written in a session of that corner alone. The views assume the
+following of the clocks:
+
+* Clocks are propagated through the built tree, so each arc from or to a
+  port counts from the edge at the clock pin and holds the block's own
+  insertion delay. The chip must not add a latency for the block's tree.
+* Each clock pin carries ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs, which give the delay from the pin to the
+  block's registers against the transition at the pin. The chip's tree
+  balances the block's clock pins with them, as the top balances the
+  partitions with the partitions' views.
+* The views are written with the functional constraints and without the
+  port driver, so the chip's driver and wire are added by the chip's
+  timer. The shift mode has no view.
+* The wires come from the layout flow's own extraction with the kit's
+  nominal rules, whose capacitance is scaled by 1.12 for the slow corner
+  and by 0.88 for the fast one, as sign-off scales its own (Fayette-BSG
+  floorplan, section 14).
+* Path exceptions that name a ``-to`` or ``-through`` point are left out
+  of the model, so the model can be tighter than the block's sign-off timing.
+
+The port budgets count from the clock at a reference register of the
+block (section 6.2). They hold at the chip only if the chip clocks its
+registers on each interface at that register's arrival, which the tree
+paths let the chip's tree match. The following table gives the tree paths
+of the rising edge at an input transition of 0.0966 ns. They grow by about
+0.09 ns at the slow corner for 0.33 ns at the pin.
+
+============================== ============= ============= ============= ==========
+Measured figure (min / max)    Slow          Typical       Fast          Run
+============================== ============= ============= ============= ==========
+Block, clk_core                1.386 / 1.655 0.894 / 1.105 0.610 / 0.775 run 015
+Block, clk_host                1.094 / 1.192 0.724 / 0.791 0.501 / 0.556 run 015
+Block, clk_apb                 1.020 / 1.097 0.658 / 0.742 0.450 / 0.527 run 015
+Partition, clk_core            1.019 / 1.257 0.659 / 0.843 0.450 / 0.592 run 015
+============================== ============= ============= ============= ==========
+
+The top's sign-off times the partitions through the partition's views.
+The hand-off run timed the top with the hand-off constraints in both modes
+at every corner twice, once with the partition's views and once flat with
+the partition's routed netlist and parasitics in each instance
+(Accuracy of the partition timing views, in the hand-off files). The
+following table gives the error of the views on the paths into and out of
+the partitions, which is the slack through the views less the flat slack.
+A positive error means that the views are optimistic.
+
+====== ============ =============================== ================================= ==========
+Mode   Check        Paths                           Error                             Run
+====== ============ =============================== ================================= ==========
+func   setup, hold  into and out of the partitions  -0.007 to +0.005 ns               run 015
+shift  hold         into and out of the partitions  -0.007 to +0.004 ns               run 015
+shift  setup        out of the partitions           -0.007 to -0.003 ns               run 015
+shift  setup        into the partitions             +0.391 ns (fast) to +0.970 ns     run 015
+                                                    (slow)
+====== ============ =============================== ================================= ==========
+
+The views are written in the functional mode, with ``test_mode`` at 0.
+In ``shift`` the worst path into the partitions is the recovery check
+from ``rst_core_n`` through the top's reset bypass, which ``test_mode``
+selects, to the reset pins of the partitions' registers. The views do not
+model that path as flat timing does and are optimistic on it by up to
+0.97 ns. In the hand-off timing the worst shift setup slack of the top at
+the slow corner is therefore +1.766 ns through the views but +1.710 ns
+flat. The flat check, with the parasitics of sign-off, reads +1.764 ns on
+the same path (section 6.3). Flat timing of the top also reads +0.736 ns
+of functional setup
+slack at the slow corner against +0.876 ns through the views, because the
+views do not show the paths inside the partitions, which the partition's
+own sign-off covers. The block's own views (``fayette_core``) were not
+compared with flat timing.
+
+5 Resets
+========
+
+Each domain has an active-low reset port. A reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, and it reaches the other domains through synchronizers
+(Fayette-BSG interface, sections 2.1 and 2.2). The partitions take the
+synchronized core reset from the top, so the chip sees only these three
+ports. The following table gives each reset.
+
+============ ========= ========= ===================================================
+Reset        Domain    Minimum   Seen at the ports
+============ ========= ========= ===================================================
+rst_core_n   clk_core  200 ns    ``host_ready`` falls within three clk_host cycles.
+                                 An APB access completes with ``apb_pslverr`` after
+                                 at most one wait state and writes nothing.
+                                 ``dacN_*`` are 0. After the reset the memories of
+                                 the partitions are undefined, and the partitions
+                                 stay idle until an epoch that carries a bank swap.
+rst_host_n   clk_host  200 ns    ``host_ready`` falls at once. The core keeps running.
+rst_apb_n    clk_apb   200 ns    The APB slave is reset. A write in flight is done
+                                 completely or not at all.
+============ ========= ========= ===================================================
+
+The resets may be applied alone, together, or in any order and overlap,
+so the chip needs no reset sequence. Each minimum length counts two
+synchronizer stages in the slowest domain that the reset reaches
+(``clk_apb``, 40 ns), the release of the shared logic and the return of
+the APB handshake, with margin. The lengths therefore hold only while all
+three clocks run at their functional rates. After power-up each reset is
+asserted once for its minimum length, with the clocks running, before its
+port is used. After a reset ends, ``host_ready`` and ``apb_pready`` stay 0
+for at least two edges of their clock. An ``epoch_strobe`` that is held
+high through a core reset is not an epoch when the reset ends.
+
+The reset ports carry no input delay. Each is bounded to 7.512 ns from the
+port, ignoring clock latency, and has no hold check (Fayette-BSG timing
+constraints, section 5), so the chip can drive a reset from any clock or
+from none. In ``shift``, ``test_mode`` passes the reset ports straight to
+the registers, and the tester holds them inactive while it shifts.
+
+6 Port budgets
+==============
+
+6.1 Budgets
+-----------
+
+The budgets are the specification's limits (Fayette-BSG interface,
+section 3.1, and Fayette-BSG timing constraints, section 3). A maximum
+input delay is the latest time after the clock edge at which an input may
+reach its pin. A maximum output delay is the time that the path beyond the
+pin may take, setup of the capturing register included. The minimum delay
+is 0 at every port in both modes. The following table gives the maximum
+delays.
+
+=========================================== ========= ====== ========== ==========
+Ports                                       Clock     Dir    func       shift
+=========================================== ========= ====== ========== ==========
+epoch_strobe                                clk_core  in     3.0 ns     12.0 ns
+dacN_i, dacN_q, dacN_frame                  clk_core  out    3.4 ns     12.0 ns
+host_valid, host_data                       clk_host  in     4.5 ns     12.0 ns
+host_ready                                  clk_host  out    4.5 ns     12.0 ns
+apb_psel, apb_penable, apb_pwrite,          clk_apb   in     8.0 ns     12.0 ns
+apb_paddr, apb_pwdata
+apb_prdata, apb_pready, apb_pslverr         clk_apb   out    8.0 ns     12.0 ns
+scan_en, test_mode                          clk_core  in     3.0 ns     12.0 ns
+scan_in[19:0], scan_out[19:0]               clk_core  in/out 3.0 ns     12.0 ns
+scan_in[20], scan_out[20]                   clk_host  in/out 3.0 ns     12.0 ns
+scan_in[21], scan_out[21]                   clk_apb   in/out 3.0 ns     12.0 ns
+rst_core_n, rst_host_n, rst_apb_n           none      in     section 5  section 5
+=========================================== ========= ====== ========== ==========
+
+The APB outputs take the input budget, since the requirements give none.
+``apb_paddr[1:0]``, ``apb_penable`` and ``apb_pwdata[31:16]`` drive no
+gate in the block, because each register holds at most 16 written bits
+at a word address and an access starts on ``apb_psel`` alone. Any level
+on them is accepted.
+
+6.2 Driver, load and reference
+------------------------------
+
+The budgets assume the port environment in the following table
+(Fayette-BSG timing constraints, section 2).
+
+=========================== ================================================
+Item                        Assumed
+=========================== ================================================
+Driver                      ``sg13g2_buf_4`` on each input, clocks included
+Load                        50 fF on each output
+Transition, data            at most 0.75 ns
+Transition, clock           at most 0.40 ns
+Fanout                      at most 8
+=========================== ================================================
+
+Each port meets a buffer before any logic. A stronger driver or a smaller
+load only adds margin. A weaker driver, a long wire before an input or a
+load above 50 fF must be timed again with the chip's parasitics.
+
+Each budget counts from the clock edge at a reference register of the
+block, the register of that clock whose arrival lies nearest the mean
+arrival of the clock's registers at every corner. The block's port
+registers lie within the port skew of section 4.3 of it. The project's
+constraints take the reference from the sign-off procedure
+``at_mean_arrival``, so they can be read only where that procedure is
+installed. The hand-off constraints of each mode are written from the
+routed block and name the register that the flow chose, so any timer can
+read them. They hold the clocks, the budgets, the port environment, the
+exceptions and the 10% derate of sign-off. The following table gives the
+reference registers of the present layout.
+
+======== ============================================================ =======
+Clock    Reference register (clock pin ``CLK``)                       Run
+======== ============================================================ =======
+clk_core ``u_crossbar.g_slice[1].u_slice.local_sum[61]$_DFF_P_``      run 015
+clk_host ``u_host_ingress.u_fifo_write.g_entry[1].word[14]$_DFF_P_``  run 015
+clk_apb  ``u_apb_regfile.u_slave.access_wdata[8]$_DFF_P_``            run 015
+======== ============================================================ =======
+
+In the top's sign-off timing each of these registers lies within 0.01 ns
+of the mean arrival of its clock at every corner.
+
+The chip times the block through its Liberty views, whose arcs count from
+the clock pins, so the chip's timer checks the interface paths directly
+and the budgets serve as the plan for the chip's side.
+
+6.3 Margins of the present layout
+---------------------------------
+
+The top's sign-off takes the reference over the top's registers alone.
+The flat check takes it over the registers of both levels, whose mean
+arrival lies about 0.04 ns earlier at the slow corner, because the
+partitions' registers are clocked slightly earlier than the top's
+(section 4.3). The hand-off run also timed the top flat, with the
+partition's netlist and parasitics in each instance, the hand-off
+constraints and the flow's parasitics (section 4.4). Its references are
+the top's registers of section 6.2, as in the top's sign-off. The
+following table gives the worst slack of the block.
+
+=================================== =============== ========================== ==========
+Measured figure                     Setup, slow     Hold, fast                 Run
+=================================== =============== ========================== ==========
+Top's sign-off, func                +1.184 ns       +0.073 ns                  run 015
+Top's sign-off, shift               +1.797 ns       +0.073 ns                  run 015
+Hand-off timing, flat, func         +0.736 ns       +0.050 ns                  run 015
+Hand-off timing, flat, shift        +1.710 ns       +0.050 ns                  run 015
+Flat check, func                    +0.788 ns       +0.049 ns                  run 015
+Flat check, shift                   +1.764 ns       +0.049 ns                  run 015
+=================================== =============== ========================== ==========
+
+The worst flat hold paths lie inside the partitions, and the worst flat
+setup path in ``shift`` is the reset bypass path of section 4.4. The
+minimum output delay of the output channels is 0, so a chip register that
+captures ``dacN_*`` with a clock later than the reference, or with a hold
+time above 0, needs hold margin on the chip's side. In the top's sign-off
+the channels keep +0.233 ns of hold slack at the fast corner.
+
+7 Scan
+======
+
+The block has 22 scan chains, each on one clock, with their inputs on the
+west edge and their outputs on the east edge (Fayette-BSG floorplan,
+section 5). The following table gives the chains.
+
+=============== ========= =================================================
+Chains          Clock     Flops
+=============== ========= =================================================
+0 to 15         clk_core  chain 4g + c is chain c of ``u_group<g>``
+16 to 19        clk_core  the top's own clk_core flops
+20              clk_host  the top's clk_host flops
+21              clk_apb   the top's clk_apb flops
+=============== ========= =================================================
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` without inversion. In
+``shift`` both ``scan_en`` and ``test_mode`` are 1 (section 4.1), and all
+clock ports run at 25 MHz. Because no chain crosses a clock domain, the
+three shift clocks need no phase relation, and the chains need no lockup
+latches. The flops are ``sg13g2_sdfrbp_1`` and ``sg13g2_sdfrbp_2`` and the
+clock gates ``sg13g2_slgcp_1``, with their test enable on ``scan_en``. The
+chains are stitched in layout, and the RTL ties the scan outputs low, so
+shift can be simulated only on the netlist. The memories are on no chain.
+Their wrappers tie the BIST inputs inactive, so the block has no memory
+test access at its ports. The following table gives the chains of the
+present netlists.
+
+=============================== ================================================ ==========
+Measured figure                 Value                                            Run
+=============================== ================================================ ==========
+Chains 0 to 15                  486 or 487 flops                                 run 015
+Chains 16 to 19                 741 or 742 flops                                 run 015
+Chain 20, chain 21              573 and 71 flops                                 run 015
+Longest chain (at most 1,000)   742 flops                                        run 015
+Shift simulation                22 chains pass on the routed netlists, and the   run 015
+                                partition's 4 chains alone
+=============================== ================================================ ==========
+
+8 Routing layers
+================
+
+The block uses all metal layers of the kit, as the following table
+shows.
+
+========== ===================================================== ==============
+Layer      Use in the block                                      Free above it
+========== ===================================================== ==============
+Metal1     cell pins and supply rails                            no
+Metal2     signals                                               no
+Metal3     signals, signal pins                                  no
+Metal4     signals, clock trunks at double width                 no
+Metal5     signals, clock trunks at double width, clk_core pin   no
+TopMetal1  supply straps of the top and of the partitions        no
+TopMetal2  supply straps, supply pins                            no
+========== ===================================================== ==============
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the
+whole outline, so no chip wire crosses the block. Chip signals between
+the host-interface block and the DAC interface block pass north or south
+of it. The signal pins carry their antenna figures in the abstract, for the
+chip's router and antenna check. The following table gives the signal
+wire length on each layer of the present layouts, clock nets included, for
+the top's own wires and for one partition.
+
+============ ============== ============== ==========
+Layer        Top            One partition  Run
+============ ============== ============== ==========
+Metal2       601,129 um     177,216 um     run 015
+Metal3       485,625 um     268,616 um     run 015
+Metal4       985,299 um     130,547 um     run 015
+Metal5       151,379 um     215,289 um     run 015
+TopMetal1    0              0              run 015
+TopMetal2    0              0              run 015
+Total        2,223,431 um   791,669 um     run 015
+============ ============== ============== ==========
+
+9 Corners and derates
+=====================
+
+Sign-off timed both modes at three corners, with the parasitics that it
+extracts itself. The kit's extraction rules are nominal, so sign-off
+scales the wire capacitance for the maximum and minimum RC. The following
+table gives the corners.
+
+========= ================ ================ =============== ==========================================
+Corner    Standard cells   Memories         Wires           Checks
+========= ================ ================ =============== ==========================================
+slow      1.08 V, 125 C    1.08 V, 125 C    maximum RC      setup, hold, transition, capacitance,
+                                            (x 1.12)        fanout
+typical   1.20 V, 25 C     1.20 V, 25 C     nominal RC      the same, and power, static drop and clock
+                                                            pin transition
+fast      1.32 V, -40 C    1.32 V, -55 C    minimum RC      setup, hold, transition, capacitance,
+                                            (x 0.88)        fanout
+========= ================ ================ =============== ==========================================
+
+The kit has no memory view at -40 C, so the fast corner takes the -55 C
+one. Cells and nets are derated by 10% early and late at every corner.
+The figure covers 5% on-chip variation and the specification's 5% aging
+derate on late cell delays at the slow corner, held as one figure because
+sign-off applies one derate to all corners. Hold at the fast corner is
+therefore checked with the aged figure as well, which is tighter than the
+unaged case that the specification asks for. The following table gives
+the other limits that sign-off held.
+
+======================================= ====================================
+Limit                                   Value
+======================================= ====================================
+Setup uncertainty                       3% of each period (section 4.1)
+Hold uncertainty                        0.05 ns
+Crossings between clocks, reset ports   at most 7.512 ns, no hold check
+Port registers off the reference        0.5 ns (clk_core, clk_host), 0.6 ns
+                                        (clk_apb), 1.2 ns in shift
+Clock pin transition, typical           150 ps
+======================================= ====================================
+
+10 What was not checked
+=======================
+
+The following table lists what the checks left out, or cover only
+through a model or one corner.
+
+============================== ==============================================================
+Item                           Limit of the check
+============================== ==============================================================
+Partitions in the top          The top's DRC and LVS see the partitions as black boxes,
+                               each of which passed its own run. The top's timing and power
+                               see them through their views and sign-off figures.
+Memories                       Timing and power through the memories rest on the kit's
+                               Liberty views, and the fast corner on the -55 C view. Repair
+                               kept 0.1 ns more hold margin at their clock pins for that
+                               reason. DRC and LVS see them as black boxes. A figure
+                               through a memory is an estimate in that sense.
+Power                          Typical corner and functional mode only, from one workload,
+                               without glitch power. Shift mode and the slow and fast
+                               corners were not estimated.
+Static drop                    Typical power only, with each supply pin shape held ideal
+                               over its length, the unreachable channel shapes (two of
+                               ``VDD``, one of ``VSS``) included. The drop along the
+                               TopMetal2 straps (section 3.2) is the chip's. No dynamic
+                               drop and no electromigration check was run.
+Clock, other corners           Flat insertion delay and skew were measured at the slow
+                               corner only. Clock pin transition was checked at the typical
+                               corner only.
+Clock trunk                    The trunk report checks the layer and width of every trunk
+                               segment. It accepts Metal3 pieces of at most 0.24 um at via
+                               landings, at the far end of each spine and under each
+                               partition's trunk buffer. The sign-off routing check held
+                               the trunk nets to the spacing of the technology LEF, not to
+                               the double spacing of their rule.
+Liberty views                  Functional mode only. The partition's views are optimistic
+                               by +0.39 to +0.97 ns on the shift setup paths into the
+                               partitions, whose worst is the recovery path from
+                               ``rst_core_n`` through the reset bypass (section 4.4). On
+                               every other path into or out of the partitions they agree
+                               with flat timing within 0.007 ns. The block's own views were
+                               not compared with flat timing.
+Capture in test mode           No mode with ``scan_en`` 0 and ``test_mode`` 1 is timed. The
+                               functional mode covers its data paths. No test patterns and
+                               no fault coverage were produced.
+Scan order                     The shift simulation does not detect two flops that trade
+                               places in a chain. Equivalence was proved with ``scan_en``
+                               at 0 only.
+Equivalence with the RTL       The top's netlist was proved equal to the RTL. In the
+                               partition 15 of 7,153 compare points rest on 64 random runs
+                               of 20,000 cycles instead of a proof.
+Crossings                      Checked for structure only. Gray coding, pulse widths and
+                               data stability rest on the testbench, and the shift mode was
+                               not searched.
+Metal density                  The block has no metal fill, and density was not checked.
+Chip level                     No timing, drop or antenna check with the chip's neighbours,
+                               grid or parasitics was run.
+============================== ==============================================================
