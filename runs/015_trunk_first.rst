@@ -134,3 +134,13 @@ kept at three places (DRT-9801), and at the partition that 37.7 um of two
 trunk nets were written as taper near pins (DRT-9919). Both are rules of
 the trunk, not of the kit, and sign-off's DRC passes. The layout's trunk
 wires are judged only by the trunk report.
+
+5 After the run
+===============
+
+The floorplan stage of both levels now marks the ports that clocks start
+at as clock pins, so that the DEF and the abstracts give ``USE CLOCK`` for
+``clk_core``, ``clk_host`` and ``clk_apb``. The rebuilt final DEFs of both
+levels differ from this run's only in those pin lines, and the final
+stage reports are the same, so the figures of this run stand for the
+release.

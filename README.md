@@ -19,7 +19,9 @@ and the transition limits of the specification, and the project's own
 checks pass (trunk report, scan shift through every chain, flat timing and
 clock, utilization, total IR drop, sustained figures). The pending list
 `signoff/pending` is empty. The figures below come from run 015, built
-from commit `df04d01`, whose flow and sources this release keeps unchanged (`runs/README.rst` lists every run, and
+from commit `df04d01`. The release differs from it in the flow only by
+marking the clock ports as clock pins, which leaves the routed layouts of
+both levels unchanged (`runs/README.rst` lists every run, and
 `doc/release_notes.rst` gives the release). The RTL is frozen at commit `cb2ff55` (see the
 specification, section 11). The tool-specific notes are in
 `tools/README.rst`.
