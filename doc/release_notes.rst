@@ -45,6 +45,11 @@ The integration notes (Fayette-BSG integration notes) give the outline,
 pins, supplies, clocks, resets, port budgets, scan and routing layers that
 the chip must meet.
 
+Run 016 rebuilt the tagged commit from a clean checkout. ``make signoff``
+(both levels' whole sign-off runs and the project's checks), ``make
+handoff`` and the release runs of the sign-off command passed at both
+levels, and every sign-off figure equalled that of run 015.
+
 3 Figures
 =========
 

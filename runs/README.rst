@@ -48,4 +48,7 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
 015   both          trunk routed     +0.705,    0           +0.061 2,         0     254,613,     015_trunk_first.rst
                     first, sign-off  +1.184                 +0.073 24               518,002
                     PASS, recorded
+016   both          release 1.0,     +0.705,    0           +0.061 -          0     254,613,     016_release_1_0.rst
+                    clean checkout,  +1.184                 +0.073                  518,002
+                    SIGNOFF PASS
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

@@ -12,7 +12,10 @@ hardened once and placed four times.
 
 <img src="runs/pictures/fayette_core_route.png" alt="Routed top level" width="300">
 
-Release 1.0 is tagged `v1.0`. Both levels are routed, streamed and signed
+Release 1.0 is tagged `v1.0` (commit `91a888a`). Run 016 rebuilt it from a
+clean checkout of that tag: `make signoff`, `make handoff` and the release
+runs of the sign-off command passed at both levels, with every sign-off
+figure equal to that of run 015. Both levels are routed, streamed and signed
 off on the 2:1 partition: the whole run of the sign-off command gives
 SIGNOFF PASS for `beacon_group` and for `fayette_core` with the aging derate
 and the transition limits of the specification, and the project's own
