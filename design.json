@@ -119,7 +119,8 @@
     "config": null,
     "sdc": [
       "constraints/fayette_core.func.sdc",
-      "constraints/fayette_core.shift.sdc"
+      "constraints/fayette_core.shift.sdc",
+      "constraints/fayette_core.capture.sdc"
     ]
   },
   "goal": {

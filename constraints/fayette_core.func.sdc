@@ -81,3 +81,14 @@ set_output_delay {*}$apb_clock  -min 0.0 $apb_scan_out
 # Exceptions
 # ============================================================================
 source [file join [file dirname [info script]] fayette_core.crossings.sdc]
+
+# ============================================================================
+# Reset ports
+# ============================================================================
+set reset_ports [get_ports {rst_core_n rst_host_n rst_apb_n}]
+
+# Reset ports are asserted asynchronously and pass the synchronizers within
+# one core period
+set_max_delay 7.512 -ignore_clock_latency -from $reset_ports
+# An asynchronous reset port has no hold relation to any clock
+set_false_path -hold -from $reset_ports

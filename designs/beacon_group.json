@@ -97,7 +97,8 @@
     "config": null,
     "sdc": [
       "constraints/beacon_group.func.sdc",
-      "constraints/beacon_group.shift.sdc"
+      "constraints/beacon_group.shift.sdc",
+      "constraints/beacon_group.capture.sdc"
     ]
   },
   "goal": {

@@ -18,10 +18,10 @@ ir_drop_pct = 2.0
 # Data nets. Clock nets are held to 0.4 ns by the SDC (set_max_transition -clock_path).
 max_slew_ns = 0.75
 
-# Scan shift: every clock port runs at 25 MHz
+# Scan shift and scan capture: every clock port runs at the 25 MHz test rate
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -31,6 +31,10 @@ name = "clk_core"
 modes = ["func"]
 period_ns = 7.512
 uncertainty_ns = [0.05, 0.2254]
+
+[decks]
+# Metal fill is part of the block's GDS, and the kit's density rules hold after fill
+density = true
 
 [routing]
 # Signals on Metal1 to Metal5; the partition's supply ends on TopMetal1

@@ -30,12 +30,16 @@ sdc = ["constraints/beacon_group.func.sdc"]
 name = "shift"
 sdc = ["constraints/beacon_group.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/beacon_group.capture.sdc"]
+
 # ============================================================================
 # Port budgets
 # ============================================================================
 # Derived from the top's floorplan in the Fayette-BSG timing constraints,
 # section 4. The other level takes half of the period after uncertainty in
-# func, and 30% of the 40 ns period in shift, as at the top.
+# func, and 30% of the 40 ns period in shift and capture, as at the top.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -44,7 +48,7 @@ output_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 

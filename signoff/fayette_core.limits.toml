@@ -20,10 +20,10 @@ max_slew_ns = 0.75
 # Crossings and asynchronous inputs settle within one core clock period
 max_delay_ns = 7.512
 
-# Scan shift: every clock port runs at 25 MHz
+# Scan shift and scan capture: every clock port runs at the 25 MHz test rate
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -46,10 +46,10 @@ modes = ["func"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.60]
 
-# Scan shift: scan ports at 30% of the 40 ns shift period
+# Scan shift and scan capture: every port at 30% of the 40 ns test period
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 
@@ -91,6 +91,10 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 50
+
+[decks]
+# Metal fill is part of the block's GDS, and the kit's density rules hold after fill
+density = true
 
 [routing]
 # Signals on Metal1 to Metal5; the top's supply ends on TopMetal2

@@ -30,6 +30,10 @@ sdc = ["constraints/fayette_core.func.sdc"]
 name = "shift"
 sdc = ["constraints/fayette_core.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/fayette_core.capture.sdc"]
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -50,13 +54,30 @@ from = ["rst_core_n", "rst_host_n", "rst_apb_n"]
 modes = ["func"]
 reason = "each reset port reaches only reset synchronizers and the reset-request synchronizers of the other domains"
 
-# Test mode bypasses the reset synchronizers, and the scan enable holds every
-# clock gate open, so FIFO entries load in every shift cycle
+# The scan enable holds every clock gate open, so FIFO entries load in every
+# shift cycle
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_host_n", "rst_apb_n", "u_host_ingress.u_fifo_write.g_entry[*].word"]
+from = ["u_host_ingress.u_fifo_write.g_entry[*].word"]
 modes = ["shift"]
-reason = "resets are held inactive by the tester while shifting, and the scan muxes take every register's data, so no functional value crosses"
+reason = "the scan muxes take every register's data while shifting, so no functional value crosses"
+
+# In the test modes the tester drives each reset port on the test clock of
+# the domain that it resets, and the bypass takes it straight to the
+# registers. Only the reset-request synchronizers of the other domains see
+# it as a foreign signal.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_host_n"]
+to = ["u_host_ingress.u_core_active_sync.stage1", "u_host_ingress.u_host_active_sync.stage1", "u_apb_regfile.u_slave.u_core_active_sync.stage1"]
+modes = ["shift", "capture"]
+reason = "a reset port reaches another domain only at the first stage of that domain's reset-request synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_host_n", "rst_apb_n"]
+modes = ["shift", "capture"]
+reason = "each reset port is timed as an input on the test clock of the domain that it resets, with recovery and removal through the reset bypass"
 
 [[crossing]]
 scheme = "synchroniser"
