@@ -47,9 +47,18 @@ synth-beacon_group: $(BUILD)/beacon_group/synth/beacon_group.v
 synth-fayette_core: $(BUILD)/fayette_core/synth/fayette_core.v
 
 # ============================================================================
-# Equivalence of the placed partition with its RTL
+# Equivalence with the RTL
 # ============================================================================
-eq-beacon_group: $(BUILD)/eq/beacon_group/equivalent
+# The placed partition in CI, and the routed netlists of both levels in the
+# sign-off run, with the self-test that must see them fail
+.PHONY: $(addprefix eq-final-,$(LEVELS)) eq-final-selftest
+eq-beacon_group: $(EQ_DIR)/beacon_group/equivalent
+
+$(addprefix eq-final-,$(LEVELS)): eq-final-%: $(EQ_DIR)/final_%/equivalent
+	@tail -n 1 $(EQ_DIR)/final_$*/summary.txt
+
+eq-final-selftest: $(EQ_DIR)/selftest/failed
+	@cat $<
 
 # ============================================================================
 # Constraint checks before routing
@@ -99,11 +108,13 @@ tables-check:
 # ============================================================================
 # The partition is signed off before the top, whose levels check reads the
 # partition's report under build/signoff. The project's own checks follow:
-# trunk reports, scan shift through the routed netlists, flat timing and
-# clock, utilization, total IR drop and the sustained figures. Every step
-# runs, and the count of failed steps ends the run.
+# equivalence of the routed netlists with the RTL, trunk reports, scan
+# shift through the routed netlists, flat timing and clock, utilization,
+# total IR drop and the sustained figures. Every step runs, and the count of
+# failed steps ends the run.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-beacon_group signoff-fayette_core \
+                 eq-final-beacon_group eq-final-fayette_core eq-final-selftest \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
                  scan-shift-final scan-shift-selftest checks checks-selftest \
                  check-handoff-selftest handoff
