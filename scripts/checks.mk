@@ -29,7 +29,7 @@ PARTITION_SIGNOFF ?= $(BUILD)/signoff/beacon_group
 TOP_SIGNOFF       ?= $(BUILD)/signoff/fayette_core
 
 FLAT_CORNERS := slow fast
-FLAT_MODES   := func shift
+FLAT_MODES   := func shift capture
 CORNER_slow  := slow_1p08V_125C
 CORNER_fast  := fast_1p32V_m40C
 
@@ -49,10 +49,17 @@ FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 FLAT_TOP_SPEF_slow ?= $(TOP_SIGNOFF)/parasitics/$(CORNER_slow).spef
 FLAT_TOP_SPEF_fast ?= $(TOP_SIGNOFF)/parasitics/$(CORNER_fast).spef
 
-FLAT_TOP_DESIGN ?= fayette_core
-FLAT_PARTITIONS ?= u_group0 u_group1 u_group2 u_group3
-FLAT_SDC_func   ?= constraints/fayette_core.func.sdc
-FLAT_SDC_shift  ?= constraints/fayette_core.shift.sdc
+FLAT_TOP_DESIGN  ?= fayette_core
+FLAT_PARTITIONS  ?= u_group0 u_group1 u_group2 u_group3
+FLAT_SDC_func    ?= constraints/fayette_core.func.sdc
+FLAT_SDC_shift   ?= constraints/fayette_core.shift.sdc
+FLAT_SDC_capture ?= constraints/fayette_core.capture.sdc
+
+# Each reset port with the clock of the domain that it resets. In the test
+# modes the tester drives them on those clocks, so removal and recovery from
+# every one of them must be timed.
+FLAT_RESET_PORTS := rst_core_n:clk_core rst_host_n:clk_host rst_apb_n:clk_apb
+FLAT_TEST_MODES  := shift capture
 
 # ----------------------------------------------------------------------------
 # Levels before their sign-off runs
@@ -108,7 +115,7 @@ define flat_session
  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) \
  PARTITION_INSTANCES="$(FLAT_PARTITIONS)" \
  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) SDC_FILE=$(FLAT_SDC_$(1)) \
- CLOCK_NAME=clk_core FIGURES=$(4).fig PATH_REPORT=$(4).rpt \
+ CLOCK_NAME=clk_core RESET_PORTS="$(FLAT_RESET_PORTS)" FIGURES=$(4).fig PATH_REPORT=$(4).rpt \
  $(PNR_TOOL) -exit -no_init $(3) > $(4).log 2>&1 \
  || echo "$(notdir $(4)): the session stopped, see $(4).log"
 endef
@@ -129,7 +136,8 @@ $(FLAT_TIMING_DIR)/%.fig: checks-always $(FLAT_TOP_INPUTS)
 FLAT_BETWEEN_HOLD_MIN := 0.020
 
 flat-timing: $(FLAT_TIMING_FIGURES)
-	@$(PYTHON) scripts/check_flat_timing.py --between-hold-min $(FLAT_BETWEEN_HOLD_MIN) $^
+	@$(PYTHON) scripts/check_flat_timing.py --between-hold-min $(FLAT_BETWEEN_HOLD_MIN) \
+	    $(addprefix --reset-port ,$(FLAT_RESET_PORTS)) $(addprefix --test-mode ,$(FLAT_TEST_MODES)) $^
 
 # ----------------------------------------------------------------------------
 # Flat clock, insertion delay and skew of clk_core over both levels
@@ -201,7 +209,8 @@ CHECK_CASES := tests/cases/checks
 CASE_DIR    := $(CHECKS_DIR)/selftest
 FLAT_CASE   := $(CHECK_CASES)/flat
 
-# $(1) case SDC, $(2) top SPEF, $(3) script, $(4) output without its extension
+# $(1) case SDC, $(2) top SPEF, $(3) script, $(4) output without its extension,
+# $(5) reset ports with their clocks
 define flat_case
 @mkdir -p $(dir $(4))
 @rm -f $(4).fig
@@ -209,7 +218,7 @@ define flat_case
  PARTITION_NETLIST=$(FLAT_CASE)/group_case.v PARTITION_SPEF=$(FLAT_CASE)/group_case.spef \
  PARTITION_INSTANCES="u_group0 u_group1" \
  TOP_NETLIST=$(FLAT_CASE)/core_case.v TOP_SPEF=$(2) SDC_FILE=$(FLAT_CASE)/$(1) \
- CLOCK_NAME=clk_core FIGURES=$(4).fig PATH_REPORT=$(4).rpt \
+ CLOCK_NAME=clk_core RESET_PORTS="$(5)" FIGURES=$(4).fig PATH_REPORT=$(4).rpt \
  $(PNR_TOOL) -exit -no_init $(3) > $(4).log 2>&1 \
  || echo "$(notdir $(4)): the session stopped, see $(4).log"
 endef
@@ -222,6 +231,8 @@ checks-selftest:
 	$(call flat_case,core_case.sdc,$(FLAT_CASE)/core_case_open.spef,flow/checks/flat_timing.tcl,$(CASE_DIR)/open/func_slow)
 	$(call flat_case,core_case_fast_clock.sdc,$(FLAT_CASE)/core_case.spef,flow/checks/flat_timing.tcl,$(CASE_DIR)/fast_clock/func_slow)
 	$(call flat_case,core_case.sdc,$(FLAT_CASE)/absent.spef,flow/checks/flat_timing.tcl,$(CASE_DIR)/missing/func_slow)
+	$(call flat_case,../flat_timing/core_case_capture.sdc,$(FLAT_CASE)/core_case.spef,flow/checks/flat_timing.tcl,$(CASE_DIR)/capture/capture_slow,rst_core_n:clk_core)
+	$(call flat_case,../flat_timing/core_case_capture_cut.sdc,$(FLAT_CASE)/core_case.spef,flow/checks/flat_timing.tcl,$(CASE_DIR)/reset_cut/capture_slow,rst_core_n:clk_core)
 	$(call flat_case,core_case.sdc,$(FLAT_CASE)/core_case.spef,flow/checks/flat_clock.tcl,$(CASE_DIR)/clock/func_slow)
 	@mkdir -p $(CASE_DIR)/utilization
 	@STAGE_IN=$(CHECK_CASES)/utilization/absent.odb FIGURES=$(CASE_DIR)/utilization/absent.fig \

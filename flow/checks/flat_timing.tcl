@@ -7,8 +7,29 @@ source [file join [file dirname [info script]] flat_link.tcl]
 # ----------------------------------------------------------------------------
 # Worst slack
 # ----------------------------------------------------------------------------
-figure slack setup [format %.4f [worst_slack -max]]
-figure slack hold [format %.4f [worst_slack -min]]
+# Recovery and removal make up the asynchronous path group, and every other
+# group counts as setup or hold
+proc slack_figure {check paths} {
+    if {[llength $paths] == 0} {
+        figure slack $check none
+    } else {
+        figure slack $check [format %.4f [get_property [lindex $paths 0] slack]]
+    }
+}
+
+foreach {side check delay} {setup recovery max hold removal min} {
+    set data {}
+    set asynchronous {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        if {[$path path_group_name] eq "asynchronous"} {
+            lappend asynchronous $path
+        } else {
+            lappend data $path
+        }
+    }
+    slack_figure $side $data
+    slack_figure $check $asynchronous
+}
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -109,6 +130,87 @@ foreach {side delay} {setup max hold min} {
 }
 
 # ----------------------------------------------------------------------------
+# Reset ports
+# ----------------------------------------------------------------------------
+# Each port is listed with the clock of the domain that it resets. The
+# registers of that domain whose asynchronous pins the port reaches are
+# counted, and so are those of them that no removal or no recovery check
+# times from the port. A hold false path on the port would leave every one
+# of them untimed.
+proc reset_paths {port delay check bound} {
+    set found {}
+    set seen {}
+    foreach path [find_timing_paths -from $port -path_delay $delay -group_path_count $bound \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {[$path check_role] eq $check && ![dict exists $seen $endpoint]} {
+            dict set seen $endpoint 1
+            lappend found $path
+        }
+    }
+    return $found
+}
+
+proc untimed_count {reached paths clock} {
+    set timed {}
+    foreach path $paths {
+        if {[get_name [get_property $path endpoint_clock]] eq $clock} {
+            dict set timed [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    set count 0
+    foreach pin $reached {
+        if {![dict exists $timed $pin]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set reset_ports {}
+foreach entry $::env(RESET_PORTS) {
+    if {![regexp {^([^:]+):([^:]+)$} $entry -> name clock_of_port]} {
+        stop "reset port entry $entry is not PORT:CLOCK"
+    }
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+        stop "reset port $name does not exist"
+    }
+    if {[get_clocks -quiet $clock_of_port] eq ""} {
+        stop "clock $clock_of_port of reset port $name does not exist"
+    }
+    lappend reset_ports $name $clock_of_port
+
+    set endpoints [get_fanout -from $port -endpoints_only -flat]
+    set domain_pins {}
+    foreach pin [all_registers -clock $clock_of_port -async_pins] {
+        dict set domain_pins [get_full_name $pin] 1
+    }
+    set reached {}
+    foreach pin $endpoints {
+        if {[dict exists $domain_pins [get_full_name $pin]]} {
+            lappend reached [get_full_name $pin]
+        }
+    }
+
+    # At most one path an endpoint, so the bound holds them all
+    set bound [expr {[llength $endpoints] + 1}]
+    set removal [reset_paths $port min removal $bound]
+    set recovery [reset_paths $port max recovery $bound]
+    figure reset domain $name $clock_of_port [llength $reached] \
+        [untimed_count $reached $removal $clock_of_port] [untimed_count $reached $recovery $clock_of_port]
+    foreach {check paths} [list removal $removal recovery $recovery] {
+        if {[llength $paths] == 0} {
+            figure reset $check $name 0 none
+        } else {
+            set worst [lindex $paths 0]
+            figure reset $check $name [llength $paths] [format %.4f [get_property $worst slack]] \
+                [get_full_name [get_property $worst endpoint]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Path reports
 # ----------------------------------------------------------------------------
 set report $::env(PATH_REPORT)
@@ -116,6 +218,14 @@ report_checks -path_delay max -group_path_count 5 -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 report_checks -through $boundary -path_delay max -group_path_count 5 -digits 3 >> $report
 report_checks -through $boundary -path_delay min -group_path_count 5 -digits 3 >> $report
+
+# Worst removal and recovery from each reset port, with the clock paths
+foreach {name clock_of_port} $reset_ports {
+    foreach delay {min max} {
+        report_checks -from [get_ports $name] -path_delay $delay -path_group asynchronous \
+            -group_path_count 1 -format full_clock_expanded -digits 3 >> $report
+    }
+}
 
 figure end
 close $figures
