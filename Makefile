@@ -34,6 +34,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include flow/flow.mk
 -include tb/scan.mk
 -include scripts/checks.mk
+-include scripts/em.mk
 -include flow/handoff.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
@@ -87,7 +88,7 @@ CI_STEPS := model tables-check \
             synth-fayette_core place-fayette_core check-floorplan-fayette_core \
             early-beacon_group early-fayette_core xcheck \
             scan-shift-beacon_group scan-shift-fayette_core scan-shift-selftest \
-            check-handoff-selftest
+            check-handoff-selftest current-density-selftest
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -110,14 +111,15 @@ tables-check:
 # partition's report under build/signoff. The project's own checks follow:
 # equivalence of the routed netlists with the RTL, trunk reports, scan
 # shift through the routed netlists, flat timing and clock, utilization,
-# total IR drop and the sustained figures. Every step runs, and the count of
+# total IR drop, the sustained figures and the current density of the
+# supply grids and clock nets. Every step runs, and the count of
 # failed steps ends the run.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-beacon_group signoff-fayette_core \
                  eq-final-beacon_group eq-final-fayette_core eq-final-selftest \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
                  scan-shift-final scan-shift-selftest checks checks-selftest \
-                 check-handoff-selftest handoff
+                 current-density current-density-selftest check-handoff-selftest handoff
 
 signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)
