@@ -9,11 +9,13 @@ Fayette-BSG timing constraints
 1 Clocks and modes
 ==================
 
-The core is timed in two modes at both levels. In ``func`` the three clocks
-run at their functional rates and are mutually asynchronous. In ``shift``
-every clock port runs at 25 MHz and the clocks stay asynchronous. The
-partition has ``clk_core`` alone. The following table gives the clocks
-(Fayette-BSG specification, section 2.1).
+The core is timed in three modes at both levels. In ``func`` the three
+clocks run at their functional rates and are mutually asynchronous. The two
+test modes, ``shift`` and ``capture``, run every clock port at the tester's
+25 MHz, and the clocks stay asynchronous. ``shift`` moves the scan chains,
+and ``capture`` takes one functional cycle into them. The partition has
+``clk_core`` alone. The following table gives the clocks (Fayette-BSG
+specification, section 2.1).
 
 ============ ========= ========== ================= ================
 Clock        Mode      Period     Setup uncertainty Hold uncertainty
@@ -22,17 +24,20 @@ clk_core     func      7.512 ns   0.2254 ns         0.05 ns
 clk_host     func      10.0 ns    0.30 ns           0.05 ns
 clk_apb      func      20.0 ns    0.60 ns           0.05 ns
 every clock  shift     40.0 ns    1.20 ns           0.05 ns
+every clock  capture   40.0 ns    1.20 ns           0.05 ns
 ============ ========= ========== ================= ================
 
 Setup uncertainty is 3% of each period. The mode is fixed by case analysis
 on two ports, as the following table shows.
 
-============ ====== ======= ===================================================
-Port         func   shift   Effect
-============ ====== ======= ===================================================
-scan_en      0      1       scan flops shift and every clock gate is held open
-test_mode    0      1       reset synchronizers pass their reset ports through
-============ ====== ======= ===================================================
+============ ====== ======= ======= ===========================================
+Port         func   shift   capture Effect
+============ ====== ======= ======= ===========================================
+scan_en      0      1       0       scan flops shift and every clock gate is
+                                    held open
+test_mode    0      1       1       reset synchronizers pass their reset ports
+                                    through
+============ ====== ======= ======= ===========================================
 
 The constraints are kept by level and mode, and the shared parts are
 sourced by the mode files. The following table lists the files.
@@ -41,11 +46,17 @@ sourced by the mode files. The following table lists the files.
 File                            Contents
 =============================== ======================================================
 beacon_group.func.sdc           partition clock, mode and port budgets, func
-beacon_group.shift.sdc          partition clock, mode and port budgets, shift
-fayette_core.func.sdc           top clocks, mode and port budgets, func
-fayette_core.shift.sdc          top clocks, mode and port budgets, shift
+beacon_group.shift.sdc          partition mode, shift
+beacon_group.capture.sdc        partition mode, capture
+beacon_group.test.sdc           partition clock and port budgets, both test modes
+fayette_core.func.sdc           top clocks, mode, port budgets and reset exceptions,
+                                func
+fayette_core.shift.sdc          top mode, shift
+fayette_core.capture.sdc        top mode, capture
+fayette_core.test.sdc           top clocks and port budgets, reset ports included,
+                                both test modes
 fayette_core.scan.sdc           scan chain ports of the top by clock domain
-fayette_core.crossings.sdc      crossing and reset exceptions of the top, both modes
+fayette_core.crossings.sdc      crossing exceptions of the top, every mode
 common.sdc                      derates, design rules and port environment
 =============================== ======================================================
 
@@ -85,7 +96,7 @@ interface, with a minimum delay of 0. The following table gives the maximum
 input and output delays.
 
 ============================================= =========== ========== ==========
-Ports                                         Clock       func       shift
+Ports                                         Clock       func       test modes
 ============================================= =========== ========== ==========
 epoch_strobe                                  clk_core    3.0 ns     12.0 ns
 dacN_i, dacN_q, dacN_frame                    clk_core    3.4 ns     12.0 ns
@@ -95,9 +106,14 @@ apb_pwdata                                    clk_apb     8.0 ns     12.0 ns
 apb_prdata, apb_pready, apb_pslverr           clk_apb     8.0 ns     12.0 ns
 scan_en, test_mode                            clk_core    3.0 ns     12.0 ns
 scan_in, scan_out                             their chain 3.0 ns     12.0 ns
+rst_core_n                                    clk_core    none       12.0 ns
+rst_host_n                                    clk_host    none       12.0 ns
+rst_apb_n                                     clk_apb     none       12.0 ns
 ============================================= =========== ========== ==========
 
-The reset ports are asynchronous and carry no input delay (section 6).
+In ``func`` the reset ports are asynchronous and carry no input delay
+(section 5). In the test modes the tester drives them like any other
+input.
 Scan ports are timed on the clock of their chain. The top has 20 chains, as
 the following table shows.
 
@@ -160,7 +176,7 @@ The minimum external delay is 0 at every port. The fastest register clock
 to output of the top at the fast corner (0.12 ns) covers the early derate
 on the top's own clock branch there (10% of about 1.2 ns).
 
-In ``shift`` every port of the partition gets 12.0 ns, as at the top. The
+In both test modes every port of the partition gets 12.0 ns, as at the top. The
 top's wires between its scan ports and the partition pins take under
 0.5 ns, well inside the 14.8 ns that a 40 ns period leaves between two
 12.0 ns budgets after uncertainty.
@@ -168,10 +184,11 @@ top's wires between its scan ports and the partition pins take under
 The partition's ``rst_core_n`` comes from a register of the top's reset
 synchronizer and is timed as a synchronous input, so its recovery and
 removal checks hold at the partition's registers. Its 3.6 ns budget leaves
-3.69 ns for the reset tree across the partition. In ``shift`` the top's
-bound of one core period on its reset ports (section 5) also covers the
-path through the synchronizer bypass into the partition, so the partition's
-reset tree must stay well under 7.5 ns in that mode too.
+3.69 ns for the reset tree across the partition. In the test modes the
+top's ``rst_core_n`` port reaches it through the synchronizer bypass. The
+top then times that path as a tester input on ``clk_core`` (section 5), so
+recovery and removal inside the partition are checked against the same
+clock and the same tree as in the partition's own run.
 
 5 Crossings and resets
 ======================
@@ -179,16 +196,26 @@ reset tree must stay well under 7.5 ns in that mode too.
 Every path between ``clk_core``, ``clk_host`` and ``clk_apb`` ends at a
 synchronizer or at data that a synchronized flag qualifies. Such paths are
 bounded by ``set_max_delay -ignore_clock_latency`` to one core period
-(7.512 ns, the specification's limit) and have no hold check. Neither
-clock groups nor full false paths are used, so every crossing keeps a
-bound.
+(7.512 ns, the specification's limit) and have no hold check. The bounds
+start at the registers of each domain. Neither clock groups nor full false
+paths are used, so every crossing keeps a bound.
 
 The reset ports ``rst_core_n``, ``rst_host_n`` and ``rst_apb_n`` are asserted
 asynchronously and released through a two-stage synchronizer in their own
 domain (Fayette-BSG interface, section 2.1). In ``func`` they reach only
-the synchronizers and the asynchronous combining of the shared logic. In
-``shift`` the synchronizers pass them through to every register. In both
-modes they are bounded to one core period and have no hold check.
+the synchronizers and the reset-request synchronizers of the other
+domains, and they are bounded to one core period with no hold check.
+
+In ``shift`` and ``capture`` the synchronizers pass each port straight to
+every register of its domain, the partitions' registers included for
+``rst_core_n``. The tester drives the ports on the test clock of the
+domain that they reset, with the 12.0 ns budget of every test-mode input.
+Recovery and removal are therefore timed from the ports, and no hold false
+path covers them. A port also reaches the first stage of the other
+domains' reset-request synchronizers. The one-period bound can't hold from
+a port whose budget already takes 12.0 ns, so those three paths are timed
+at the 40 ns test period, with the hold false path between the clocks.
+The crossing check takes them as synchronizers.
 
 6 Exceptions
 ============
@@ -199,19 +226,19 @@ carries its reason in a comment above it in the SDC.
 ==== ====================================== ======== =============================================
 No.  Exception                              Level    Reason
 ==== ====================================== ======== =============================================
-1    case analysis on scan_en               both     fixes the mode: 0 in func, 1 in shift
+1    case analysis on scan_en               both     fixes the mode: 0 in func and capture, 1 in
+                                                     shift
 2    case analysis on test_mode             both     0 in func, where resets pass the
-                                                     synchronizers, 1 in shift, where they
-                                                     bypass them
-3    max delay 7.512 ns between each pair   top      asynchronous crossings through synchronizers
-     of clocks, ignoring clock latency               or qualified data, bounded so that Gray
-                                                     pointer bits and held data settle before
+                                                     synchronizers, 1 in shift and capture,
+                                                     where they bypass them
+3    max delay 7.512 ns from the registers  top      asynchronous crossings through synchronizers
+     of each clock to the other clocks,              or qualified data, bounded so that Gray
+     ignoring clock latency                          pointer bits and held data settle before
                                                      the fastest clock samples them
 4    false path, hold only, between each    top      no hold relation exists between
      pair of clocks                                  asynchronous clocks
-5    max delay 7.512 ns from the reset      top      asynchronous assertion, bounded to one core
-     ports, ignoring clock latency                   period to the synchronizers and, in shift,
-                                                     through the bypass to every register
-6    false path, hold only, from the        top      an asynchronous reset port has no hold
-     reset ports                                     relation to any clock
+5    max delay 7.512 ns from the reset      top,     asynchronous assertion, bounded to one core
+     ports, ignoring clock latency          func     period to the synchronizers
+6    false path, hold only, from the        top,     an asynchronous reset port has no hold
+     reset ports                            func     relation to any clock
 ==== ====================================== ======== =============================================
