@@ -208,7 +208,7 @@ $(2): $(PARTITION_BUILD)/final/14_final.odb $(FLOW_DIR)/common/views.tcl $(LATE_
 	@echo "beacon_group: view $(1)"
 	@DESIGN=beacon_group FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	 SDC_FILE=$(beacon_group_SDC) EXTRA_LEFS= EXTRA_LIBS= VIEW_CORNER=$(1) VIEW_FILE=$(2) \
-	 STAGE_IN=$(PARTITION_BUILD)/final/14_final.odb STAGE_OUT=$(basename $(2)) SPEF_PREFIX=$(PARTITION_BUILD)/final/14_final \
+	 STAGE_IN=$(PARTITION_BUILD)/final/14_final.odb STAGE_OUT=$(basename $(2)) SPEF_FILE=$(PARTITION_BUILD)/final/14_final_$(1).spef \
 	 $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/common/views.tcl > $(basename $(2)).log 2>&1 \
 	 || { tail -n 30 $(basename $(2)).log; exit 1; }
 endef
@@ -323,15 +323,19 @@ $(TOP_BUILD)/final/fayette_core.gds: $(TOP_BUILD)/final/13_final.odb $(FLOW_DIR)
 gds-fayette_core: $(TOP_BUILD)/final/fayette_core.gds
 
 # Abstract and one timing view for each corner of the routed top, for chip
-# integration; each view is written in a session of its own corner
+# integration; each view is written in a session of its own corner. The
+# timing views read both levels flat, with the partition's routed netlist and
+# parasitics in each instance.
 define TOP_VIEW
-$(2): $(TOP_BUILD)/final/13_final.odb $(FLOW_DIR)/common/views.tcl $(TOP_COMMON)
+$(2): $(TOP_BUILD)/final/13_final.odb $(PARTITION_BUILD)/final/14_final.odb $(FLOW_DIR)/common/views.tcl $(TOP_COMMON)
 	@mkdir -p $$(@D)
 	@echo "fayette_core: view $(1)"
 	@DESIGN=fayette_core FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	 SDC_FILE=$(fayette_core_SDC) EXTRA_LEFS= EXTRA_LIBS= LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
 	 PARTITION_VIEW_DIR=$(PARTITION_VIEW_DIR) VIEW_CORNER=$(1) VIEW_FILE=$(2) \
-	 STAGE_IN=$(TOP_BUILD)/final/13_final.odb STAGE_OUT=$$(basename $(2)) SPEF_PREFIX=$(TOP_BUILD)/final/13_final \
+	 NETLIST=$(TOP_BUILD)/final/13_final.v SPEF_FILE=$(TOP_BUILD)/final/13_final_$(1).spef \
+	 PARTITION_NETLIST=$(PARTITION_BUILD)/final/14_final.v PARTITION_SPEF=$(PARTITION_BUILD)/final/14_final_$(1).spef \
+	 STAGE_IN=$(TOP_BUILD)/final/13_final.odb STAGE_OUT=$$(basename $(2)) \
 	 $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/common/views.tcl > $$(basename $(2)).log 2>&1 \
 	 || { tail -n 30 $$(basename $(2)).log; exit 1; }
 endef

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# handoff_accuracy.py : slack through the partition views against flat
+# handoff_accuracy.py : slack through the timing views against flat
 # ============================================================================
 
 import argparse
@@ -9,15 +9,25 @@ import sys
 
 from check_lines import Figures, InputError, number
 
-KEYS = ("annotation", "unannotated", "partial", "slack", "boundary")
+KEYS = ("annotation", "unannotated", "partial", "slack", "pin")
 DIRECTIONS = ("inward", "outward")
-SIDES = ("setup", "hold")
-TITLE = "Accuracy of the partition timing views"
+DELAYS = ("max", "min")
+CHECKS = ("setup", "hold", "recovery", "removal")
+TITLE = "Accuracy of the timing views"
+
+
+def check_name(role, delay):
+    """Check of a path end as the table names it. A path through a view ends
+    at a setup or hold arc, and output and gating checks count with setup
+    and hold."""
+    if delay == "max":
+        return "recovery" if "recovery" in role else "setup"
+    return "removal" if "removal" in role else "hold"
 
 
 def read_session(path, flat):
-    """Worst slack of the whole design and of each direction across the
-    partition pins, by check. None stands for no timed path."""
+    """Worst path through each boundary pin: (direction, pin, delay) gives
+    None where no timed path passes, else (role, slack, start, end)."""
     figures = Figures(path, KEYS)
     problems = figures.problems()
     if problems:
@@ -36,42 +46,86 @@ def read_session(path, flat):
             raise InputError(f"{path}: {counts['unannotated']} loaded nets without parasitics, "
                              f"{counts['partial']} with part")
 
-    slack = {}
-    for index, words in figures.get("slack"):
-        if len(words) != 2 or words[0] not in SIDES or ("design", words[0]) in slack:
-            raise InputError(f"{figures.where(index)}: unparsed slack line")
-        value = number(words[1], figures.where(index))
-        # The timer gives a huge slack when it finds no path at all
-        slack[("design", words[0])] = None if abs(value) > 1e6 else value
-
-    for index, words in figures.get("boundary"):
-        if len(words) not in (3, 5) or words[0] not in SIDES or words[1] not in DIRECTIONS:
-            raise InputError(f"{figures.where(index)}: unparsed boundary line")
-        key = (words[1], words[0])
-        if key in slack:
-            raise InputError(f"{figures.where(index)}: {words[1]} {words[0]} given twice")
-        if len(words) == 3:
-            if words[2] != "none":
-                raise InputError(f"{figures.where(index)}: unparsed boundary line")
-            slack[key] = None
+    pins = {}
+    for index, words in figures.get("pin"):
+        if len(words) not in (4, 7) or words[0] not in DIRECTIONS or words[2] not in DELAYS:
+            raise InputError(f"{figures.where(index)}: unparsed pin line")
+        key = (words[0], words[1], words[2])
+        if key in pins:
+            raise InputError(f"{figures.where(index)}: {' '.join(key)} given twice")
+        if len(words) == 4:
+            if words[3] != "none":
+                raise InputError(f"{figures.where(index)}: unparsed pin line")
+            pins[key] = None
         else:
-            slack[key] = number(words[2], figures.where(index))
+            pins[key] = (words[3], number(words[4], figures.where(index)), words[5], words[6])
+    if not pins:
+        raise InputError(f"{path}: no boundary pin")
+    for direction in DIRECTIONS:
+        if not any(key[0] == direction for key in pins):
+            raise InputError(f"{path}: no {direction} pin")
+    return pins
 
-    for scope in ("design",) + DIRECTIONS:
-        for side in SIDES:
-            if (scope, side) not in slack:
-                raise InputError(f"{path}: no {side} slack for {scope}")
-    return slack
+
+class Summary:
+    """Worst slack, optimism and pessimism of one group of compared pins"""
+
+    def __init__(self):
+        self.pins = 0
+        self.flat = None
+        self.views = None
+        self.optimism = None
+        self.pessimism = None
+
+    def add(self, flat, views, pin):
+        self.pins += 1
+        self.flat = flat if self.flat is None else min(self.flat, flat)
+        self.views = views if self.views is None else min(self.views, views)
+        error = views - flat
+        if self.optimism is None or error > self.optimism[0]:
+            self.optimism = (error, pin)
+        if self.pessimism is None or error < self.pessimism[0]:
+            self.pessimism = (error, pin)
+
+
+def compare(level, session, flat, views, bound):
+    """Summaries by check and the faults of one session pair"""
+    summaries = {check: Summary() for check in CHECKS}
+    faults = []
+    extra = 0
+    for key in sorted(set(flat) | set(views)):
+        direction, pin, delay = key
+        if key not in flat or key not in views:
+            side = "flat" if key not in flat else "views"
+            faults.append(f"{level} {session}: {direction} pin {pin} is missing from the {side} session")
+            continue
+        flat_path, views_path = flat[key], views[key]
+        if flat_path is None and views_path is None:
+            continue
+        if views_path is None:
+            check = check_name(flat_path[0], delay)
+            faults.append(f"{level} {session}: {check} through {pin} untimed through the views, "
+                          f"flat slack {flat_path[1]:+.3f} ns ({flat_path[2]} to {flat_path[3]})")
+            continue
+        if flat_path is None:
+            extra += 1
+            continue
+        check = check_name(flat_path[0], delay)
+        flat_slack, views_slack = flat_path[1], views_path[1]
+        summaries[check].add(flat_slack, views_slack, pin)
+        error = views_slack - flat_slack
+        if error > bound:
+            faults.append(f"{level} {session}: {check} through {pin} optimistic by {error:.3f} ns, "
+                          f"views {views_slack:+.3f}, flat {flat_slack:+.3f} "
+                          f"({flat_path[2]} to {flat_path[3]})")
+        if views_slack >= 0.0 > flat_slack:
+            faults.append(f"{level} {session}: {check} through {pin} passes through the views "
+                          f"({views_slack:+.3f} ns) and fails flat ({flat_slack:+.3f} ns)")
+    return summaries, faults, extra
 
 
 def text(value):
-    return "none" if value is None else f"{value:+.3f}"
-
-
-def difference(views, flat):
-    if views is None or flat is None:
-        return "--"
-    return f"{views - flat:+.3f}"
+    return "--" if value is None else f"{value:+.3f}"
 
 
 def table(rows):
@@ -86,36 +140,66 @@ def table(rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--flat", required=True, help="folder of the flat sessions' figures")
-    parser.add_argument("--views", required=True, help="folder of the figures timed through the views")
+    parser.add_argument("--level", nargs=3, action="append", required=True,
+                        metavar=("NAME", "FLAT", "VIEWS"),
+                        help="level whose views are judged, and the folders of its flat and views figures")
     parser.add_argument("--session", action="append", required=True, help="MODE_CORNER of one session pair")
+    parser.add_argument("--bound", type=float, default=0.010, help="largest optimism allowed, in ns")
     parser.add_argument("--output", required=True, help="report to write")
     options = parser.parse_args()
 
-    rows = [["Mode", "Corner", "Check", "Design flat", "Design views",
-             "Inward flat", "Inward views", "Inward error", "Outward flat", "Outward views", "Outward error"]]
-    failed = []
-    for session in options.session:
-        mode, _, corner = session.partition("_")
-        try:
-            flat = read_session(os.path.join(options.flat, session + ".fig"), True)
-            views = read_session(os.path.join(options.views, session + ".fig"), False)
-        except InputError as error:
-            failed.append(str(error))
-            continue
-        for side in SIDES:
-            row = [mode, corner, side, text(flat[("design", side)]), text(views[("design", side)])]
-            for direction in DIRECTIONS:
-                row += [text(flat[(direction, side)]), text(views[(direction, side)]),
-                        difference(views[(direction, side)], flat[(direction, side)])]
-            rows.append(row)
+    session_rows = [["Level", "Mode", "Corner", "Check", "Pins", "Worst flat", "Worst views",
+                     "Optimism", "Pessimism", "Most optimistic pin"]]
+    totals = {}
+    unread = []
+    faults = []
+    extras = {}
+    for level, flat_dir, views_dir in options.level:
+        for session in options.session:
+            mode, _, corner = session.partition("_")
+            try:
+                flat = read_session(os.path.join(flat_dir, session + ".fig"), True)
+                views = read_session(os.path.join(views_dir, session + ".fig"), False)
+            except InputError as error:
+                unread.append(str(error))
+                continue
+            summaries, session_faults, extra = compare(level, session, flat, views, options.bound)
+            faults += session_faults
+            extras[level] = extras.get(level, 0) + extra
+            for check in CHECKS:
+                summary = summaries[check]
+                total = totals.setdefault((level, check), Summary())
+                if summary.pins == 0:
+                    session_rows.append([level, mode, corner, check, "0", "--", "--", "--", "--", ""])
+                    continue
+                total.pins += summary.pins
+                for error, pin in (summary.optimism, summary.pessimism):
+                    if total.optimism is None or error > total.optimism[0]:
+                        total.optimism = (error, f"{pin} ({mode} {corner})")
+                    if total.pessimism is None or error < total.pessimism[0]:
+                        total.pessimism = (error, f"{pin} ({mode} {corner})")
+                session_rows.append([level, mode, corner, check, str(summary.pins),
+                                     text(summary.flat), text(summary.views),
+                                     text(summary.optimism[0]), text(summary.pessimism[0]),
+                                     summary.optimism[1]])
 
-    if failed:
-        for message in failed:
+    if unread:
+        for message in unread:
             print(f"FAIL {message}")
-        print(f"views accuracy: FAIL, figures of {len(failed)} of {len(options.session)} sessions unread")
+        print(f"views accuracy: FAIL, figures of {len(unread)} session pairs unread")
         return 1
 
+    total_rows = [["Level", "Check", "Pins", "Worst optimism", "Where", "Worst pessimism", "Where"]]
+    for level, _, _ in options.level:
+        for check in CHECKS:
+            total = totals.get((level, check))
+            if total is None or total.pins == 0:
+                total_rows.append([level, check, "0", "--", "", "--", ""])
+                continue
+            total_rows.append([level, check, str(total.pins), text(total.optimism[0]), total.optimism[1],
+                               text(total.pessimism[0]), total.pessimism[1]])
+
+    bound_ps = round(options.bound * 1000)
     lines = [
         ".. Generated by scripts/handoff_accuracy.py from the timing sessions of make handoff. Do not edit.",
         "",
@@ -123,22 +207,52 @@ def main():
         TITLE,
         "=" * len(TITLE),
         "",
-        "The top was timed in each mode at each corner twice, with the same hand-off",
-        "constraints and the top's own parasitics: once with every partition as its",
-        "hand-off timing view of that corner, and once flat, with the partition's",
-        "routed netlist and parasitics in each instance. The following table gives",
-        "the worst slack in ns of the whole design and of the paths into and out of",
-        "the partitions. The error is the views' slack less the flat slack, so a",
-        "positive error means that the views are optimistic. The whole design's",
-        "flat figure includes the paths inside the partitions, which the views do",
-        "not show.",
+        "Each level was timed in every mode at every corner twice, with the same",
+        "constraints: once with its blocks as their hand-off timing views of that",
+        "corner, and once flat, with the routed netlists and sign-off parasitics of",
+        "both levels. The partition is judged in the top, at its four instances. The",
+        "top is judged at its own ports, placed alone in a wrapper whose port budgets",
+        "count from the clock edge at the ports. For every boundary pin, the worst",
+        "path into the block through the pin and the worst path out of it from the",
+        "pin are compared by their slack. The error is the views' slack less the",
+        "flat slack, so a positive error is optimism. The check is that of the flat",
+        "path. A view may be optimistic by at most "
+        f"{bound_ps} ps on any pin, and no path",
+        "that passes through the views may fail flat. Counted from the clock edge,",
+        "the top's input hold budgets leave out its clock tree, so that its flat",
+        "hold and removal slack at the inputs is negative here. Sign-off counts",
+        "them from the mean clock arrival.",
+        "",
+        "The following table gives the worst optimism and pessimism of each level",
+        "and check over all modes and corners, in ns.",
         "",
     ]
-    lines += table(rows)
+    lines += table(total_rows)
+    lines += [
+        "",
+        "The following table gives each mode and corner, in ns. Pins counts the",
+        "compared pins and sides.",
+        "",
+    ]
+    lines += table(session_rows)
+    if extras:
+        lines += ["", "Paths that only the views time (pessimistic, not judged): " +
+                  ", ".join(f"{level} {count}" for level, count in extras.items()) + "."]
+    lines += ["", f"Faults past the bound: {len(faults)}."]
+    if faults:
+        lines += [""] + [f"- {fault}" for fault in faults]
+
     with open(options.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print("\n".join(table(rows)))
-    print(f"views accuracy: written to {options.output}")
+    print("\n".join(table(total_rows)))
+    for fault in faults[:40]:
+        print(f"FAIL {fault}")
+    if len(faults) > 40:
+        print(f"FAIL ... {len(faults) - 40} more in {options.output}")
+    if faults:
+        print(f"views accuracy: FAIL, {len(faults)} faults, written to {options.output}")
+        return 1
+    print(f"views accuracy: PASS, written to {options.output}")
     return 0
 
 

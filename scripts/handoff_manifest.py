@@ -18,11 +18,11 @@ KINDS = [
     (r"(?P<level>\w+)\.gds", "layout{merged}"),
     (r"(?P<level>\w+)\.v", "routed netlist"),
     (r"(?P<level>\w+)\.lef", "abstract"),
-    (r"(?P<level>\w+)_(?P<corner>slow|typical|fast)\.lib", "timing view, {corner} corner, functional mode"),
-    (r"(?P<level>\w+)_(?P<corner>slow|typical|fast)\.spef", "parasitics, {rc}, for the {corner} corner"),
-    (r"(?P<level>\w+)\.(?P<mode>func|shift)\.sdc", "constraints, {mode} mode"),
+    (r"(?P<level>\w+)_(?P<corner>slow|typical|fast)\.lib", "timing view, {corner} corner, every mode"),
+    (r"(?P<level>\w+)_(?P<corner>slow|typical|fast)\.spef", "sign-off parasitics, {rc}, for the {corner} corner"),
+    (r"(?P<level>\w+)\.(?P<mode>func|shift|capture)\.sdc", "constraints, {mode} mode"),
     (r"runs\.rst", "runs table"),
-    (r"views_accuracy\.rst", "slack through the partition views against flat timing"),
+    (r"views_accuracy\.rst", "slack through the timing views against flat timing"),
 ]
 
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# boundary.tcl : worst slack overall and across the partition boundary
+# boundary.tcl : worst slack through each boundary pin
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -9,15 +9,24 @@ figure slack setup [format %.4f [worst_slack -max]]
 figure slack hold [format %.4f [worst_slack -min]]
 
 # ----------------------------------------------------------------------------
-# Paths into and out of the partitions
+# Boundary pins
 # ----------------------------------------------------------------------------
-# Flat, these pins belong to the hierarchy and the paths pass through them.
-# Through the views they are the pins of the partitions' cells, where the
-# inward paths end and the outward ones begin. The clock pin is left out,
-# because a path launched inside a view starts at it.
+# Flat, the pins of a block instance belong to the hierarchy and the paths
+# pass through them. Through the views they are the pins of the views' cells,
+# where the inward paths end and the outward ones begin. Clock pins are left
+# out, because a path launched inside a view starts at them. The instance
+# "." stands for the design's own ports.
 set boundary {inward {} outward {}}
-foreach instance $::env(PARTITION_INSTANCES) {
-    foreach pin [get_pins -quiet $instance/*] {
+foreach instance $::env(BOUNDARY_INSTANCES) {
+    if {$instance eq "."} {
+        set found [get_ports -quiet *]
+    } else {
+        set found [get_pins -quiet $instance/*]
+    }
+    if {[llength $found] == 0} {
+        stop "no pin on the instance $instance"
+    }
+    foreach pin $found {
         if {[lindex [split [get_full_name $pin] /] end] in $::env(CLOCK_PINS)} {
             continue
         }
@@ -28,20 +37,41 @@ foreach instance $::env(PARTITION_INSTANCES) {
     }
 }
 
+# A wrapper's instance name is taken off, so that its pins carry the names
+# of the level's own ports
+set strip ""
+if {[info exists ::env(BOUNDARY_STRIP)]} {
+    set strip $::env(BOUNDARY_STRIP)
+}
+
+# ----------------------------------------------------------------------------
+# Worst path through each pin
+# ----------------------------------------------------------------------------
+# One line for each pin and each side: the check of the worst path (setup,
+# hold, recovery, removal and the like), its slack and its ends, or "none"
+# where no timed path passes the pin. A path through the views ends at a
+# setup or hold arc of the view, so the flat line names the check.
 dict for {direction pins} $boundary {
     if {[llength $pins] == 0} {
-        stop "no $direction pin on the partitions $::env(PARTITION_INSTANCES)"
+        stop "no $direction pin on $::env(BOUNDARY_INSTANCES)"
     }
-    foreach {side delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -through $pins -path_delay $delay \
-            -group_path_count 1 -sort_by_slack] 0]
-        if {$path eq ""} {
-            figure boundary $side $direction none
-            continue
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {$strip ne "" && [string first $strip $name] == 0} {
+            set name [string range $name [string length $strip] end]
         }
-        figure boundary $side $direction [format %.4f [get_property $path slack]] \
-            [get_full_name [get_property $path startpoint]] \
-            [get_full_name [get_property $path endpoint]]
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -through $pin -path_delay $delay \
+                -group_path_count 1 -sort_by_slack] 0]
+            if {$path eq "" || [$path is_unconstrained]} {
+                figure pin $direction $name $delay none
+                continue
+            }
+            set role [string map {" " _} [$path check_role]]
+            figure pin $direction $name $delay $role [format %.4f [get_property $path slack]] \
+                [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]
+        }
     }
 }
 

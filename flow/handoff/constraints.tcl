@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
+set_thread_count 1
 
 # A level with corner rules of its own reads them in place of the common ones
 set level_corners $::env(FLOW_DIR)/$::env(DESIGN)/corners.tcl
