@@ -34,6 +34,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include flow/flow.mk
 -include tb/scan.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 -include scripts/em.mk
 -include flow/handoff.mk
 
@@ -111,15 +112,17 @@ tables-check:
 # partition's report under build/signoff. The project's own checks follow:
 # equivalence of the routed netlists with the RTL, trunk reports, scan
 # shift through the routed netlists, flat timing and clock, utilization,
-# total IR drop, the sustained figures and the current density of the
-# supply grids and clock nets. Every step runs, and the count of
+# total IR drop, the sustained figures, power by corner and mode, and the
+# current density and drop of the supply grids and clock nets at the worst
+# power case. Every step runs, and the count of
 # failed steps ends the run.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-beacon_group signoff-fayette_core \
                  eq-final-beacon_group eq-final-fayette_core eq-final-selftest \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
                  scan-shift-final scan-shift-selftest checks checks-selftest \
-                 current-density current-density-selftest check-handoff-selftest handoff
+                 power-corners power-worst power-selftest current-density current-density-selftest \
+                 check-handoff-selftest handoff
 
 signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)

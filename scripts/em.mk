@@ -51,11 +51,13 @@ EM_DEF_fayette_core ?= $(BUILD)/fayette_core/final/13_final.def
 EM_SIGNOFF_beacon_group ?= $(BUILD)/signoff/beacon_group
 EM_SIGNOFF_fayette_core ?= $(BUILD)/signoff/fayette_core
 
-# Instance powers of the worst power case and its supply. Until that case is
-# named, the typical functional run of sign-off stands in.
-EM_POWER_beacon_group ?= $(EM_SIGNOFF_beacon_group)/power/instances.tsv
-EM_POWER_fayette_core ?= $(EM_SIGNOFF_fayette_core)/power/instances.tsv
-EM_SUPPLY ?= 1.20
+# Instance powers of the worst power case and its supply: the functional
+# mode at the fast corner in sign-off's convention is the highest total at
+# both levels (scripts/power.mk, power-worst)
+EM_POWER_DIR          ?= $(BUILD)/power/worst
+EM_POWER_beacon_group ?= $(EM_POWER_DIR)/beacon_group/func_fast.instances.tsv
+EM_POWER_fayette_core ?= $(EM_POWER_DIR)/fayette_core/func_fast.instances.tsv
+EM_SUPPLY ?= 1.32
 
 # The top draws each partition's whole power at its pins
 EM_BLOCK_POWER_beacon_group :=
@@ -98,18 +100,26 @@ grid-current: $(EM_GRID_FIGURES)
 # ============================================================================
 # Clock nets
 # ============================================================================
-# Each level at the typical and the slow corner, with the extracted
-# parasitics of its sign-off run and the transition at each net's driver
-EM_CORNERS       := typ slow
-EM_CORNER_typ    := typ_1p20V_25C
-EM_CORNER_slow   := slow_1p08V_125C
-EM_VOLTS_typ     := 1.20
-EM_VOLTS_slow    := 1.08
-EM_VIEW_typ      := typical
-EM_VIEW_slow     := slow
+# Each level at every corner, with the extracted parasitics of its sign-off
+# run and the transition at each net's driver. The fast corner's higher
+# supply gives the largest currents. The kit has no memory view at -40 C, so
+# the fast corner takes the -55 C one.
+EM_CORNERS        := typ slow fast
+EM_CORNER_typ     := typ_1p20V_25C
+EM_CORNER_slow    := slow_1p08V_125C
+EM_CORNER_fast    := fast_1p32V_m40C
+EM_MEMORY_typ     := typ_1p20V_25C
+EM_MEMORY_slow    := slow_1p08V_125C
+EM_MEMORY_fast    := fast_1p32V_m55C
+EM_VOLTS_typ      := 1.20
+EM_VOLTS_slow     := 1.08
+EM_VOLTS_fast     := 1.32
+EM_VIEW_typ       := typical
+EM_VIEW_slow      := slow
+EM_VIEW_fast      := fast
 
 em_libs = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(EM_CORNER_$(1)).lib \
-          $(foreach memory,$(EM_MEMORIES),$(KIT_DIR)/sg13g2_sram/lib/$(memory)_$(EM_CORNER_$(1)).lib)
+          $(foreach memory,$(EM_MEMORIES),$(KIT_DIR)/sg13g2_sram/lib/$(memory)_$(EM_MEMORY_$(1)).lib)
 EM_LIBS_beacon_group = $(call em_libs,$(1))
 EM_LIBS_fayette_core = $(call em_libs,$(1)) $(BUILD)/beacon_group/views/beacon_group_$(EM_VIEW_$(1)).lib
 

@@ -114,7 +114,8 @@ if {$clock_mode} {
 # ----------------------------------------------------------------------------
 # Instance powers
 # ----------------------------------------------------------------------------
-# A hardened block draws the whole power of its own power file
+# A hardened block draws the whole power of its own power file. Sign-off's
+# table has six columns and the project's power sessions write two.
 proc file_power {path} {
     set stream [open $path]
     set header [gets $stream]
@@ -125,7 +126,7 @@ proc file_power {path} {
     while {[gets $stream line] >= 0} {
         set fields [split $line \t]
         set watts [lindex $fields end]
-        if {[llength $fields] != 6 || ![string is double -strict $watts]} {
+        if {[llength $fields] ni {2 6} || ![string is double -strict $watts]} {
             stop "$path: unparsed line $line"
         }
         dict set powers [lindex $fields 0] $watts
@@ -158,6 +159,8 @@ foreach inst [$block getInsts] {
         set watts [dict get $block_watts $cell]
     } elseif {[dict exists $powers $name]} {
         set watts [dict get $powers $name]
+    } elseif {[[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+        continue
     } else {
         incr unknown
         continue
