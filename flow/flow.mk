@@ -176,10 +176,12 @@ $(eval $(call LATE_STAGE,beacon_group,cts_repair,11,cts,$(FLOW_DIR)/common/cts_r
 $(eval $(call LATE_STAGE,beacon_group,global_route,12,route,$(FLOW_DIR)/common/global_route.tcl,$(PARTITION_BUILD)/cts/11_cts_repair.odb))
 $(eval $(call LATE_STAGE,beacon_group,detail_route,13,route,$(FLOW_DIR)/common/detail_route.tcl,$(PARTITION_BUILD)/route/12_global_route.odb))
 $(eval $(call LATE_STAGE,beacon_group,eco,13_1,route,$(FLOW_DIR)/common/eco.tcl,$(PARTITION_BUILD)/route/13_detail_route.odb))
-$(eval $(call LATE_STAGE,beacon_group,final,14,final,$(FLOW_DIR)/common/final.tcl,$(PARTITION_BUILD)/route/13_1_eco.odb))
+$(eval $(call LATE_STAGE,beacon_group,fill,13_2,route,$(FLOW_DIR)/common/fill.tcl,$(PARTITION_BUILD)/route/13_1_eco.odb))
+$(eval $(call LATE_STAGE,beacon_group,final,14,final,$(FLOW_DIR)/common/final.tcl,$(PARTITION_BUILD)/route/13_2_fill.odb))
 
 # The routed ECO and the final stage extract
 $(PARTITION_BUILD)/route/13_1_eco.odb $(PARTITION_BUILD)/final/14_final.odb: $(FLOW_DIR)/common/parasitics.tcl
+$(PARTITION_BUILD)/route/13_2_fill.odb: $(FLOW_DIR)/common/fill_rules.json
 
 # ----------------------------------------------------------------------------
 # Hand-off: GDS, abstract and one timing view for each corner
@@ -302,9 +304,11 @@ $(eval $(call TOP_STAGE,eco,12_1,route,$(FLOW_DIR)/common/eco.tcl,$(TOP_BUILD)/r
 # The detail route stage of either level routes the trunk nets alone first
 $(PARTITION_BUILD)/route/13_detail_route.odb $(TOP_BUILD)/route/12_detail_route.odb: \
         $(FLOW_DIR)/common/trunk_route.tcl
-$(eval $(call TOP_STAGE,final,13,final,$(FLOW_DIR)/common/final.tcl,$(TOP_BUILD)/route/12_1_eco.odb))
+$(eval $(call TOP_STAGE,fill,12_2,route,$(FLOW_DIR)/common/fill.tcl,$(TOP_BUILD)/route/12_1_eco.odb))
+$(eval $(call TOP_STAGE,final,13,final,$(FLOW_DIR)/common/final.tcl,$(TOP_BUILD)/route/12_2_fill.odb))
 
 $(TOP_BUILD)/route/12_1_eco.odb $(TOP_BUILD)/final/13_final.odb: $(FLOW_DIR)/common/parasitics.tcl
+$(TOP_BUILD)/route/12_2_fill.odb: $(FLOW_DIR)/common/fill_rules.json
 
 # ----------------------------------------------------------------------------
 # GDS of the top with the routed partition's layout

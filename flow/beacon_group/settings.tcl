@@ -50,6 +50,16 @@ set macro_strap_width       2.0
 set macro_strap_pitch       20.0
 set macro_strap_offset      4.0
 
+# The top's TopMetal2 straps as they cross every partition: the centre of
+# the first from the partition's origin, the distance between centres and
+# their width. The partition's own TopMetal2 fill keeps out of them, and the
+# top's fill stage fails if its straps are elsewhere.
+set upper_strap_layer       TopMetal2
+set upper_strap_offset      18.9
+set upper_strap_spacing     54.87
+set upper_strap_width       6.0
+set upper_strap_clearance   3.5
+
 # ----------------------------------------------------------------------------
 # Stages after placement
 # ----------------------------------------------------------------------------

@@ -4,17 +4,21 @@
 """Stream a routed DEF that places hardened blocks to GDS.
 
 The top's own cells come from the kit's GDS files, as for a block. Each
-block's layout is then read from its own GDS. The cells that a block's GDS
-shares with the top are skipped, so no cell is read twice and the block
-takes the kit's own cells. The run fails if a placed cell or a block
-has no layout, if any cell name repeats, or if the routing or via layers
-carry no shapes.
+block's layout is then read from its own GDS, with its own fill. The cells
+that a block's GDS shares with the top are skipped, so no cell is read
+twice and the block takes the kit's own cells. The top's metal fill and
+Activ fill go into its top cell as in stream_gds.py. The run fails if a
+placed cell or a block has no layout, if any cell name repeats, if the
+routing or via layers carry no shapes, or if the top's fill shapes of a
+layer differ in number from its DEF's.
 """
 
 import argparse
 import sys
 
 import klayout.db as db
+
+from stream_gds import ACTIV_FILL, die_box, fill_activ, take_in_fill
 
 
 def main():
@@ -52,6 +56,7 @@ def main():
 
     # Blocks fill their empty cells. A cell that already has a layout keeps it.
     block_names = set()
+    top_block_names = set()
     for path in args.block:
         block_options = db.LoadLayoutOptions()
         block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
@@ -59,6 +64,7 @@ def main():
         own = db.Layout()
         own.read(path)
         block_names |= {own.cell(index).name for index in range(own.cells())}
+        top_block_names |= {cell.name for cell in own.top_cells()}
 
     empty = []
     for index in top.each_child_cell():
@@ -67,6 +73,13 @@ def main():
             empty.append(cell.name)
     if empty:
         sys.exit(f"merge_gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
+
+    # The top's metal fill in its top cell, then Activ fill outside every
+    # cell and block
+    take_in_fill(layout, top, args.def_file, args.map, "merge_gds")
+    blocks = {layout.cell(index).name for index in top.each_child_cell()} & top_block_names
+    shapes, area = fill_activ(layout, top, die_box(layout, args.def_file), blocks)
+    print(f"merge_gds: {shapes} Activ fill shapes on {ACTIV_FILL[0]}/{ACTIV_FILL[1]}, {area:.0f} um2")
 
     # Only the design's own tree is written
     for cell in list(layout.top_cells()):

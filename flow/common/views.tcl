@@ -34,6 +34,13 @@ set ::clock_tree_built 1
 if {$corner eq "abstract"} {
     read_corners slow
     read_db $::env(STAGE_IN)
+
+    # Fill would mark the layer above the supply as occupied, over which the
+    # upper level runs its straps, and the upper level's fill keeps off the
+    # block on that layer anyway
+    foreach fill [[ord::get_db_block] getFills] {
+        odb::dbFill_destroy $fill
+    }
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
     exit
 }

@@ -81,8 +81,11 @@ set rail_width              0.44
 set strap_width             4.0
 set strap_pitch             75.6
 set strap_offset            18.9
+# The partitions stand 768.18 um apart (733.32 um and a 34.86 um channel),
+# which is seven TopMetal2 pitches, so the straps cross every partition at
+# the same places, where the partition's TopMetal2 fill leaves them room
 set top_strap_width         6.0
-set top_strap_pitch         75.6
+set top_strap_pitch         109.74
 set top_strap_offset        18.9
 
 # ----------------------------------------------------------------------------
