@@ -7,13 +7,13 @@ beacon_group,cell_area_um2,254613
 beacon_group,core_area_um2,1.0538e+06
 beacon_group,die_area_um2,1.07041e+06
 beacon_group,excepted_endpoints,0
-beacon_group,exceptions,4
+beacon_group,exceptions,6
 beacon_group,hold_slack_ns,0.060666
 beacon_group,period_ns,7.512
 beacon_group,power_mw,13.173
 beacon_group,setup_slack_ns,0.704771
 beacon_group,synth_cells,9787
-beacon_group,timed_endpoints,12660
+beacon_group,timed_endpoints,18990
 beacon_group,wire_length_um,791669
 fayette_core,bench_active_paths,512
 fayette_core,bench_epoch_latency_cycles,287
