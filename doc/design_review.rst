@@ -264,7 +264,84 @@ both grids, and the floorplan check holds them there. The top's die goal
 of 5.9 mm2 is about 5% over the 5.60 mm2 that strips at 52% of their cells
 give, and the present die is 5.866 mm2 (run 014, floorplan, section 7).
 
-4 Points the reviews could not show
+4 Review of release 1.0 for a fifteen-year product
+===================================================
+
+Release 1.0 was worked through against a chip that takes the block into a
+product of fifteen years at 125 C, with scan test in production. The
+following table keeps each fault that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 22 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R15
+     - The layouts carry no fill. The kit's density deck on the 1.0 GDS
+       of the partition finds Activ at 31.6%, Metal1 at 27.2%, Metal2 to
+       Metal5 at 11.5 to 19.6%, TopMetal1 at 10.3% and TopMetal2 at 0%,
+       against minimums of 35%, 35% and 25%.
+     - serious
+     - A fill stage after the routed ECO fills Metal1 to TopMetal2 in the
+       database, and the GDS streamers add Activ fill outside the cells.
+       The partition fills TopMetal2 only between the places where the
+       top's straps cross it, at a strap pitch of 109.74 um (floorplan,
+       section 11).
+     - Sign-off drc with the kit's density rules at both levels; the top's
+       fill stage check of the strap places
+     - Run 017: density passes at both levels (partition TopMetal2 32.7%,
+       top 44.0%).
+   * - R16
+     - No mode times capture (``scan_en`` 0, ``test_mode`` 1). In shift
+       the reset ports carry ``set_false_path -hold``, so removal through
+       the reset bypass into 8,411 registers is untimed.
+     - serious
+     - Mode ``capture`` at both levels. In both test modes the reset ports
+       are tester inputs on the test clock of their domain, with recovery
+       and removal timed (constraints, section 5).
+     - Sign-off timing in three modes; flat timing check, which fails a
+       test mode with an untimed reset port (case ``untimed_reset``)
+     - Run 017: removal from the reset ports +0.123 ns (flat, fast).
+   * - R17
+     - Timed with the 1.0 views, the top reads the shift recovery paths
+       from ``rst_core_n`` into the partitions 0.93 ns better than flat
+       timing at the slow corner. The top's own view has no reset bypass
+       and no removal arcs.
+     - moderate
+     - The reset-port timing of R16, views written with the mode ports
+       free, ideal-clock setup arcs on ports bounded without clock
+       latency, and the top's views read flat.
+     - Accuracy table of ``make handoff`` in every mode, corner and check,
+       which fails past 10 ps (case ``release``)
+     - Run 017: worst optimism +0.008 ns.
+   * - R18
+     - Power is known at the typical corner in func only. The kit's
+       current-density figures hold for 11 years at 105 C; at 15 years
+       and 125 C they shrink to 0.428 of their value, and no check holds
+       the grids or the clock nets to them.
+     - moderate
+     - Power at every corner in func, shift and capture; a current-density
+       check of every supply segment, via and clock segment at the worst
+       power case; drop at that case.
+     - ``make power-corners``, ``make current-density`` and their
+       self-tests
+     - Run 017: tightest supply segment at 34.4% margin, clock 68.3%.
+   * - R19
+     - The routed netlists are not proved equal to the RTL. 15 compare
+       points of the partition rest on 64 random runs.
+     - moderate
+     - The equivalence checker proves both routed netlists, the partitions
+       boxed at the top, with ``scan_en`` at 0 and ``test_mode`` free.
+     - ``make eq-final-beacon_group``, ``eq-final-fayette_core`` and the
+       self-test with a changed gate
+     - Run 017: 1,408 and 688 points proved.
+
+5 Points the reviews could not show
 ===================================
 
 The following table settles the points that the review suspected but
@@ -304,7 +381,7 @@ could not show.
      - They get one: biphase-L bursts are a phase modulation of
        +/- 1.107 rad with a residual carrier (section 7.2).
 
-5 Proposals not taken
+6 Proposals not taken
 =====================
 
 A derate of 10% at the slow corner only and 5% elsewhere was proposed.

@@ -399,7 +399,9 @@ it does all the buffering.
 
 The top grid has Metal1 rails on every row and TopMetal1 straps in the
 strips and the channels, and TopMetal2 straps of 6 um at a pitch of
-75.6 um over the whole die, which are the top's supply pins. A macro grid
+109.74 um over the whole die, which are the top's supply pins. The
+partitions stand 768.18 um apart, seven strap pitches, so the straps cross
+every partition at the same places (section 15). A macro grid
 on each partition has only a connection from its TopMetal1 pins to the
 TopMetal2 straps.
 
@@ -894,6 +896,72 @@ fast    ``14_final_fast.spef``, ``13_final_fast.spef``       0.88 PF
 
 The final stage reads each file into its own corner for its figures. Each
 timing view of a level is written in a session of one corner from the SPEF
-of that corner, and ``make handoff`` copies the final stage's SPEF files
-and the flow's views without extracting again. The ECO stage deletes its
-files once it has timed the database.
+of that corner. ``make handoff`` writes the handed-off views again from
+sign-off's extraction and hands off sign-off's SPEF files. The ECO stage
+deletes its files once it has timed the database.
+
+Sign-off's extraction, read from the DEF, gives the trunk's double-width
+wires the resistance of single width and leaves out the metal fill (its
+figures on the filled layouts equal those of release 1.0 to the
+picosecond). The flow's extraction, on the database, takes both. The flow's
+partition views are therefore up to 24 ps (setup) and 32 ps (hold)
+optimistic against flat timing on sign-off's extraction at the boundary.
+Sign-off of the top reads those views. The project's flat check on
+sign-off's extraction covers the same paths, and the handed-off views are
+within 10 ps (run 017).
+
+15 Metal fill
+=============
+
+A fill stage runs after the routed ECO at both levels (``13_2_fill`` of the
+partition, ``12_2_fill`` of the top), so the DEF, the GDS and the flow's
+extraction carry the fill. It fills Metal1 to TopMetal2 with the shapes of
+``flow/common/fill_rules.json``, whose widths and spacings are the kit's
+fill rules (SG13G2 layout rules, sections 5.18, 5.23 and 5.26). Fill keeps
+1 um from every clock wire and 2 um from the trunks, on the trunk's layer
+and on the layers above and below. The GDS streamers put the fill on the
+kit's filler datatypes and add Activ fill, which the database cannot hold,
+in squares of 5 and 2 um outside every cell outline.
+
+TopMetal2 is the top's layer, yet the kit's density rules hold in the
+partition's own GDS. The partition fills it between bands of 13 um around
+the places where the top's straps cross (centres 18.9 um from the
+partition's origin and then every 54.87 um). The top leaves TopMetal2 over
+the partitions unfilled, and its fill stage fails if a strap crosses a
+partition outside those places. The partition's abstract is written
+without its fill, so that the top's straps are not blocked.
+
+The following table gives the density of each layer (kit density deck,
+run 017) against the kit's limits.
+
+========== =========== ============ ========== ============
+Layer      Limits      Partition    Partition  Top
+                       without fill            with both
+========== =========== ============ ========== ============
+Activ      35 to 55%   31.6%        36.4%      36.8%
+GatPoly    15% at least 21.1%       21.1%      20.5%
+Metal1     35 to 60%   27.2%        46.2%      45.6%
+Metal2     35 to 60%   16.9%        37.4%      35.4%
+Metal3     35 to 60%   19.6%        41.0%      38.8%
+Metal4     35 to 60%   19.5%        39.9%      35.7%
+Metal5     35 to 60%   11.5%        43.6%      41.3%
+TopMetal1  25 to 70%   10.3%        49.6%      47.6%
+TopMetal2  25 to 70%   0%           32.7%      44.0%
+========== =========== ============ ========== ============
+
+The following table gives the timing cost of fill in the flow's
+extraction (the routed database before and after the fill stage, slack in
+ns).
+
+============ ======== ============= ============= ============ ============
+Level        Corner   Setup before  Setup after   Hold before  Hold after
+============ ======== ============= ============= ============ ============
+beacon_group slow     +0.629        +0.581        +0.114       +0.104
+beacon_group fast     +2.429        +2.412        +0.035       +0.031
+fayette_core slow     +1.351        +1.320        +0.160       +0.186
+fayette_core fast     +3.144        +3.140        +0.054       +0.055
+============ ======== ============= ============= ============ ============
+
+The typical corner after fill gives +1.736 and +2.732 ns of setup and
++0.064 and +0.110 ns of hold. The typical corner before fill was not
+extracted.
