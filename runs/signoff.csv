@@ -19,17 +19,17 @@ fayette_core,bench_active_paths,512
 fayette_core,bench_epoch_latency_cycles,287
 fayette_core,bench_epoch_latency_spread_cycles,0
 fayette_core,bench_frame_cycles,260
-fayette_core,cell_area_um2,518002
+fayette_core,cell_area_um2,520384
 fayette_core,core_area_um2,5.65714e+06
 fayette_core,die_area_um2,5.86594e+06
-fayette_core,excepted_endpoints,2214
-fayette_core,exceptions,12
-fayette_core,hold_slack_ns,0.073168
+fayette_core,excepted_endpoints,1118
+fayette_core,exceptions,14
+fayette_core,hold_slack_ns,0.067884
 fayette_core,max_delays_ns,7.512
 fayette_core,period_ns,7.512
-fayette_core,power_mw,58.3732
+fayette_core,power_mw,58.3233
 fayette_core,sample_rate_ksps,512
-fayette_core,setup_slack_ns,1.18361
+fayette_core,setup_slack_ns,1.62837
 fayette_core,synth_cells,23086
-fayette_core,timed_endpoints,16998
-fayette_core,wire_length_um,2.22343e+06
+fayette_core,timed_endpoints,25489
+fayette_core,wire_length_um,2.24678e+06
