@@ -17,18 +17,23 @@ summing crossbar) and four instances of the hardened partition
 host-interface block to the west and the DAC interface block to the east.
 ``make handoff`` writes its views: the GDS with the partitions' layouts
 merged, the abstract (LEF), Liberty views of the slow, typical and fast
-corners, the netlist, the parasitics (SPEF) and the constraints of both
-modes.
+corners, the netlist, the parasitics (SPEF) and the constraints of the
+three modes.
 
 Figures measured on a layout stand in tables with a Run column, which
 names the run record of each row (Fayette-BSG runs). These tables change
 with each new layout. All other figures follow from the constraints, the
 RTL and the specification, and do not depend on the layout. The present
-layouts are those of run 015. It rebuilt the partition on the three-row
-floorplan of run 013 and the top on the floorplan of run 014, routed the
-clock trunk nets before all other nets at both levels, and passed
-sign-off at both levels. A figure that was set by the floorplan of run 013
-or 014 and did not change names that run.
+layouts are those of run 017 (release 1.1). Its partition equals that of
+run 015 up to the fill stage, and its top keeps the outline, pins and
+floorplan of run 014 with TopMetal2 straps at a pitch of 109.74 um and the
+repair that the new partition views gave. Rows that name run 017 were
+measured on these layouts. Rows that still name run 015 give the figures
+of release 1.0, which were not measured again on the top of run 017: the
+pin map and outline are unchanged, while the clock tree figures of the top
+moved (flat insertion delay 1.828 ns and skew 0.369 ns in run 017, against
+1.756 and 0.249 ns). A figure that was set by the floorplan of run 013 or
+014 and did not change names that run.
 
 2 Outline and pins
 ==================
@@ -136,12 +141,14 @@ Layer      Direction  Width    Pitch     Extent
 ========== ========== ======== ========= ==============================================
 Metal1     horizontal 0.44 um  3.78 um   rails on the rows of the strips and channels
 TopMetal1  vertical   4.0 um   75.6 um   straps in the strips and channels
-TopMetal2  horizontal 6.0 um   75.6 um   straps across the whole core, the supply pins
+TopMetal2  horizontal 6.0 um   109.74 um straps across the whole core, the supply pins
 ========== ========== ======== ========= ==============================================
 
-``VSS`` and ``VDD`` straps alternate at half the pitch (37.8 um). The first
-TopMetal2 strap is ``VSS``, with its centre 18.9 um above the south edge
-of the core. Each partition has its own grid, whose TopMetal1 straps
+``VSS`` and ``VDD`` straps alternate at half the pitch (54.87 um). The
+first TopMetal2 strap is ``VSS``, with its centre 18.9 um above the south
+edge of the core. The partitions stand seven pitches apart, so the straps
+cross every partition at the same places, where the partition's own
+TopMetal2 fill leaves them room. Each partition has its own grid, whose TopMetal1 straps
 are its supply pins, and the top joins them to its TopMetal2 straps by
 vias (Fayette-BSG floorplan, sections 4.1 and 12.3). The following table
 gives the pin shapes of the present layout.
@@ -149,14 +156,14 @@ gives the pin shapes of the present layout.
 =============================== ================================================== ==========
 Measured figure                 Value                                              Run
 =============================== ================================================== ==========
-VSS straps                      40, centres at y = 41.58 + 75.6 k um (k = 0 to 39) run 015
-VDD straps                      40, centres at y = 79.38 + 75.6 k um (k = 0 to 39) run 015
-Extent of the straps            x = 20.16 to 1,881.60 um                           run 015
-Shorter shapes in the channels  VSS at y = 778.00 um from x = 112.66 to            run 015
-                                1,704.26 um, VDD at y = 1,538.00 and
-                                2,298.00 um from x = 150.46 to 1,666.46 um
-Supply pin shapes               42 VDD, 41 VSS                                     run 015
-Partition supply pin shapes     19 VDD, 19 VSS on TopMetal1                        run 015
+VSS straps                      28, centres at y = 41.58 + 109.74 k um             run 017
+                                (k = 0 to 27)
+VDD straps                      28, centres at y = 96.45 + 109.74 k um             run 017
+                                (k = 0 to 27)
+Extent of the straps            x = 20.16 to 1,881.60 um                           run 017
+Shorter shapes in the channels  VDD at y = 770, 1,538 and 2,306 um, VSS at         run 017
+                                y = 778, 1,546 and 2,314 um, from x = 112.66 um
+Partition supply pin shapes     19 VDD, 19 VSS on TopMetal1                        run 017
 =============================== ================================================== ==========
 
 3.2 Joining the chip grid
@@ -179,15 +186,15 @@ L / 6 um. The block's current I is shared among the ``VDD`` straps and
 spread along them, so a strap fed at both ends drops I R / 8 at its
 middle, and a strap fed at one end drops I R / 2. The following table
 gives these estimates for the present layout, with the typical power of
-section 3.4.
+section 3.5.
 
 =============================== ================================================== ==========
 Estimated figure                Value                                              Run
 =============================== ================================================== ==========
-Resistance of one strap         4.5 ohm (1,861.44 um)                              run 015
-Current of one VDD strap        1.2 mA (48.6 mA over 40 straps)                    run 015
-Drop, strap fed at both ends    0.7 mV (0.06%)                                     run 015
-Drop, strap fed at one end      2.7 mV (0.23%)                                     run 015
+Resistance of one strap         4.5 ohm (1,861.44 um)                              run 017
+Current of one VDD strap        1.7 mA (48.6 mA over 28 straps)                    run 017
+Drop, strap fed at both ends    1.0 mV (0.08%)                                     run 017
+Drop, strap fed at one end      3.9 mV (0.33%)                                     run 017
 =============================== ================================================== ==========
 
 3.3 Static drop
@@ -205,11 +212,54 @@ the chip. The following table gives the drop of the present layouts.
 ====== ======================== ======================== ================ ================
 Rail   Partition (at most 2%)   Top (at most 1%)         Sum (at most 3%) Run
 ====== ======================== ======================== ================ ================
-VDD    0.035% (0.42 mV)         0.047% (0.56 mV)         0.081%           run 015
-VSS    0.045% (0.54 mV)         0.050% (0.59 mV)         0.095%           run 015
+VDD    0.035% (0.42 mV)         0.048% (0.58 mV)         0.083%           run 017
+VSS    0.045% (0.54 mV)         0.052% (0.63 mV)         0.097%           run 017
 ====== ======================== ======================== ================ ================
 
-3.4 Power by mode
+At the worst power case (func at the fast corner, section 3.5, at 1.32 V)
+the project's current-density check solves both grids again and gives
+0.035% + 0.048% = 0.082% on ``VDD`` and 0.045% + 0.048% = 0.093% on
+``VSS`` (run 017).
+
+3.4 Current density
+-------------------
+
+The kit's DC current-density figures (technology LEF, and SG13G2 Process
+Specification, section 2.15) hold for 11 years at 105 C. Black's equation
+carries them to 15 years at 125 C with a current exponent of 2 and an
+activation energy of 0.9 eV, which the kit does not give and which are
+taken as the usual values for aluminium wiring. The figures shrink to
+0.428 of their value. Every rail, strap, macro pin and via of both levels
+is held to them at the worst power case (``make current-density``). Clock
+nets, whose current reverses at each edge, are held by their rectified
+average current to the same figures with an AC factor of 1 (no credit for
+the reverse half), and by their RMS current to 5 K of self-heating, at
+every corner. The following table gives the worst segment of each kind
+(run 017).
+
+================= ================================= =========== =========== ========
+Segment           Place                             Current     Limit       Margin
+================= ================================= =========== =========== ========
+Metal1 rail       partition ``VSS``                 0.064 mA    0.188 mA    65.9%
+Metal1 pin stub   top ``VDD``, 0.16 um              0.041 mA    0.069 mA    40.7%
+Via1 to Via4      top ``VDD``, 10 cuts              0.055 mA    1.712 mA    96.8%
+TopVia1           top ``VDD``, 4 cuts               0.055 mA    2.397 mA    97.7%
+Metal4, Metal5    partition macro pins and straps   0.014 mA    2.405 mA    99.4%
+TopMetal1         top ``VSS`` strap, 4 um           0.444 mA    25.68 mA    98.3%
+TopVia2           top ``VSS``, 6 cuts               0.308 mA    25.68 mA    98.8%
+Clock, average    partition leaf net, Metal5        0.031 mA    0.171 mA    68.3%
+                  (fast corner)
+Clock, RMS        same net                          0.965 mA    3.05 mA     68.3%
+Top trunk         ``clock_spine_south``, fast       0.764 mA    -           76.0%
+                  corner, RMS
+================= ================================= =========== =========== ========
+
+The TopMetal1 pins of the partition and the TopMetal2 straps of the top
+are the levels' supply pins, held ideal as sign-off holds them, so the
+current in them is the chip's to check. Metal1 pin stubs are judged at the
+0.16 um minimum width, since the cells' own wiring is not read.
+
+3.5 Power by mode
 -----------------
 
 Sign-off computes the power from the activity of the sustained workload
@@ -233,15 +283,41 @@ Memories                       none           2.90 mW        run 015
 Total                          5.68 mW        13.17 mW       run 015
 ============================== ============== ============== ================
 
-The following table gives the power of the whole block in each mode. The
-block holds the top level and four partitions.
+The project's own power run (``make power-corners``) takes the routed
+netlists with the extraction of each corner, both levels flat with each
+partition instance annotated from the partition's parasitics. The activity
+in ``func`` is the sustained workload's (sign-off's activity tables, each
+partition instance with that of ``u_group0``). In ``shift`` it comes from
+a simulation of the routed netlists with ``scan_en`` and ``test_mode`` at
+1, every clock at 40 ns and random bits in every chain, counted over 1,000
+cycles once every chain is full. In ``capture`` each pin keeps the
+workload's toggles per cycle at the 40 ns test clocks. Power is the layout
+tool's ``report_power``. The static timer, which sign-off uses, counts the
+scan flops' and clock gates' clock-pin power about 18% higher and gives
+sign-off's figure within 0.1%. The following table gives the total power
+of the block (top with four partitions) and of one partition (run 017).
 
-======= ========= ============================================= ==========
-Mode    Corner    Measured power                                Run
-======= ========= ============================================= ==========
-func    typical   58.37 mW (5.68 + 4 x 13.17), 48.6 mA at 1.2 V run 015
-shift   none      not estimated                                 none
-======= ========= ============================================= ==========
+======= ======== ================= ================= ===================
+Mode    Corner   Block             One partition     Energy per cycle
+                                                     (block)
+======= ======== ================= ================= ===================
+func    slow     40.39 mW          9.12 mW           303 pJ
+func    typical  49.41 mW          11.19 mW          371 pJ
+func    fast     61.65 mW          14.00 mW          463 pJ
+shift   slow     42.21 mW          7.49 mW           1,688 pJ
+shift   typical  51.94 mW          9.26 mW           2,078 pJ
+shift   fast     65.14 mW          11.76 mW          2,606 pJ
+capture slow     7.78 mW           1.73 mW           311 pJ
+capture typical  9.42 mW           2.10 mW           377 pJ
+capture fast     11.77 mW          2.64 mW           471 pJ
+======= ======== ================= ================= ===================
+
+In the static timer's convention the worst case is ``func`` at the fast
+corner at both levels (72.82 mW for the block, 16.48 mW for a partition,
+at 1.32 V), which the current-density and drop checks take. In ``shift``
+the memories' enables follow the scan data, so the memories draw about a
+fifth of the block's shift power. Glitch power is left out, and the
+memories' share rests on their Liberty views, so these are estimates.
 
 4 Clocks
 ========
@@ -267,15 +343,18 @@ clk_apb   50 MHz       25 MHz       0.60 ns      0.05 ns      APB, scan chain 21
           (20.0 ns)    (40 ns)
 ========= ============ ============ ============ ============ ==============================
 
-In ``shift`` the setup uncertainty of each clock is 1.20 ns. The mode is
-set by two ports, as the following table shows.
+The two test modes, ``shift`` and ``capture``, run every clock at the
+25 MHz of the shift column, with a setup uncertainty of 1.20 ns. The mode
+is set by two ports, as the following table shows.
 
-============ ====== ======= =====================================================
-Port         func   shift   Effect
-============ ====== ======= =====================================================
-scan_en      0      1       scan flops shift, and the clock gates are held open
-test_mode    0      1       the reset synchronizers pass their reset ports through
-============ ====== ======= =====================================================
+============ ====== ======= ======= =============================================
+Port         func   shift   capture Effect
+============ ====== ======= ======= =============================================
+scan_en      0      1       0       scan flops shift, and the clock gates are
+                                    held open
+test_mode    0      1       1       the reset synchronizers pass their reset
+                                    ports through
+============ ====== ======= ======= =============================================
 
 4.2 Clock pins and root
 -----------------------
@@ -367,13 +446,18 @@ following of the clocks:
   block's registers against the transition at the pin. The chip's tree
   balances the block's clock pins with them, as the top balances the
   partitions with the partitions' views.
-* The views are written with the functional constraints and without the
-  port driver, so the chip's driver and wire are added by the chip's
-  timer. The shift mode has no view.
-* The wires come from the layout flow's own extraction with the kit's
-  nominal rules, whose capacitance is scaled by 1.12 for the slow corner
-  and by 0.88 for the fast one, as sign-off scales its own (Fayette-BSG
-  floorplan, section 14).
+* One view of each corner serves every mode. It is written from the
+  functional constraints with ``scan_en`` and ``test_mode`` free and
+  without the port exceptions of any mode, so each arc keeps the worst of
+  the functional, scan and reset-bypass paths. ``scan_en`` and
+  ``test_mode`` have no arcs, since every mode holds them constant.
+* The setup arcs of the top's reset ports, which ``func`` bounds without
+  clock latency, are taken from a model with ideal clocks. In the test
+  modes they are pessimistic by the block's clock tree.
+* The views are written without the port driver, so the chip's driver and
+  wire are added by the chip's timer.
+* The handed-off views and SPEF come from sign-off's extraction. The
+  top's own views read both levels flat.
 * Path exceptions that name a ``-to`` or ``-through`` point are left out
   of the model, so the model can be tighter than the block's sign-off timing.
 
@@ -393,39 +477,45 @@ Block, clk_apb                 1.020 / 1.097 0.658 / 0.742 0.450 / 0.527 run 015
 Partition, clk_core            1.019 / 1.257 0.659 / 0.843 0.450 / 0.592 run 015
 ============================== ============= ============= ============= ==========
 
-The top's sign-off times the partitions through the partition's views.
-The hand-off run timed the top with the hand-off constraints in both modes
-at every corner twice, once with the partition's views and once flat with
-the partition's routed netlist and parasitics in each instance
-(Accuracy of the partition timing views, in the hand-off files). The
-following table gives the error of the views on the paths into and out of
-the partitions, which is the slack through the views less the flat slack.
-A positive error means that the views are optimistic.
+``make handoff`` times each level twice in every mode (func, shift,
+capture) at every corner with the hand-off constraints: once through the
+hand-off views and once flat, with the routed netlists and sign-off's
+parasitics of both levels. The partition is judged at its four instances
+in the top, and the top at its own ports in a wrapper with the same port
+budgets. For every boundary pin the worst path through it is compared for
+setup, hold, recovery and removal (Accuracy of the timing views, in the
+hand-off files). The step fails if a view is more than 10 ps optimistic
+on any pin or reads a failing path as passing. The following table gives
+the worst error over all modes and corners, the views' slack less the flat
+slack, so a positive error is optimism (run 017).
 
-====== ============ =============================== ================================= ==========
-Mode   Check        Paths                           Error                             Run
-====== ============ =============================== ================================= ==========
-func   setup, hold  into and out of the partitions  -0.007 to +0.005 ns               run 015
-shift  hold         into and out of the partitions  -0.007 to +0.004 ns               run 015
-shift  setup        out of the partitions           -0.007 to -0.003 ns               run 015
-shift  setup        into the partitions             +0.391 ns (fast) to +0.970 ns     run 015
-                                                    (slow)
-====== ============ =============================== ================================= ==========
+============ ======== ============== ===============
+Level        Check    Worst optimism Worst pessimism
+============ ======== ============== ===============
+beacon_group setup    +0.007 ns      -0.010 ns
+beacon_group hold     +0.007 ns      -0.010 ns
+beacon_group recovery +0.007 ns      +0.002 ns
+beacon_group removal  -0.003 ns      -0.009 ns
+fayette_core setup    +0.008 ns      -4.552 ns
+fayette_core hold     +0.008 ns      -0.012 ns
+fayette_core recovery -0.417 ns      -1.740 ns
+fayette_core removal  -0.002 ns      -0.012 ns
+============ ======== ============== ===============
 
-The views are written in the functional mode, with ``test_mode`` at 0.
-In ``shift`` the worst path into the partitions is the recovery check
-from ``rst_core_n`` through the top's reset bypass, which ``test_mode``
-selects, to the reset pins of the partitions' registers. The views do not
-model that path as flat timing does and are optimistic on it by up to
-0.97 ns. In the hand-off timing the worst shift setup slack of the top at
-the slow corner is therefore +1.766 ns through the views but +1.710 ns
-flat. The flat check, with the parasitics of sign-off, reads +1.764 ns on
-the same path (section 6.3). Flat timing of the top also reads +0.736 ns
-of functional setup
-slack at the slow corner against +0.876 ns through the views, because the
-views do not show the paths inside the partitions, which the partition's
-own sign-off covers. The block's own views (``fayette_core``) were not
-compared with flat timing.
+The large pessimism of the top's setup and recovery lies on its reset
+ports, whose setup arcs come from the ideal-clock model. The chip's
+margins can take the optimism column as the views' error. Run on the
+views of release 1.0 with that release's shift constraints, the same step
+fails on the recovery paths from ``rst_core_n`` into the partitions
+(+0.933 ns at the slow corner), whose cause was the bound on the reset
+ports without clock latency against the views' clock-tree credit.
+
+Sign-off of the top reads the flow's partition views, written from the
+flow's extraction, which gives the trunk's double-width wires their width
+and the fill its capacitance. Against flat timing on sign-off's extraction
+they are up to 24 ps (setup) and 32 ps (hold) optimistic at the boundary
+at the slow corner. The project's flat check on sign-off's extraction
+covers those paths (section 6.3).
 
 5 Resets
 ========
@@ -462,11 +552,16 @@ port is used. After a reset ends, ``host_ready`` and ``apb_pready`` stay 0
 for at least two edges of their clock. An ``epoch_strobe`` that is held
 high through a core reset is not an epoch when the reset ends.
 
-The reset ports carry no input delay. Each is bounded to 7.512 ns from the
-port, ignoring clock latency, and has no hold check (Fayette-BSG timing
-constraints, section 5), so the chip can drive a reset from any clock or
-from none. In ``shift``, ``test_mode`` passes the reset ports straight to
-the registers, and the tester holds them inactive while it shifts.
+In ``func`` the reset ports carry no input delay. Each is bounded to
+7.512 ns from the port, ignoring clock latency, and has no hold check
+(Fayette-BSG timing constraints, section 5), so the chip can drive a reset
+from any clock or from none. In ``shift`` and ``capture``, ``test_mode``
+passes the reset ports straight to the registers, the partitions'
+included. The tester must then drive each port on the test clock of its
+domain within the 12.0 ns budget of every test-mode input, with a minimum
+delay of 0 from the clock's mean arrival. Recovery and removal are timed
+on that basis: removal from the ports leaves +0.047 ns at the fast corner
+(``rst_apb_n``, flat timing, run 017).
 
 6 Port budgets
 ==============
@@ -716,14 +811,20 @@ Memories                       Timing and power through the memories rest on the
                                kept 0.1 ns more hold margin at their clock pins for that
                                reason. DRC and LVS see them as black boxes. A figure
                                through a memory is an estimate in that sense.
-Power                          Typical corner and functional mode only, from one workload,
-                               without glitch power. Shift mode and the slow and fast
-                               corners were not estimated.
-Static drop                    Typical power only, with each supply pin shape held ideal
-                               over its length, the unreachable channel shapes (two of
-                               ``VDD``, one of ``VSS``) included. The drop along the
-                               TopMetal2 straps (section 3.2) is the chip's. No dynamic
-                               drop and no electromigration check was run.
+Power                          Every corner in func, shift and capture, without glitch
+                               power. Shift activity covers 1,000 cycles of random scan
+                               data; capture keeps the workload's toggles per cycle and
+                               was not simulated.
+Static drop                    At the typical workload (sign-off) and the worst power case
+                               (current-density check), with each supply pin shape held
+                               ideal over its length. The drop along the TopMetal2 straps
+                               (section 3.2) is the chip's. No dynamic drop was run.
+Current density                Every supply segment, via and macro pin at the worst power
+                               case, and clock segments at every corner, against the kit's
+                               figures carried to 15 years at 125 C by an assumed exponent
+                               (2) and activation energy (0.9 eV). Cell-internal wiring and
+                               signal nets other than clocks were not checked; Metal1 pin
+                               stubs are judged at the 0.16 um minimum width.
 Clock, other corners           Flat insertion delay and skew were measured at the slow
                                corner only. Clock pin transition was checked at the typical
                                corner only.
@@ -733,26 +834,26 @@ Clock trunk                    The trunk report checks the layer and width of ev
                                partition's trunk buffer. The sign-off routing check held
                                the trunk nets to the spacing of the technology LEF, not to
                                the double spacing of their rule.
-Liberty views                  Functional mode only. The partition's views are optimistic
-                               by +0.39 to +0.97 ns on the shift setup paths into the
-                               partitions, whose worst is the recovery path from
-                               ``rst_core_n`` through the reset bypass (section 4.4). On
-                               every other path into or out of the partitions they agree
-                               with flat timing within 0.007 ns. The block's own views were
-                               not compared with flat timing.
-Capture in test mode           No mode with ``scan_en`` 0 and ``test_mode`` 1 is timed. The
-                               functional mode covers its data paths. No test patterns and
-                               no fault coverage were produced.
+Liberty views                  Compared per boundary pin with flat timing on sign-off's
+                               extraction in every mode and corner (section 4.4). Sign-off of
+                               the top reads the flow's partition views, which are up to
+                               32 ps optimistic against that reference; the flat check covers
+                               those paths.
+Test patterns                  No test patterns and no fault coverage were produced.
 Scan order                     The shift simulation does not detect two flops that trade
                                places in a chain. Equivalence was proved with ``scan_en``
                                at 0 only.
-Equivalence with the RTL       The top's netlist was proved equal to the RTL. In the
-                               partition 15 of 7,153 compare points rest on 64 random runs
-                               of 20,000 cycles instead of a proof.
+Equivalence with the RTL       Both routed netlists were proved equal to the RTL with
+                               ``scan_en`` at 0 (partitions as boxes at the top). Shift mode
+                               rests on the scan shift simulation.
 Crossings                      Checked for structure only. Gray coding, pulse widths and
                                data stability rest on the testbench, and the shift mode was
                                not searched.
-Metal density                  The block has no metal fill, and density was not checked.
+Metal fill                     Sign-off's extraction leaves the fill out, so its timing
+                               figures are those of the layouts without fill. The fill's
+                               cost was measured in the flow's extraction (at most 48 ps of
+                               setup, 10 ps of hold). The kit's extra DRC rules ran on the
+                               partition, not on the top.
 Chip level                     No timing, drop or antenna check with the chip's neighbours,
                                grid or parasitics was run.
 ============================== ==============================================================

@@ -1,15 +1,80 @@
 .. ===========================================================================
-.. release_notes.rst : release notes of Fayette-BSG 1.0
+.. release_notes.rst : release notes of Fayette-BSG, by release
 .. ===========================================================================
 
 =====================================
-Fayette-BSG 1.0 release notes
+Fayette-BSG release notes
 =====================================
 
-1 Release
-=========
+Each release is named by its commit, since a checkout holds no tags. The
+RTL is the same in both releases.
 
-Release 1.0 of the Fayette-BSG core is the commit tagged ``v1.0``. It holds
+1 Release 1.1
+=============
+
+Release 1.1 readies the core for a product of fifteen years at 125 C with
+scan test in production. It is the commit of main that adds run 017 to
+the runs table, and the record of its clean-checkout rebuild will name that
+commit. Against release 1.0 it adds the following.
+
+* Metal fill of Metal1 to TopMetal2 in the database of both levels and
+  Activ fill in their GDS, with the kit's density rules in sign-off's drc
+  (Fayette-BSG floorplan, section 15). The top's TopMetal2 straps now run
+  at a pitch of 109.74 um.
+* The scan capture mode at both levels, and the reset ports timed as
+  tester inputs on the test clocks in shift and capture, with recovery and
+  removal (Fayette-BSG timing constraints, section 5).
+* Timing views written with the mode ports free, which hold in func, shift
+  and capture. ``make handoff`` writes them from sign-off's extraction and
+  compares every boundary pin of both levels with flat timing for setup,
+  hold, recovery and removal in every mode and corner, failing past 10 ps
+  of optimism. A capture SDC is handed off.
+* Power of both levels at the slow, typical and fast corners in func,
+  shift and capture (``make power-corners``).
+* A current-density check of every supply segment, via and clock segment
+  of both levels, carried to fifteen years at 125 C, with the drop of both
+  levels at the worst power case (``make current-density``).
+* The equivalence proof of both routed netlists against the RTL, run by
+  ``make signoff``.
+
+1.1 Figures
+-----------
+
+The following table gives the figures of run 017. Slack is sign-off's, at
+the slow corner for setup and the fast corner for hold (removal
+included), unless marked flat.
+
+==================================== ========================= =========================
+Figure                               beacon_group              fayette_core
+==================================== ========================= =========================
+Setup, func, slow / typical / fast   +0.705 / +1.833 /         +1.628 / +2.785 /
+                                     +2.476 ns                 +3.312 ns
+Setup, shift and capture, slow       +23.818 ns                +3.159 ns
+Hold and removal, slow / fast        +0.163 / +0.061 ns        +0.201 / +0.068 ns
+Removal from the reset ports, fast   +0.179 ns                 +0.068 ns
+Clock latency, slow; skew            1.261 ns; 0.196 ns        1.687 ns; 0.368 ns
+Power, sustained run, typical        13.17 mW                  58.32 mW with partitions
+Power, worst case (func, fast)       16.48 mW                  72.82 mW with partitions
+DRC markers, density, LVS            0, pass, pass             0, pass, pass
+==================================== ========================= =========================
+
+Across both levels, flat timing gives setup +0.788 ns (func) and +3.069 ns
+(shift and capture) at the slow corner, hold +0.0487 ns at the fast
+corner, +0.0552 ns on the paths between the levels, and removal from the
+reset ports +0.0469 ns (``rst_apb_n``, fast). The flat clock check gives
+1.828 ns of insertion delay and 0.369 ns of skew.
+
+1.1 Known weaknesses
+--------------------
+
+The README lists the open points of release 1.1, each with its run. The
+clean-checkout rebuild of the release has not been run.
+
+2 Release 1.0
+=============
+
+
+Release 1.0 of the Fayette-BSG core is commit ``91a888a``. It holds
 the frozen RTL, the testbench and reference model, the constraints of both
 levels in both modes, the layout flow of the partition ``beacon_group`` and
 of the top ``fayette_core``, the project's checks, and the records of every
@@ -17,8 +82,8 @@ run. Nothing built is committed. From a clean checkout, ``make signoff``
 builds both levels from the RTL to GDS, runs the whole sign-off of each and
 the project's checks, and ``make handoff`` writes the hand-off views.
 
-2 Delivered
-===========
+2.1 Delivered
+-------------
 
 The following table lists what chip integration takes from the release,
 all of it built under ``build/handoff`` by ``make handoff``.
@@ -45,13 +110,13 @@ The integration notes (Fayette-BSG integration notes) give the outline,
 pins, supplies, clocks, resets, port budgets, scan and routing layers that
 the chip must meet.
 
-Run 016 rebuilt the tagged commit from a clean checkout. ``make signoff``
+Run 016 rebuilt that commit from a clean checkout. ``make signoff``
 (both levels' whole sign-off runs and the project's checks), ``make
 handoff`` and the release runs of the sign-off command passed at both
 levels, and every sign-off figure equalled that of run 015.
 
-3 Figures
-=========
+2.2 Figures
+-----------
 
 The following table gives the figures of the release's layouts (run 015).
 Slack is sign-off's, at the slow corner with the aging derate for setup and
@@ -84,8 +149,8 @@ gives 1.756 ns of insertion delay and 0.249 ns of skew over 10,750
 ``clk_core`` sinks. The sustained run carries 512 paths at 512 kS/s per
 channel, with an epoch-to-output latency of 287 cycles and no spread.
 
-4 Known weaknesses
-==================
+2.3 Known weaknesses
+--------------------
 
 The following points are open or weak in this release.
 
@@ -108,8 +173,8 @@ The following points are open or weak in this release.
 * Some mutants survive that no input allowed by the specification can show
   (Fayette-BSG testbench, section 5).
 
-5 Listed misses
-===============
+2.4 Listed misses
+-----------------
 
 The sign-off command's pending list is empty at both levels. The project's
 own checks all pass. No target of the specification is relaxed or waived.
