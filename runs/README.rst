@@ -51,4 +51,8 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
 016   both          release 1.0,     +0.705,    0           +0.061 -          0     254,613,     016_release_1_0.rst
                     clean checkout,  +1.184                 +0.073                  518,002
                     SIGNOFF PASS
+017   both          release 1.1,     +0.705,    0           +0.061 2,         0     254,613,     017_release_1_1.rst
+                    fill, capture,   +1.628                 +0.068 154              520,380
+                    SIGNOFF PASS,
+                    recorded
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================
