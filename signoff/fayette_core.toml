@@ -107,12 +107,9 @@ reason = "held until the request falls, and taken in clk_apb on the synchronized
 # ============================================================================
 # Decks
 # ============================================================================
-# With metal and Activ fill the kit's extra rules ran over 90 minutes on one
-# core on the top's GDS without ending. They are left out at the top, as
-# every release run leaves them out above 10,000 cells. The partition runs
-# them, and the top's main and density rules run in full.
-[decks]
-extra_rules = false
+# No [decks] table of its own: the kit's main, extra and density rules all
+# run on the top's filled GDS (about 21 minutes). A release run leaves the
+# extra rules out, as it does for every design of over 10,000 cells.
 
 # ============================================================================
 # Hardened partition
