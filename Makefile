@@ -37,6 +37,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include scripts/power.mk
 -include scripts/em.mk
 -include flow/handoff.mk
+-include flow/fill_selftest.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 
@@ -112,7 +113,8 @@ tables-check:
 # partition's report under build/signoff. The project's own checks follow:
 # equivalence of the routed netlists with the RTL, trunk reports, scan
 # shift through the routed netlists, flat timing and clock, utilization,
-# total IR drop, the sustained figures, power by corner and mode, and the
+# total IR drop, the sustained figures, the fill stage's and the streamers'
+# checks on bad inputs, power by corner and mode, and the
 # current density and drop of the supply grids and clock nets at the worst
 # power case. Every step runs, and the count of
 # failed steps ends the run.
@@ -120,7 +122,7 @@ SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-beacon_group signoff-fayette_core \
                  eq-final-beacon_group eq-final-fayette_core eq-final-selftest \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
-                 scan-shift-final scan-shift-selftest checks checks-selftest \
+                 scan-shift-final scan-shift-selftest checks checks-selftest fill-selftest \
                  power-corners power-worst power-selftest current-density current-density-selftest \
                  check-handoff-selftest handoff
 
