@@ -293,9 +293,11 @@ following table keeps each fault that could be shown.
        top's straps cross it, at a strap pitch of 109.74 um (floorplan,
        section 11).
      - Sign-off drc with the kit's density rules at both levels; the top's
-       fill stage check of the strap places
+       fill stage check of the strap places, and ``make fill-selftest``
+       with four bad inputs
      - Run 017: density passes at both levels (partition TopMetal2 32.7%,
-       top 44.0%).
+       top 44.0%). Run 018: the kit's extra rules pass at the top too, and
+       the fill self-test passes.
    * - R16
      - No mode times capture (``scan_en`` 0, ``test_mode`` 1). In shift
        the reset ports carry ``set_false_path -hold``, so removal through

@@ -24,7 +24,9 @@ Figures measured on a layout stand in tables with a Run column, which
 names the run record of each row (Fayette-BSG runs). These tables change
 with each new layout. All other figures follow from the constraints, the
 RTL and the specification, and do not depend on the layout. The present
-layouts are those of run 017 (release 1.1). Its partition equals that of
+layouts are those of run 017 (release 1.1), which run 018 rebuilt from a
+clean checkout of the release commit with the same routed DEFs and the
+same figures. Its partition equals that of
 run 015 up to the fill stage, and its top keeps the outline, pins and
 floorplan of run 014 with TopMetal2 straps at a pitch of 109.74 um and the
 repair that the new partition views gave. Rows that name run 017 were
@@ -313,7 +315,7 @@ capture fast     11.77 mW          2.64 mW           471 pJ
 ======= ======== ================= ================= ===================
 
 In the static timer's convention the worst case is ``func`` at the fast
-corner at both levels (72.82 mW for the block, 16.48 mW for a partition,
+corner at both levels (72.75 mW for the block, 16.48 mW for a partition,
 at 1.32 V), which the current-density and drop checks take. In ``shift``
 the memories' enables follow the scan data, so the memories draw about a
 fifth of the block's shift power. Glitch power is left out, and the
@@ -852,8 +854,8 @@ Crossings                      Checked for structure only. Gray coding, pulse wi
 Metal fill                     Sign-off's extraction leaves the fill out, so its timing
                                figures are those of the layouts without fill. The fill's
                                cost was measured in the flow's extraction (at most 48 ps of
-                               setup, 10 ps of hold). The kit's extra DRC rules ran on the
-                               partition, not on the top.
+                               setup, 10 ps of hold). The kit's extra DRC rules ran at both
+                               levels in the whole sign-off runs (run 018).
 Chip level                     No timing, drop or antenna check with the chip's neighbours,
                                grid or parasitics was run.
 ============================== ==============================================================

@@ -12,10 +12,12 @@ RTL is the same in both releases.
 1 Release 1.1
 =============
 
-Release 1.1 readies the core for a product of fifteen years at 125 C with
-scan test in production. It is the commit of main that adds run 017 to
-the runs table, and the record of its clean-checkout rebuild will name that
-commit. Against release 1.0 it adds the following.
+Release 1.1 of the Fayette-BSG core is commit ``336e721``. It readies the
+core for a product of fifteen years at 125 C with scan test in production.
+Run 018 rebuilt that commit from a clean checkout: ``make signoff`` passed
+all 20 steps, ``make handoff`` among them, both whole sign-off runs gave
+SIGNOFF PASS, and both release runs passed (record 18 of 18 and 20 of 20).
+Against release 1.0 it adds the following.
 
 * Metal fill of Metal1 to TopMetal2 in the database of both levels and
   Activ fill in their GDS, with the kit's density rules in sign-off's drc
@@ -36,11 +38,15 @@ commit. Against release 1.0 it adds the following.
   levels at the worst power case (``make current-density``).
 * The equivalence proof of both routed netlists against the RTL, run by
   ``make signoff``.
+* The kit's extra DRC rules at the top as at the partition, and four of
+  the fill stage's and GDS streamers' checks seen failing on a bad input
+  (``make fill-selftest``).
 
 1.1 Figures
 -----------
 
-The following table gives the figures of run 017. Slack is sign-off's, at
+The following table gives the figures of run 017, which run 018 gave
+again from the clean checkout. Slack is sign-off's, at
 the slow corner for setup and the fast corner for hold (removal
 included), unless marked flat.
 
@@ -54,7 +60,7 @@ Hold and removal, slow / fast        +0.163 / +0.061 ns        +0.201 / +0.068 n
 Removal from the reset ports, fast   +0.179 ns                 +0.068 ns
 Clock latency, slow; skew            1.261 ns; 0.196 ns        1.687 ns; 0.368 ns
 Power, sustained run, typical        13.17 mW                  58.32 mW with partitions
-Power, worst case (func, fast)       16.48 mW                  72.82 mW with partitions
+Power, worst case (func, fast)       16.48 mW                  72.75 mW with partitions
 DRC markers, density, LVS            0, pass, pass             0, pass, pass
 ==================================== ========================= =========================
 
@@ -67,8 +73,7 @@ reset ports +0.0469 ns (``rst_apb_n``, fast). The flat clock check gives
 1.1 Known weaknesses
 --------------------
 
-The README lists the open points of release 1.1, each with its run. The
-clean-checkout rebuild of the release has not been run.
+The README lists the open points of release 1.1, each with its run.
 
 2 Release 1.0
 =============

@@ -55,4 +55,7 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     fill, capture,   +1.628                 +0.068 154              520,380
                     SIGNOFF PASS,
                     recorded
+018   both          release 1.1,     +0.705,    0           +0.061 -          0     254,613,     018_release_1_1_clean.rst
+                    clean checkout,  +1.628                 +0.068                  520,380
+                    SIGNOFF PASS
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

@@ -13,25 +13,27 @@ hardened once and placed four times.
 <img src="runs/pictures/fayette_core_route.png" alt="Routed top level" width="300">
 
 Releases are named by their commit, since a fresh checkout holds no tags.
-Release 1.0 is commit `91a888a` (run 016). Release 1.1 adds metal fill,
-the scan capture mode, timing views that hold in every mode, power at every
-corner and mode, a current-density check for fifteen years at 125 C and
-the equivalence proof of the routed netlists, with the RTL unchanged
-(frozen at commit `cb2ff55`, see the specification, section 11). Run 017
-built the 1.1 layouts in the working build and gives the figures below:
-the whole run of the sign-off command gives SIGNOFF PASS for `beacon_group`
-and for `fayette_core` in func, shift and capture, with the kit's density
-rules, the aging derate and the transition limits of the specification,
-and the release runs of the sign-off command pass at both levels. The
-project's own checks pass (equivalence of the routed netlists, trunk
-report, scan shift through every chain, flat timing in three modes with
-removal from the reset ports, flat clock, utilization, total IR drop,
-sustained figures, power by corner and mode, current density and drop at
-the worst power case, hand-off and accuracy of the views). A rebuild of
-release 1.1 from a clean checkout has not been run (run 017 says why). The
-pending list `signoff/pending` is empty. `runs/README.rst` lists every run,
-`doc/release_notes.rst` gives each release, and the tool-specific notes are
-in `tools/README.rst`.
+Release 1.0 is commit `91a888a` (run 016). Release 1.1 is commit `336e721`
+(run 018). It adds metal fill, the scan capture mode, timing views that
+hold in every mode, power at every corner and mode, a current-density
+check for fifteen years at 125 C and the equivalence proof of the routed
+netlists, with the RTL unchanged (frozen at commit `cb2ff55`, see the
+specification, section 11). Run 018 rebuilt it from a clean checkout:
+`make signoff` passed all 20 steps, `make handoff` among them. Its whole
+runs of the sign-off command give SIGNOFF PASS for `beacon_group` and for
+`fayette_core` in func, shift and capture, with the kit's main, extra and
+density rules, the aging derate and the transition limits of the
+specification, and the release runs of the sign-off command pass at both
+levels. The project's own checks pass (equivalence of the routed netlists,
+trunk report, scan shift through every chain, flat timing in three modes
+with removal from the reset ports, flat clock, utilization, total IR drop,
+sustained figures, the fill checks on bad inputs, power by corner and
+mode, current density and drop at the worst power case, hand-off and
+accuracy of the views). Run 018 gave the same figures and result files as
+run 017, which built the same layouts in the working build; the table
+below names both. The pending list `signoff/pending` is empty.
+`runs/README.rst` lists every run, `doc/release_notes.rst` gives each
+release, and the tool-specific notes are in `tools/README.rst`.
 
 ## Targets and results
 
@@ -40,24 +42,24 @@ measured result.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, aging derate | 7.512 ns, 10% derate, 3% setup uncertainty | setup +0.705 ns (partition), +1.628 ns (top), +0.788 ns flat; shift and capture +3.159 ns (top), +3.069 ns flat | run 017 |
-| Hold, fast corner unaged and slow corner aged | 50 ps uncertainty | fast +0.061 / +0.068 ns, slow +0.163 / +0.201 ns (partition / top, removal included); flat fast +0.0469 ns (removal from `rst_apb_n` in the test modes), +0.0552 ns between the levels (bound +0.020 ns) | run 017 |
-| Transition limits | 0.75 ns data, 0.4 ns clock | electrical check passes at both levels | run 017 |
-| Clock trunks | Metal4 and Metal5, double width | trunk report: 1 net (partition), 12 nets (top with the partitions' nets), no failing segment | run 017, `make trunk-report-*` |
-| Core-domain skew, insertion delay | 0.7 ns, 5.1 ns | 0.369 ns, 1.828 ns flat | flat clock check, run 017 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | VDD 0.035% + 0.048%, VSS 0.045% + 0.052% at the sustained workload; 0.081% and 0.090% at the worst power case | total IR and current-density checks, run 017 |
-| Throughput | 512 paths, 512 kS/s per channel | 512 paths, 260-cycle frames, 512 kS/s | sustained run of sign-off, run 017 |
-| Epoch to output | constant, at most 290 cycles | 287 cycles, spread 0 | sustained run of sign-off, run 017 |
-| Placed cells | about 85,000 | 88,940 (4 x 14,544 + 30,764, antenna diodes included) | run 017 |
+| Core clock at slow, 1.08 V, 125 C, aging derate | 7.512 ns, 10% derate, 3% setup uncertainty | setup +0.705 ns (partition), +1.628 ns (top), +0.788 ns flat; shift and capture +3.159 ns (top), +3.069 ns flat | runs 017, 018 |
+| Hold, fast corner unaged and slow corner aged | 50 ps uncertainty | fast +0.061 / +0.068 ns, slow +0.163 / +0.201 ns (partition / top, removal included); flat fast +0.0469 ns (removal from `rst_apb_n` in the test modes), +0.0552 ns between the levels (bound +0.020 ns) | runs 017, 018 |
+| Transition limits | 0.75 ns data, 0.4 ns clock | electrical check passes at both levels | runs 017, 018 |
+| Clock trunks | Metal4 and Metal5, double width | trunk report: 1 net (partition), 12 nets (top with the partitions' nets), no failing segment | runs 017, 018, `make trunk-report-*` |
+| Core-domain skew, insertion delay | 0.7 ns, 5.1 ns | 0.369 ns, 1.828 ns flat | flat clock check, runs 017, 018 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | VDD 0.035% + 0.048%, VSS 0.045% + 0.052% at the sustained workload; 0.082% and 0.093% at the worst power case | total IR and current-density checks, runs 017, 018 |
+| Throughput | 512 paths, 512 kS/s per channel | 512 paths, 260-cycle frames, 512 kS/s | sustained run of sign-off, runs 017, 018 |
+| Epoch to output | constant, at most 290 cycles | 287 cycles, spread 0 | sustained run of sign-off, runs 017, 018 |
+| Placed cells | about 85,000 | 88,940 (4 x 14,544 + 30,764, antenna diodes included) | runs 017, 018 |
 | INTERP_SPAN | 3 to 6, nearest 85,000 cells | 6 | run 003 |
 | Partition outline | about 2:1, 52% starting utilization | 1,452.00 x 725.76 um core (2.00:1), 51.99% | utilization and floorplan checks, run 013 |
 | Top die | at most 5.9 mm2 | 1,901.76 x 3,084.48 um (5.866 mm2) | run 014 |
 | Channels between partitions | at most 35 um | 34.86 um | run 014 |
-| Scan chains | at most 1,000 flops each | partition 4 x 486 or 487; top 16 through partitions, 4 x 741 or 742 clk_core, 573 clk_host, 71 clk_apb; all shift clean | scan shift check, run 017 |
-| Coverage | 90% of lines and branches | 100% lines, 100% (partition) and 99.5% (top) of branches | run 017 |
-| Mutants | 85% of all, 70% of control | 100% and 85% (partition), 96.7% and 90% (top) | run 017 |
-| DRC, LVS, density | no marker | 0 markers, kit's density rules pass, LVS pass at both levels (the kit's extra rules left out at the top) | run 017 |
-| Power, sustained run, typical | - | 13.17 mW (partition), 58.32 mW (top with partitions); worst case 16.48 / 72.82 mW (func, fast) | run 017 |
+| Scan chains | at most 1,000 flops each | partition 4 x 486 or 487; top 16 through partitions, 4 x 741 or 742 clk_core, 573 clk_host, 71 clk_apb; all shift clean | scan shift check, runs 017, 018 |
+| Coverage | 90% of lines and branches | 100% lines, 100% (partition) and 99.5% (top) of branches | runs 017, 018 |
+| Mutants | 85% of all, 70% of control | 100% and 85% (partition), 96.7% and 90% (top) | runs 017, 018 |
+| DRC, LVS, density | no marker | 0 markers with the kit's main, extra and density rules, LVS pass, at both levels | runs 017, 018 |
+| Power, sustained run, typical | - | 13.17 mW (partition), 58.32 mW (top with partitions); worst case 16.48 / 72.75 mW (func, fast) | runs 017, 018 |
 
 ## Closed and open
 
@@ -66,13 +68,11 @@ density rules, the capture mode and the reset ports timed as tester inputs
 in both test modes, timing views that hold in every mode within 10 ps of
 flat timing, power by corner and mode, current density and drop at the
 worst power case, and the proof of both routed netlists against the RTL
-(run 017).
+(run 017); the kit's extra DRC rules at the top, the fill checks' bad-input
+cases, and the rebuild from a clean checkout (run 018).
 
 Open or weak, each listed with its run:
 
-- A clean-checkout rebuild of release 1.1 (`make signoff`, `make handoff`
-  and the release runs in one record) has not been run. Run 017 ran each
-  of them on the working build.
 - Global routing of the top leaves 154 gcell edges one or two tracks over
   the adjusted capacity, in the east strip (run 017; 24 in run 015). The
   plan asks for none. The router's own overflow count is zero, and
@@ -81,8 +81,8 @@ Open or weak, each listed with its run:
   double-width wires single width, so sign-off's timing figures equal
   those of release 1.0. The fill's cost, measured in the flow's extraction,
   is at most 48 ps of setup and 10 ps of hold (floorplan, section 15).
-- The kit's extra DRC rules were left out at the top, where they did not
-  end within 90 minutes on the filled GDS.
+- The fill stage's count check and its read of the slew report have no
+  bad-input case (run 018).
 - Removal from `rst_apb_n` in the test modes has +0.047 ns at the fast
   corner (flat), and the top's removal +0.068 ns.
 - The memories' enables toggle during shift, which the frozen RTL does not
@@ -122,7 +122,7 @@ judges every level.
 | `make bench` | every bench run in the simulator |
 | `make synth` | synthesis of both levels |
 | `make layout-beacon_group`, `make layout-fayette_core` | floorplan to GDS of each level |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, and the project's own checks, with equivalence of the routed netlists, power by corner and mode, and current density and drop at the worst power case |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, and the project's own checks, with equivalence of the routed netlists, the fill checks on bad inputs, power by corner and mode, and current density and drop at the worst power case |
 | `make handoff` | GDS, abstract, netlist, Liberty and SPEF of each corner and stand-alone SDC of each mode for both levels in `build/handoff`, checked against the netlists, with the accuracy of both levels' views against flat timing in every mode, corner and check, and a manifest |
 
 Build output goes to `build/`, which is never committed.
