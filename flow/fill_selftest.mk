@@ -12,6 +12,8 @@
 #                    strap places
 #   fill datatype    partition GDS with a layer map that gives Metal2 no
 #                    FILL datatype
+#   fill count       partition GDS with a layer map that puts Metal3's fill
+#                    on Metal2's FILL datatype
 #   block layout     top GDS with a block file that lacks the partition
 
 FILL_SELFTEST := $(BUILD_DIR)/fill_selftest
@@ -58,10 +60,19 @@ fill-selftest: $(PARTITION_BUILD)/route/13_1_eco.odb $(TOP_BUILD)/route/12_1_eco
 	    --map $(FILL_SELFTEST)/no_metal2_fill.map --top beacon_group \
 	    --output $(FILL_SELFTEST)/fill_datatype.gds > $(FILL_SELFTEST)/fill_datatype.log 2>&1
 	$(call expect_failure,$(FILL_SELFTEST)/fill_datatype.log,fill on Metal2$(comma) which the map gives no FILL datatype)
+	@# Fill count: the kit's layer map with Metal3's fill on Metal2's datatype
+	@sed -E 's/^(Metal3[[:space:]]+FILL[[:space:]]+)30([[:space:]]+)22/\110\222/' $(LAYER_MAP) > $(FILL_SELFTEST)/shared_fill.map
+	@grep -q -E '^Metal3[[:space:]]+FILL[[:space:]]+10[[:space:]]+22' $(FILL_SELFTEST)/shared_fill.map \
+	    || { echo "fill-selftest: FAIL, the map's Metal3 FILL entry was not changed"; exit 1; }
+	@! $(PYTHON) $(FLOW_DIR)/common/stream_gds.py --def $(PARTITION_BUILD)/final/14_final.def \
+	    $(addprefix --lef ,$(PARTITION_LEFS)) $(addprefix --gds ,$(PARTITION_GDS)) \
+	    --map $(FILL_SELFTEST)/shared_fill.map --top beacon_group \
+	    --output $(FILL_SELFTEST)/fill_count.gds > $(FILL_SELFTEST)/fill_count.log 2>&1
+	$(call expect_failure,$(FILL_SELFTEST)/fill_count.log,fill shapes of Metal2 on 10/22$(comma) the DEF has)
 	@# Block layout: a block file that holds a memory, not the partition
 	@! $(PYTHON) $(FLOW_DIR)/common/merge_gds.py --def $(TOP_BUILD)/final/13_final.def \
 	    $(addprefix --lef ,$(TOP_LEFS)) --gds $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	    --block $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds --map $(LAYER_MAP) \
 	    --top fayette_core --output $(FILL_SELFTEST)/block_layout.gds > $(FILL_SELFTEST)/block_layout.log 2>&1
 	$(call expect_failure,$(FILL_SELFTEST)/block_layout.log,cells have no layout: beacon_group)
-	@echo "fill-selftest: PASS, 4 bad inputs refused by their own checks"
+	@echo "fill-selftest: PASS, 5 bad inputs refused by their own checks"
