@@ -81,8 +81,7 @@ Open or weak, each listed with its run:
   double-width wires single width, so sign-off's timing figures equal
   those of release 1.0. The fill's cost, measured in the flow's extraction,
   is at most 48 ps of setup and 10 ps of hold (floorplan, section 15).
-- The fill stage's count check and its read of the slew report have no
-  bad-input case (run 018).
+- The fill stage's read of its slew report has no bad-input case.
 - Removal from `rst_apb_n` in the test modes has +0.047 ns at the fast
   corner (flat), and the top's removal +0.068 ns.
 - The memories' enables toggle during shift, which the frozen RTL does not
