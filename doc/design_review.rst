@@ -294,7 +294,7 @@ following table keeps each fault that could be shown.
        section 11).
      - Sign-off drc with the kit's density rules at both levels; the top's
        fill stage check of the strap places, and ``make fill-selftest``
-       with four bad inputs
+       with five bad inputs (four in release 1.1)
      - Run 017: density passes at both levels (partition TopMetal2 32.7%,
        top 44.0%). Run 018: the kit's extra rules pass at the top too, and
        the fill self-test passes.
