@@ -8,6 +8,8 @@
 # the routed databases, DEFs and GDS of the build (run after the layouts):
 #
 #   empty layer      partition fill with rules that leave Metal3 out
+#   slew report      partition fill whose slew report loses the (VIOLATED)
+#                    tag on every pin over the watch limit
 #   strap place      top fill with one TopMetal2 strap off the partitions'
 #                    strap places
 #   fill datatype    partition GDS with a layer map that gives Metal2 no
@@ -32,7 +34,7 @@ fill-selftest: $(PARTITION_BUILD)/route/13_1_eco.odb $(TOP_BUILD)/route/12_1_eco
         $(PARTITION_BUILD)/final/14_final.odb $(TOP_BUILD)/final/13_final.odb \
         $(PARTITION_GDS_FILE) $(PARTITION_VIEW_LEF)
 	@rm -rf $(FILL_SELFTEST)
-	@mkdir -p $(FILL_SELFTEST)/empty_layer $(FILL_SELFTEST)/strap_place
+	@mkdir -p $(FILL_SELFTEST)/empty_layer $(FILL_SELFTEST)/slew_report $(FILL_SELFTEST)/strap_place
 	@# Empty layer: a copy of the flow whose fill rules lack Metal3
 	@cp -r $(FLOW_DIR) $(FILL_SELFTEST)/empty_layer/flow
 	@$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["Metal3"]; json.dump(rules, open(sys.argv[1], "w"), indent=4)' \
@@ -43,6 +45,19 @@ fill-selftest: $(PARTITION_BUILD)/route/13_1_eco.odb $(TOP_BUILD)/route/12_1_eco
 	   $(PNR_TOOL) -exit -no_init $(FILL_SELFTEST)/empty_layer/flow/common/fill.tcl \
 	   > $(FILL_SELFTEST)/empty_layer.log 2>&1
 	$(call expect_failure,$(FILL_SELFTEST)/empty_layer.log,no fill on Metal3)
+	@# Slew report: a copy of the flow that strips the report's violation tags
+	@cp -r $(FLOW_DIR) $(FILL_SELFTEST)/slew_report/flow
+	@sed -i '/^report_check_types -max_slew -violators > /a exec sed -i {s/ (VIOLATED)$$//} $$slew_report' \
+	    $(FILL_SELFTEST)/slew_report/flow/common/fill.tcl
+	@grep -A 1 -F 'report_check_types -max_slew -violators' $(FILL_SELFTEST)/slew_report/flow/common/fill.tcl \
+	    | grep -q -x -F 'exec sed -i {s/ (VIOLATED)$$//} $$slew_report' \
+	    || { echo "fill-selftest: FAIL, the copy's fill.tcl does not strip its slew report"; exit 1; }
+	@! DESIGN=beacon_group FLOW_DIR=$(FILL_SELFTEST)/slew_report/flow KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	   SDC_FILE=$(beacon_group_SDC) EXTRA_LEFS= EXTRA_LIBS= LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
+	   STAGE_IN=$(PARTITION_BUILD)/route/13_1_eco.odb STAGE_OUT=$(FILL_SELFTEST)/slew_report/13_2_fill \
+	   $(PNR_TOOL) -exit -no_init $(FILL_SELFTEST)/slew_report/flow/common/fill.tcl \
+	   > $(FILL_SELFTEST)/slew_report.log 2>&1
+	$(call expect_failure,$(FILL_SELFTEST)/slew_report.log,pins over 0.6 ns in $(FILL_SELFTEST)/slew_report/13_2_fill.slew.rpt)
 	@# Strap place: one more TopMetal2 strap, 20 um above the first
 	@DESIGN=fayette_core STAGE_IN=$(TOP_BUILD)/route/12_1_eco.odb STAGE_OUT=$(FILL_SELFTEST)/strap_place/12_1_eco \
 	   $(PNR_TOOL) -exit -no_init $(FLOW_DIR)/checks/extra_strap.tcl > $(FILL_SELFTEST)/extra_strap.log 2>&1 \
@@ -75,4 +90,4 @@ fill-selftest: $(PARTITION_BUILD)/route/13_1_eco.odb $(TOP_BUILD)/route/12_1_eco
 	    --block $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds --map $(LAYER_MAP) \
 	    --top fayette_core --output $(FILL_SELFTEST)/block_layout.gds > $(FILL_SELFTEST)/block_layout.log 2>&1
 	$(call expect_failure,$(FILL_SELFTEST)/block_layout.log,cells have no layout: beacon_group)
-	@echo "fill-selftest: PASS, 5 bad inputs refused by their own checks"
+	@echo "fill-selftest: PASS, 6 bad inputs refused by their own checks"
