@@ -29,13 +29,9 @@ clean checkout of the release commit with the same routed DEFs and the
 same figures. Its partition equals that of
 run 015 up to the fill stage, and its top keeps the outline, pins and
 floorplan of run 014 with TopMetal2 straps at a pitch of 109.74 um and the
-repair that the new partition views gave. Rows that name run 017 were
-measured on these layouts. Rows that still name run 015 give the figures
-of release 1.0, which were not measured again on the top of run 017: the
-pin map and outline are unchanged, while the clock tree figures of the top
-moved (flat insertion delay 1.828 ns and skew 0.369 ns in run 017, against
-1.756 and 0.249 ns). A figure that was set by the floorplan of run 013 or
-014 and did not change names that run.
+repair that the new partition views gave. Rows that name run 017 or run
+018 were measured on these layouts. A figure that was set by the floorplan
+of run 013 or 014 and did not change names that run.
 
 2 Outline and pins
 ==================
@@ -107,24 +103,24 @@ holds the coordinates of each pin.
 =============== =========================================== ==== ===== ====================== ========
 Interface       Ports                                       Edge Pins  y (um)                 Run
 =============== =========================================== ==== ===== ====================== ========
-Core clock      clk_core                                    West 1     1,542.24               run 015
-Core reset      rst_core_n                                  West 1     1,801.38               run 015
-Epoch           epoch_strobe                                West 1     1,772.82               run 015
-Host clock      clk_host, rst_host_n                        West 2     1,682.10, 1,729.98     run 015
-Host stream     host_valid, host_data[31:0], host_ready     West 34    1,155.42 to 1,698.06   run 015
-APB clock       clk_apb, rst_apb_n                          West 2     1,843.38, 1,828.26     run 015
-APB inputs      apb_psel, apb_pwrite, apb_paddr[11:2]       West 12    1,785.42 to 1,840.02   run 015
-APB write data  apb_pwdata[15:0]                            West 16    1,100.82 to 1,134.42   run 015
-APB outputs     apb_prdata[31:0], apb_pready, apb_pslverr   West 34    1,840.86 to 1,970.22   run 015
-APB, unread     apb_paddr[1:0], apb_penable,                West 8     3,076.50 to 3,082.38   run 015
+Core clock      clk_core                                    West 1     1,542.24               run 018
+Core reset      rst_core_n                                  West 1     1,801.38               run 018
+Epoch           epoch_strobe                                West 1     1,772.82               run 018
+Host clock      clk_host, rst_host_n                        West 2     1,682.10, 1,729.98     run 018
+Host stream     host_valid, host_data[31:0], host_ready     West 34    1,155.42 to 1,698.06   run 018
+APB clock       clk_apb, rst_apb_n                          West 2     1,843.38, 1,828.26     run 018
+APB inputs      apb_psel, apb_pwrite, apb_paddr[11:2]       West 12    1,785.42 to 1,840.02   run 018
+APB write data  apb_pwdata[15:0]                            West 16    1,100.82 to 1,134.42   run 018
+APB outputs     apb_prdata[31:0], apb_pready, apb_pslverr   West 34    1,840.86 to 1,970.22   run 018
+APB, unread     apb_paddr[1:0], apb_penable,                West 8     3,076.50 to 3,082.38   run 018
                 apb_pwdata[20:16]
-APB, unread     apb_pwdata[31:21]                           West 11    7.14 to 15.54          run 015
-Test controls   scan_en, test_mode                          West 2     1,638.42, 1,746.78     run 015
-Scan inputs     scan_in[15:0], beside their partitions      West 16    562.38 to 2,869.02     run 015
-Scan inputs     scan_in[21:16]                              West 6     2.10 to 6.30           run 015
-Channels        dac0 to dac3, all 132 pins interleaved      East 132   2,930.34 to 3,054.66   run 015
-Scan outputs    scan_out[15:0], beside their partitions     East 16    168.42 to 2,791.74     run 015
-Scan outputs    scan_out[21:16]                             East 6     22.26 to 26.46         run 015
+APB, unread     apb_pwdata[31:21]                           West 11    7.14 to 15.54          run 018
+Test controls   scan_en, test_mode                          West 2     1,638.42, 1,746.78     run 018
+Scan inputs     scan_in[15:0], beside their partitions      West 16    562.38 to 2,869.02     run 018
+Scan inputs     scan_in[21:16]                              West 6     2.10 to 6.30           run 018
+Channels        dac0 to dac3, all 132 pins interleaved      East 132   2,930.34 to 3,054.66   run 018
+Scan outputs    scan_out[15:0], beside their partitions     East 16    168.42 to 2,791.74     run 018
+Scan outputs    scan_out[21:16]                             East 6     22.26 to 26.46         run 018
 =============== =========================================== ==== ===== ====================== ========
 
 3 Supply
@@ -275,14 +271,14 @@ are estimates. The following table gives the power of each level.
 ============================== ============== ============== ================
 Measured figure (func)         Top level      One partition  Run
 ============================== ============== ============== ================
-Internal                       3.88 mW        10.65 mW       run 015
-Switching                      1.79 mW        2.52 mW        run 015
-Leakage                        0.007 mW       0.004 mW       run 015
-Clock network                  2.26 mW        2.18 mW        run 015
-Registers                      2.70 mW        6.55 mW        run 015
-Logic                          0.72 mW        1.54 mW        run 015
-Memories                       none           2.90 mW        run 015
-Total                          5.68 mW        13.17 mW       run 015
+Internal                       3.85 mW        10.65 mW       run 018
+Switching                      1.77 mW        2.52 mW        run 018
+Leakage                        0.007 mW       0.004 mW       run 018
+Clock network                  2.16 mW        2.18 mW        run 018
+Registers                      2.70 mW        6.55 mW        run 018
+Logic                          0.77 mW        1.54 mW        run 018
+Memories                       none           2.90 mW        run 018
+Total                          5.63 mW        13.17 mW       run 018
 ============================== ============== ============== ================
 
 The project's own power run (``make power-corners``) takes the routed
@@ -386,21 +382,21 @@ sign-off.
 =============================== ================================================== ==========
 Measured figure                 Value                                              Run
 =============================== ================================================== ==========
-clk_core pin centre             x = 1.00 um, y = 1,542.24 um                       run 015
-Root buffers, lower-left        west tap (58.56, 1,527.12) um, spine drivers       run 015
+clk_core pin centre             x = 1.00 um, y = 1,542.24 um                       run 018
+Root buffers, lower-left        west tap (58.56, 1,527.12) um, spine drivers       run 018
                                 (98.88, 1,527.12) and (98.88, 1,557.36) um,
                                 branch driver (146.88, 1,542.24) um
-Feed buffers, lower-left        x = 98.88 um (u_group0, u_group3) and 146.88 um    run 015
+Feed buffers, lower-left        x = 98.88 um (u_group0, u_group3) and 146.88 um    run 018
                                 (u_group1, u_group2), y = 385.56, 1,152.90,
                                 1,924.02 and 2,691.36 um
-East tap, lower-left            (1,658.88, 1,542.24) um                            run 015
-Partition clock pins            x = 186.76 um, y = 387.66, 1,155.84, 1,924.02      run 015
+East tap, lower-left            (1,658.88, 1,542.24) um                            run 018
+Partition clock pins            x = 186.76 um, y = 387.66, 1,155.84, 1,924.02      run 018
                                 and 2,692.20 um (u_group0 to u_group3)
-Arrival at the partition pins   0.583 to 0.637 ns                                  run 015
-Partition pin transition        0.077 ns at most, slow corner                      run 015
-Trunk report                    12 nets of the top and the four partitions, 0      run 015
+Arrival at the partition pins   0.583 to 0.637 ns                                  run 018
+Partition pin transition        0.077 ns at most, slow corner                      run 018
+Trunk report                    12 nets of the top and the four partitions, 0      run 018
                                 failing segments
-clk_host, clk_apb pins          y = 1,682.10 um and 1,843.38 um                    run 015
+clk_host, clk_apb pins          y = 1,682.10 um and 1,843.38 um                    run 018
 =============================== ================================================== ==========
 
 4.3 Insertion delay and skew
@@ -418,19 +414,19 @@ measured.
 =================================================== ========= ========= ========= ==========
 Measured figure                                     Slow      Typical   Fast      Run
 =================================================== ========= ========= ========= ==========
-clk_core, insertion delay over both levels (flat)   1.756 ns  -         -         run 015
-clk_core, skew over both levels (flat)              0.249 ns  -         -         run 015
-clk_core, sinks of the flat check                   10,770    -         -         run 015
-clk_core, mean arrival at the top's registers       1.675 ns  1.100 ns  0.759 ns  run 015
-clk_core, skew of the top's registers               0.120 ns  0.127 ns  0.137 ns  run 015
-clk_core, port registers off the reference          0.058 ns  0.064 ns  0.076 ns  run 015
-clk_core, mean arrival in a partition from its pin  1.261 ns  0.794 ns  0.524 ns  run 015
-clk_core, skew in a partition                       0.196 ns  -         -         run 015
-clk_host, mean arrival                              1.143 ns  0.741 ns  0.510 ns  run 015
-clk_host, port registers off the reference          0.037 ns  0.020 ns  0.007 ns  run 015
-clk_apb, mean arrival                               1.047 ns  0.671 ns  0.455 ns  run 015
-clk_apb, port registers off the reference           0.029 ns  0.038 ns  0.039 ns  run 015
-Worst clock pin transition (at most 150 ps)         -         95.7 ps   -         run 015
+clk_core, insertion delay over both levels (flat)   1.828 ns  -         -         run 018
+clk_core, skew over both levels (flat)              0.369 ns  -         -         run 018
+clk_core, sinks of the flat check                   10,770    -         -         run 018
+clk_core, mean arrival at the top's registers       1.687 ns  1.095 ns  0.744 ns  run 018
+clk_core, skew of the top's registers               0.368 ns  0.227 ns  0.174 ns  run 018
+clk_core, port registers off the reference          0.227 ns  0.167 ns  0.129 ns  run 018
+clk_core, mean arrival in a partition from its pin  1.261 ns  0.794 ns  0.524 ns  run 018
+clk_core, skew in a partition                       0.196 ns  -         -         run 018
+clk_host, mean arrival                              1.161 ns  0.746 ns  0.509 ns  run 018
+clk_host, port registers off the reference          0.057 ns  0.037 ns  0.020 ns  run 018
+clk_apb, mean arrival                               1.063 ns  0.695 ns  0.479 ns  run 018
+clk_apb, port registers off the reference           0.038 ns  0.023 ns  0.014 ns  run 018
+Worst clock pin transition (at most 150 ps)         -         102.8 ps  -         run 018
 =================================================== ========= ========= ========= ==========
 
 4.4 Latency in the Liberty views
@@ -473,10 +469,10 @@ of the rising edge at an input transition of 0.0966 ns. They grow by about
 ============================== ============= ============= ============= ==========
 Measured figure (min / max)    Slow          Typical       Fast          Run
 ============================== ============= ============= ============= ==========
-Block, clk_core                1.386 / 1.655 0.894 / 1.105 0.610 / 0.775 run 015
-Block, clk_host                1.094 / 1.192 0.724 / 0.791 0.501 / 0.556 run 015
-Block, clk_apb                 1.020 / 1.097 0.658 / 0.742 0.450 / 0.527 run 015
-Partition, clk_core            1.019 / 1.257 0.659 / 0.843 0.450 / 0.592 run 015
+Block, clk_core                1.317 / 1.711 0.851 / 1.112 0.575 / 0.793 run 018
+Block, clk_host                1.089 / 1.211 0.712 / 0.802 0.496 / 0.558 run 018
+Block, clk_apb                 1.023 / 1.117 0.679 / 0.737 0.475 / 0.520 run 018
+Partition, clk_core            1.019 / 1.257 0.661 / 0.846 0.453 / 0.598 run 018
 ============================== ============= ============= ============= ==========
 
 ``make handoff`` times each level twice in every mode (func, shift,
@@ -637,9 +633,9 @@ reference registers of the present layout.
 ======== ============================================================ =======
 Clock    Reference register (clock pin ``CLK``)                       Run
 ======== ============================================================ =======
-clk_core ``u_crossbar.g_slice[1].u_slice.local_sum[61]$_DFF_P_``      run 015
-clk_host ``u_host_ingress.u_fifo_write.g_entry[1].word[14]$_DFF_P_``  run 015
-clk_apb  ``u_apb_regfile.u_slave.access_wdata[8]$_DFF_P_``            run 015
+clk_core ``u_crossbar.g_slice[2].u_slice.setting_in_use[16]$_DFF_P_`` run 018
+clk_host ``u_host_ingress.u_fifo_write.g_entry[12].word[8]$_DFF_P_``  run 018
+clk_apb  ``u_apb_regfile.u_slave.apb_prdata[6]$_DFF_PP0_``            run 018
 ======== ============================================================ =======
 
 In the top's sign-off timing each of these registers lies within 0.01 ns
@@ -665,20 +661,22 @@ following table gives the worst slack of the block.
 =================================== =============== ========================== ==========
 Measured figure                     Setup, slow     Hold, fast                 Run
 =================================== =============== ========================== ==========
-Top's sign-off, func                +1.184 ns       +0.073 ns                  run 015
-Top's sign-off, shift               +1.797 ns       +0.073 ns                  run 015
-Hand-off timing, flat, func         +0.736 ns       +0.050 ns                  run 015
-Hand-off timing, flat, shift        +1.710 ns       +0.050 ns                  run 015
-Flat check, func                    +0.788 ns       +0.049 ns                  run 015
-Flat check, shift                   +1.764 ns       +0.049 ns                  run 015
+Top's sign-off, func                +1.628 ns       +0.072 ns                  run 018
+Top's sign-off, shift               +3.159 ns       +0.068 ns                  run 018
+Hand-off timing, flat, func         +0.736 ns       +0.050 ns                  run 018
+Hand-off timing, flat, shift        +1.710 ns       +0.050 ns                  run 018
+Flat check, func                    +0.788 ns       +0.049 ns                  run 018
+Flat check, shift                   +3.069 ns       +0.049 ns                  run 018
 =================================== =============== ========================== ==========
 
-The worst flat hold paths lie inside the partitions, and the worst flat
-setup path in ``shift`` is the reset bypass path of section 4.4. The
-minimum output delay of the output channels is 0, so a chip register that
-captures ``dacN_*`` with a clock later than the reference, or with a hold
-time above 0, needs hold margin on the chip's side. In the top's sign-off
-the channels keep +0.233 ns of hold slack at the fast corner.
+The worst flat hold paths lie inside the partitions. In ``shift`` the
+worst setup path of the hand-off's flat timing is the reset bypass path of
+section 4.4, and that of the flat check runs between the top's APB
+registers. The minimum output delay of the output channels is 0, so a chip
+register that captures ``dacN_*`` with a clock later than the reference,
+or with a hold time above 0, needs hold margin on the chip's side. In the
+top's sign-off the channels keep +0.233 ns of hold slack at the fast
+corner.
 
 7 Scan
 ======
@@ -711,11 +709,11 @@ present netlists.
 =============================== ================================================ ==========
 Measured figure                 Value                                            Run
 =============================== ================================================ ==========
-Chains 0 to 15                  486 or 487 flops                                 run 015
-Chains 16 to 19                 741 or 742 flops                                 run 015
-Chain 20, chain 21              573 and 71 flops                                 run 015
-Longest chain (at most 1,000)   742 flops                                        run 015
-Shift simulation                22 chains pass on the routed netlists, and the   run 015
+Chains 0 to 15                  486 or 487 flops                                 run 018
+Chains 16 to 19                 741 or 742 flops                                 run 018
+Chain 20, chain 21              573 and 71 flops                                 run 018
+Longest chain (at most 1,000)   742 flops                                        run 018
+Shift simulation                22 chains pass on the routed netlists, and the   run 018
                                 partition's 4 chains alone
 =============================== ================================================ ==========
 
@@ -748,13 +746,13 @@ the top's own wires and for one partition.
 ============ ============== ============== ==========
 Layer        Top            One partition  Run
 ============ ============== ============== ==========
-Metal2       601,129 um     177,216 um     run 015
-Metal3       485,625 um     268,616 um     run 015
-Metal4       985,299 um     130,547 um     run 015
-Metal5       151,379 um     215,289 um     run 015
-TopMetal1    0              0              run 015
-TopMetal2    0              0              run 015
-Total        2,223,431 um   791,669 um     run 015
+Metal2       620,844 um     177,216 um     run 018
+Metal3       469,510 um     268,616 um     run 018
+Metal4       981,544 um     130,547 um     run 018
+Metal5       174,882 um     215,289 um     run 018
+TopMetal1    0              0              run 018
+TopMetal2    0              0              run 018
+Total        2,246,780 um   791,669 um     run 018
 ============ ============== ============== ==========
 
 9 Corners and derates
