@@ -38,6 +38,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include scripts/em.mk
 -include flow/handoff.mk
 -include flow/fill_selftest.mk
+-include eco/eco.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 
@@ -116,15 +117,23 @@ tables-check:
 # total IR drop, the sustained figures, the fill stage's and the streamers'
 # checks on bad inputs, power by corner and mode, and the
 # current density and drop of the supply grids and clock nets at the worst
-# power case. Every step runs, and the count of
-# failed steps ends the run.
+# power case. Release 1.2's logic ECO follows on release 1.1's final
+# layouts (eco/eco.mk): its layouts, both of its sign-off runs, equivalence
+# with the patched and with release 1.1's RTL, the memory enables in a
+# gate-level shift run, the same project checks on its layouts, and its power
+# and timing against release 1.1. Every step runs, and the count of failed
+# steps ends the run.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-beacon_group signoff-fayette_core \
                  eq-final-beacon_group eq-final-fayette_core eq-final-selftest \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
                  scan-shift-final scan-shift-selftest checks checks-selftest fill-selftest \
                  power-corners power-worst power-selftest current-density current-density-selftest \
-                 check-handoff-selftest handoff
+                 check-handoff-selftest handoff \
+                 eco-layout signoff-eco-beacon_group signoff-eco-fayette_core eco-eq \
+                 memory-idle-eco memory-idle-selftest eco-scan-shift eco-checks \
+                 eco-power eco-power-compare eco-current-density eco-timing-compare eco-compare-selftest \
+                 eco-handoff
 
 signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)

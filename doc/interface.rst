@@ -156,6 +156,16 @@ scan_out[3:0]                                   out  east  scan
 The partition needs no static control from the register file, so it has
 no ``ctl_*`` port.
 
+3.3 Memories in the test modes
+------------------------------
+
+From release 1.2, every memory macro's enable (``A_MEN``) is held at 0
+while ``scan_en`` is 1, so no macro is read or written while the chains
+shift. With ``scan_en`` at 0, in ``func`` and in ``capture``, the enables
+follow the functional logic exactly as in release 1.1. Write enable, read
+enable, address and write data still follow the chains in shift, and the
+macros ignore them.
+
 4 Host interface
 ================
 

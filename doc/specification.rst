@@ -175,6 +175,11 @@ RM_IHPSG13_1P_256x32_c2_bm_bist    1     message frames    {beacon[4:0], word[2:
 RM_IHPSG13_1P_256x32_c2_bm_bist    1     burst schedules   {beacon[4:0], word[2:0]}
 ================================== ===== ================= =================================
 
+Each macro's ``A_MEN`` is the port's enable register gated with
+``~scan_en``, so that the memories stay idle in ``shift`` (release 1.2,
+section 12). ``A_WEN``, ``A_REN`` and ``A_DIN`` are not gated, because the
+macro ignores them while ``A_MEN`` is 0.
+
 A read's data arrives 5.2 to 5.4 ns after the clock at the slow corner,
 so ``A_DOUT`` goes straight into a register. Address and mask hold times
 reach 1.05 ns at the slow corner, so every macro input comes from a
@@ -466,3 +471,24 @@ the bench with 100% of lines and 99% of branches covered at both levels,
 and it is the RTL of both routed levels and of their sign-off runs. Every
 later change of the RTL names, in its commit, the sign-off report, review
 finding or failing test that calls for it.
+
+Release 1.2 leaves ``rtl/`` as frozen. Its one change is a patch in
+``eco/`` that the build applies to a copy of ``beacon_group.sv``, and the
+routed layouts of release 1.1 take it as a logic ECO (section 12).
+
+12 Record of changes
+====================
+
+The following table lists the changes after RTL freeze.
+
+======= ================================== =====================================================
+Release Change                             Reason
+======= ================================== =====================================================
+1.2     Each memory's ``A_MEN`` is gated   Release 1.1's power by corner and mode (runs 017 and
+        with ``~scan_en`` in               018): in shift the memories are enabled on random
+        ``beacon_group`` (five gates a     chain data, about a fifth of the block's shift
+        partition). Functional and         power, so that shift at the fast corner (65.14 mW)
+        capture behaviour is unchanged.    is above func (61.65 mW). A tester supplies shift
+                                           power.
+======= ================================== =====================================================
+
