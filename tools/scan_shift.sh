@@ -12,6 +12,7 @@ SIM_SECONDS=${SIM_SECONDS:-600}
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 level= out= ports= design= chains= partition= partition_chains=
+extras=()
 while [ $# -gt 0 ]; do
     case $1 in
         --level)            level=$2 ;;
@@ -21,6 +22,7 @@ while [ $# -gt 0 ]; do
         --chains)           chains=$2 ;;
         --partition)        partition=$2 ;;
         --partition-chains) partition_chains=$2 ;;
+        --extra)            extras+=("$2") ;;
         *) echo "SCAN SHIFT FAIL: unknown argument $1"; exit 2 ;;
     esac
     shift 2 || { echo "SCAN SHIFT FAIL: $1 needs a value"; exit 2; }
@@ -53,7 +55,7 @@ $KIT_REF/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $KIT_REF/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $KIT_REF/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 $KIT_REF/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-for file in $design $chains $partition $partition_chains $bench $checker $models; do
+for file in $design $chains $partition $partition_chains $bench $checker $models ${extras[@]+"${extras[@]}"}; do
     [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -102,6 +104,12 @@ python3 "$root/tb/scan/scan_chains.py" --level "$level" --chains "$chains" --por
     echo "$design_netlist"
     echo "$checker"
     echo "$bench"
+    for extra in ${extras[@]+"${extras[@]}"}; do
+        case $extra in
+            *.f) echo "-F $extra" ;;
+            *)   echo "$extra" ;;
+        esac
+    done
 } > "$out/files.f"
 
 # ----------------------------------------------------------------------------
