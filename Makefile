@@ -39,6 +39,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include flow/handoff.mk
 -include flow/fill_selftest.mk
 -include eco/eco.mk
+-include eco/memory_idle.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 
