@@ -171,8 +171,11 @@ eco-trunk-report: eco-layout-beacon_group eco-layout-fayette_core
 eco-checks:
 	@$(ECO_MAKE) $(ECO_INPUTS) checks
 
+# Called at the scan shift rule itself, because a make below it would not
+# keep the ECO stages as they stand
 eco-scan-shift:
-	@$(ECO_MAKE) $(ECO_INPUTS) scan-shift-final
+	@$(ECO_MAKE) $(ECO_INPUTS) SCAN_DB_beacon_group=$(ECO_DIR)/beacon_group/final/14_final.odb \
+	    SCAN_DB_fayette_core=$(ECO_DIR)/fayette_core/final/13_final.odb scan-shift
 
 eco-power:
 	@$(ECO_MAKE) $(ECO_INPUTS) power-corners power-worst
