@@ -15,6 +15,22 @@ beacon_group,setup_slack_ns,0.704771
 beacon_group,synth_cells,9787
 beacon_group,timed_endpoints,18990
 beacon_group,wire_length_um,791669
+beacon_group_eco,bench_active_paths,512
+beacon_group_eco,bench_epoch_latency_cycles,287
+beacon_group_eco,bench_epoch_latency_spread_cycles,0
+beacon_group_eco,bench_frame_cycles,260
+beacon_group_eco,cell_area_um2,258031
+beacon_group_eco,core_area_um2,1.0538e+06
+beacon_group_eco,die_area_um2,1.07041e+06
+beacon_group_eco,excepted_endpoints,0
+beacon_group_eco,exceptions,6
+beacon_group_eco,hold_slack_ns,0.052949
+beacon_group_eco,period_ns,7.512
+beacon_group_eco,power_mw,13.2006
+beacon_group_eco,setup_slack_ns,0.704371
+beacon_group_eco,synth_cells,9808
+beacon_group_eco,timed_endpoints,18679
+beacon_group_eco,wire_length_um,793539
 fayette_core,bench_active_paths,512
 fayette_core,bench_epoch_latency_cycles,287
 fayette_core,bench_epoch_latency_spread_cycles,0
@@ -33,3 +49,21 @@ fayette_core,setup_slack_ns,1.62837
 fayette_core,synth_cells,23086
 fayette_core,timed_endpoints,25489
 fayette_core,wire_length_um,2.24678e+06
+fayette_core_eco,bench_active_paths,512
+fayette_core_eco,bench_epoch_latency_cycles,287
+fayette_core_eco,bench_epoch_latency_spread_cycles,0
+fayette_core_eco,bench_frame_cycles,260
+fayette_core_eco,cell_area_um2,527390
+fayette_core_eco,core_area_um2,5.65714e+06
+fayette_core_eco,die_area_um2,5.86594e+06
+fayette_core_eco,excepted_endpoints,1118
+fayette_core_eco,exceptions,14
+fayette_core_eco,hold_slack_ns,0.067881
+fayette_core_eco,max_delays_ns,7.512
+fayette_core_eco,period_ns,7.512
+fayette_core_eco,power_mw,58.4616
+fayette_core_eco,sample_rate_ksps,512
+fayette_core_eco,setup_slack_ns,1.62634
+fayette_core_eco,synth_cells,23086
+fayette_core_eco,timed_endpoints,25489
+fayette_core_eco,wire_length_um,2.25072e+06

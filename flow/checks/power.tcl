@@ -297,11 +297,13 @@ dict for {origin count} $origins {
 }
 figure pins [llength $leaf_pins]
 
-# Flops whose outputs never toggle, memories apart
+# Flops whose outputs never toggle, memories apart. Spare flops (spare_*)
+# join no chain and hold their tied data, so they are left out.
 set idle 0
 set registers {}
 foreach register [all_registers -cells] {
-    if {![get_property [get_lib_cells -of_objects $register] is_memory]} {
+    if {![get_property [get_lib_cells -of_objects $register] is_memory]
+            && ![string match spare_* [lindex [split [get_full_name $register] /] end]]} {
         lappend registers $register
     }
 }
