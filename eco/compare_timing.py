@@ -65,6 +65,7 @@ def read_endpoints(folder, mode, corner):
     path = os.path.join(folder, "timing", mode, corner, "sta.tsv")
     endpoints = {}
     ended = False
+    starts = STARTPOINTS.setdefault((folder, mode, corner), {})
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -76,6 +77,7 @@ def read_endpoints(folder, mode, corner):
             if len(fields) != 7:
                 raise InputError(f"{where}: unparsed slack line")
             check, slack, endpoint = fields[2].replace(" ", "_"), number(fields[4], where), fields[5]
+            starts[endpoint] = fields[6]
         elif fields[0] == "width":
             if len(fields) != 3:
                 raise InputError(f"{where}: unparsed width line")
@@ -108,6 +110,29 @@ def read_causes(path):
     return rows
 
 
+# Flops that share a leaf clock net with a spare flop, by level. A later
+# clock at such a flop moves the slack of the paths that it launches and
+# captures.
+def read_spare_clocks(path):
+    flops = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    for line_number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 2:
+            raise InputError(f"{path} line {line_number}: not LEVEL INSTANCE")
+        flops.setdefault(words[0], set()).add(words[1])
+    return flops
+
+
+def instance(pin):
+    return pin.rsplit("/", 1)[0] if "/" in pin else pin
+
+
 def matches(pattern, name):
     return pattern == name or fnmatch.fnmatchcase(name, pattern)
 
@@ -128,17 +153,31 @@ def find_cause(rows, level, mode, corner, check, endpoint):
     return found
 
 
-def compare_level(before_folder, after_folder, rows, failures, endpoint_table):
+STARTPOINTS = {}
+SPARE_CLOCK_CAUSE = ("the launching flop (setup, recovery) or the capturing flop (hold, removal, pulse width) "
+                     "shares its leaf clock net with a spare flop, whose load delays that clock")
+
+
+def compare_level(before_folder, after_folder, rows, failures, endpoint_table, spare_clocks):
     level, before = read_report(before_folder)
     after_level, after = read_report(after_folder)
     if after_level != level:
         raise InputError(f"{after_folder} is {after_level}, {before_folder} is {level}")
+    counts_by_cause = {}
 
     def judge(mode, corner, check, endpoint, change, text):
         if change >= -FALL_LIMIT_NS - ROUNDING_NS:
             return
-        row = find_cause(rows, level, mode, corner, check, endpoint)
         name = f"{level} {mode} {corner} {check} {endpoint}"
+        flops = spare_clocks.get(level, set())
+        start = STARTPOINTS.get((after_folder, mode, corner), {}).get(endpoint, "")
+        # A later launch clock costs setup, a later capture clock costs hold,
+        # and a heavier leaf net costs pulse width at its own pins
+        clocked = instance(start) if check in ("setup", "recovery", "output_setup") else instance(endpoint)
+        if endpoint != "*" and clocked in flops:
+            counts_by_cause[SPARE_CLOCK_CAUSE] = counts_by_cause.get(SPARE_CLOCK_CAUSE, 0) + 1
+            return
+        row = find_cause(rows, level, mode, corner, check, endpoint)
         if row:
             print(f"fall   {name}: {text}, cause (line {row['line']}): {row['cause']}")
         else:
@@ -183,6 +222,8 @@ def compare_level(before_folder, after_folder, rows, failures, endpoint_table):
         print(f"endpoints {level} {mode} {corner}: {counts['compared']} compared, {counts['small']} fell "
               f"by at most {1e3 * FALL_LIMIT_NS:g} ps, {counts['large']} fell by more, "
               f"{counts['gone']} no longer timed, {counts['new']} new")
+    for cause, count in counts_by_cause.items():
+        print(f"falls {level}: {count} of more than {1e3 * FALL_LIMIT_NS:g} ps where {cause}")
     return level
 
 
@@ -202,6 +243,9 @@ def main():
                         help="rows of LEVEL MODE CORNER CHECK ENDPOINT CAUSE; ENDPOINT '*' is the "
                              "worst slack, and MODE, CORNER, CHECK and other ENDPOINTs may be globs")
     parser.add_argument("--endpoints", metavar="FILE", help="table of every endpoint whose slack changed")
+    parser.add_argument("--spare-clocks", metavar="FILE",
+                        help="rows of LEVEL INSTANCE: flops on a leaf clock net that took a spare flop; "
+                             "an endpoint fall whose start or end flop is listed is named by that cause")
     args = parser.parse_args()
     if len(args.before) != len(args.after):
         parser.error("give one --after for each --before")
@@ -211,9 +255,11 @@ def main():
     endpoint_table = open(args.endpoints, "w") if args.endpoints else None
     try:
         rows = read_causes(args.causes)
+        spare_clocks = read_spare_clocks(args.spare_clocks) if args.spare_clocks else {}
         for before_folder, after_folder in zip(args.before, args.after):
             try:
-                levels.append(compare_level(before_folder, after_folder, rows, failures, endpoint_table))
+                levels.append(compare_level(before_folder, after_folder, rows, failures, endpoint_table,
+                                            spare_clocks))
             except InputError as error:
                 failures.append(str(error))
     except InputError as error:

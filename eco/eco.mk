@@ -206,9 +206,13 @@ eco-power-compare:
 	@$(PYTHON) eco/compare_power.py --before $(BUILD)/power/power.txt --after $(ECO_DIR)/power/power.txt \
 	    > $(ECO_COMPARE)/power.txt; status=$$?; cat $(ECO_COMPARE)/power.txt; exit $$status
 
+# Flops that share a leaf clock net with a spare flop, from the routed DEFs
 eco-timing-compare:
 	@mkdir -p $(ECO_COMPARE)
-	@$(PYTHON) eco/compare_timing.py --causes eco/timing_causes.txt \
+	@$(PYTHON) eco/spare_clocks.py --output $(ECO_COMPARE)/spare_clocks.txt \
+	    --level beacon_group $(ECO_DIR)/beacon_group/final/14_final.def eco/spares/beacon_group.csv \
+	    --level fayette_core $(ECO_DIR)/fayette_core/final/13_final.def eco/spares/fayette_core.csv
+	@$(PYTHON) eco/compare_timing.py --causes eco/timing_causes.txt --spare-clocks $(ECO_COMPARE)/spare_clocks.txt \
 	    --before $(SIGNOFF_OUT)/beacon_group --after $(SIGNOFF_OUT)/beacon_group_eco \
 	    --before $(SIGNOFF_OUT)/fayette_core --after $(SIGNOFF_OUT)/fayette_core_eco \
 	    --endpoints $(ECO_COMPARE)/endpoints.txt > $(ECO_COMPARE)/timing.txt; \
