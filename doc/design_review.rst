@@ -294,7 +294,7 @@ following table keeps each fault that could be shown.
        section 11).
      - Sign-off drc with the kit's density rules at both levels; the top's
        fill stage check of the strap places, and ``make fill-selftest``
-       with five bad inputs (four in release 1.1)
+       with six bad inputs (four in release 1.1)
      - Run 017: density passes at both levels (partition TopMetal2 32.7%,
        top 44.0%). Run 018: the kit's extra rules pass at the top too, and
        the fill self-test passes.
@@ -343,7 +343,83 @@ following table keeps each fault that could be shown.
        self-test with a changed gate
      - Run 017: 1,408 and 688 points proved.
 
-5 Points the reviews could not show
+5 Review of the logic ECO of release 1.2
+========================================
+
+The plan of release 1.2 (plan, section 11) holds the memories idle in
+shift by a logic ECO on release 1.1's layouts and sows spare cells. It was
+worked through against the requirements, the sign-off command's
+documented behaviour, the macro's Liberty and the flow as landed. The
+following table keeps each fault that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 22 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R20
+     - Release 1.1 and the ECO would share build folders. An ECO that
+       rewrites the partition's views in place makes ``make`` build the
+       whole top again from its floorplan, so the top's frozen check
+       fails and release 1.1's final DEF is never made.
+     - serious
+     - Release 1.1 builds as before. The ECO reads its final databases
+       and writes only under ``build/eco``, where release 1.1's later
+       stages run again with the ECO's stage in place of the one before
+       fill.
+     - The frozen check of both ECO configurations, and release 1.1's
+       configurations in the same ``make signoff``
+     - Run 019: both frozen checks pass. Run 020: release 1.1 and 1.2 in
+       one ``make signoff``.
+   * - R21
+     - Spare flops with a tied clock fail sign-off's constraints check as
+       unclocked, in every mode at both levels.
+     - serious
+     - Each spare flop hangs on the nearest leaf clock net with a free
+       load, its other inputs tied, and is an added clock sink of the
+       frozen table.
+     - The constraints and electrical checks of the ECO configurations
+     - Run 019: both pass, with 13 and 27 spare flops.
+   * - R22
+     - A cone copied at the register drops the hold buffering of
+       ``A_MEN``: the macro needs up to 0.18 ns of hold at the fast corner
+       against a partition hold slack of +0.061 ns.
+     - serious
+     - Each gate stands at its macro pin, driven by the existing net
+       after the hold buffers, and nothing of release 1.1 is removed.
+     - Hold of the ECO configuration at both corners, the frozen
+       placement, equivalence with the patched RTL
+     - Run 019: hold +0.053 ns (fast), no cell removed or moved, 1,408
+       points proved.
+   * - R23
+     - The plan's form of the ECO broke the requirements' rule for an
+       ECO: it committed base netlists or a second RTL tree, and put the
+       frozen table into release 1.1's configurations.
+     - serious
+     - The RTL change is a patch in ``eco/`` applied to a copy, and each
+       level has an ECO configuration of its own with the same limits, a
+       frozen table and its own targets.
+     - Both configurations of each level in one ``make signoff``
+     - Run 019: both ECO configurations pass. Run 020: all four pass in
+       one run.
+
+Also noted and not shown as faults: ``scan_en`` is held by case analysis
+in every mode, so its new path to ``A_MEN`` is not timed at the switch
+from shift to capture, like its paths to the scan and clock-gate enables;
+the router moves neighbouring wires, trunk wires among them, so the trunk
+report runs again on the ECO's layouts (it moved one top trunk net, whose
+taper the stage widens again); spare flops could appear to the
+equivalence run as unmatched registers (they did not: all points were
+proved); and the top's spares go into strips whose global route is the
+most crowded (the count of gcell edges over the adjusted capacity went
+from 32 to 25 in the ECO's own count).
+
+6 Points the reviews could not show
 ===================================
 
 The following table settles the points that the review suspected but
@@ -383,7 +459,7 @@ could not show.
      - They get one: biphase-L bursts are a phase modulation of
        +/- 1.107 rad with a residual carrier (section 7.2).
 
-6 Proposals not taken
+7 Proposals not taken
 =====================
 
 A derate of 10% at the slow corner only and 5% elsewhere was proposed.

@@ -936,13 +936,12 @@ supply layer, or the layer of the upper level's straps. The streamers fail
 if a placed cell or block has no layout, if the layer map gives a filled
 layer no FILL datatype, or if a layer's fill shapes in the GDS differ in
 number from the DEF's. ``make fill-selftest``, a step of ``make signoff``,
-gives five of these checks a bad input each and passes only if each run
-fails with that check's own message: fill rules without Metal3, one more
-TopMetal2 strap 20 um off the partitions' strap places, a layer map
-without Metal2's FILL entry, a layer map that puts Metal3's fill on
-Metal2's FILL datatype, and a block file that lacks the partition. The
-fill stage's read of its slew report (every pin over 0.6 ns must be
-parsed) has no bad-input case.
+gives six of these checks a bad input each and passes only if each run
+fails with that check's own message: fill rules without Metal3, a slew
+report whose lines lose their violation tag (every pin over 0.6 ns must be
+parsed), one more TopMetal2 strap 20 um off the partitions' strap places,
+a layer map without Metal2's FILL entry, a layer map that puts Metal3's
+fill on Metal2's FILL datatype, and a block file that lacks the partition.
 
 The following table gives the density of each layer (kit density deck,
 run 017) against the kit's limits.

@@ -31,7 +31,10 @@ run 015 up to the fill stage, and its top keeps the outline, pins and
 floorplan of run 014 with TopMetal2 straps at a pitch of 109.74 um and the
 repair that the new partition views gave. Rows that name run 017 or run
 018 were measured on these layouts. A figure that was set by the floorplan
-of run 013 or 014 and did not change names that run.
+of run 013 or 014 and did not change names that run. Release 1.2 changes
+these layouts by a logic ECO (section 10, run 019, rebuilt from a clean
+checkout in run 020). The tables of sections 2 to 9 describe release
+1.1's layouts, and the ECO moved no pin, clock pin or cell of them.
 
 2 Outline and pins
 ==================
@@ -313,8 +316,9 @@ capture fast     11.77 mW          2.64 mW           471 pJ
 In the static timer's convention the worst case is ``func`` at the fast
 corner at both levels (72.75 mW for the block, 16.48 mW for a partition,
 at 1.32 V), which the current-density and drop checks take. In ``shift``
-the memories' enables follow the scan data, so the memories draw about a
-fifth of the block's shift power. Glitch power is left out, and the
+the memories' enables follow the scan data in release 1.1, so the
+memories draw about a fifth of the block's shift power. Release 1.2 holds
+them idle (section 10). Glitch power is left out, and the
 memories' share rests on their Liberty views, so these are estimates.
 
 4 Clocks
@@ -794,7 +798,82 @@ Port registers off the reference        0.5 ns (clk_core, clk_host), 0.6 ns
 Clock pin transition, typical           150 ps
 ======================================= ====================================
 
-10 What was not checked
+10 Release 1.2: memories idle in shift and spare cells
+======================================================
+
+10.1 Memories in shift
+----------------------
+
+From release 1.2 every memory's ``A_MEN`` is gated with ``~scan_en``
+(Fayette-BSG interface, section 3.3), so the 20 memories are idle while
+the chains shift. Functional and capture behaviour are those of release
+1.1, which the equivalence checker proves for both routed netlists with
+``scan_en`` at 0 against release 1.1's RTL. A gate-level shift run of the
+routed netlists finds ``A_MEN`` at 0 on every shift edge of every macro
+(``make memory-idle-eco``). The following table gives the power of the
+block (top with four partitions) before and after (runs 018 and 019).
+
+======= ======== ================= =================
+Mode    Corner   Release 1.1       Release 1.2
+======= ======== ================= =================
+func    slow     40.39 mW          40.46 mW
+func    typical  49.41 mW          49.49 mW
+func    fast     61.65 mW          61.75 mW
+shift   slow     42.21 mW          34.50 mW
+shift   typical  51.94 mW          42.61 mW
+shift   fast     65.14 mW          53.13 mW
+capture slow     7.78 mW           7.79 mW
+capture typical  9.42 mW           9.44 mW
+capture fast     11.77 mW          11.79 mW
+======= ======== ================= =================
+
+In shift the memories' write and read enables, address and write data
+still follow the chains (about 3 mW of ``A_DIN`` toggling at the fast
+corner), which the macros ignore with ``A_MEN`` at 0. The worst power case
+stays ``func`` at the fast corner, 72.93 mW for the block (static timer's
+convention), with a drop of 0.082% on ``VDD`` and 0.093% on ``VSS``. The
+block's pins, outline, clocks, port budgets and supply pins are those of
+release 1.1.
+
+10.2 Spare cells
+----------------
+
+Each level holds about 1% of its cells as spares for later metal-only
+changes: 143 in each partition and 297 at the top, 13 and 27 of each of
+two-input NAND, NOR, AND, OR and XOR gates, 2:1 muxes, inverters
+(``sg13g2_inv_1``, ``sg13g2_inv_4``), buffers (``sg13g2_buf_1``,
+``sg13g2_buf_4``) and scan flops (``sg13g2_sdfrbp_1``). They stand on a
+grid over every logic region (the partition's two west bands and its east
+region, the top's west and east strips), as ``eco/spares/*.csv`` lists
+with master and place. Every input is tied by a tie cell of its own, the
+outputs are open, and the cells are ``dont_touch``. A spare flop's clock
+pin sits on the nearest leaf clock net with a free load, and its data,
+scan and reset inputs are tied inactive. It joins no chain.
+
+A metal-only change uses a spare as follows: the tie net of the inputs
+that the change needs is cut, the spare's inputs and output are joined to
+the nets of the change on the metal layers, and the base layers stay as
+they are. A spare flop is already clocked, so only its data, reset and
+scan inputs are joined. The timing, drop and density figures of section
+3 and the Liberty views then change and are written again.
+
+10.3 ECO flow
+-------------
+
+The ECO reads release 1.1's final databases and writes only under
+``build/eco``. Its stage (``eco/logic_eco.tcl``) removes the metal fill and
+filler cells, inserts the gates at the macro pins and the spares, places
+the new cells on free sites with every other cell locked, routes the
+changed nets incrementally, widens any trunk taper that the router
+narrowed, and places filler cells again. Fill, extraction, views and GDS
+then run with release 1.1's rules in the ECO's folder. Each level's ECO
+has its own sign-off configuration (``signoff/*_eco.toml``) with the same
+limits and a frozen table that keeps ports, placement, clock tree, pins,
+pin order and outline, and at the top the logic too, with the spares as
+the only exception. ``make handoff`` of the ECO's layouts writes its views
+to ``build/eco/handoff``.
+
+11 What was not checked
 =======================
 
 The following table lists what the checks left out, or cover only
@@ -856,4 +935,8 @@ Metal fill                     Sign-off's extraction leaves the fill out, so its
                                levels in the whole sign-off runs (run 018).
 Chip level                     No timing, drop or antenna check with the chip's neighbours,
                                grid or parasitics was run.
+Release 1.2 timing             Slack falls of more than 10 ps against release 1.1 beside the
+                               ECO's new wires are put down to coupling and were not traced
+                               path by path (run 019). The switch of ``scan_en`` from shift to
+                               capture at the new gates is not timed, as at the scan flops.
 ============================== ==============================================================
