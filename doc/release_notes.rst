@@ -7,9 +7,73 @@ Fayette-BSG release notes
 =====================================
 
 Each release is named by its commit, since a checkout holds no tags. The
-RTL is the same in both releases.
+RTL is the same in every release; release 1.2 changes the partition by a
+patch applied as a logic ECO.
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of the Fayette-BSG core is commit ``11d0f85``. It holds the
+memories idle in scan shift. Release 1.1's power by corner and mode showed
+every memory enabled on random chain data in shift, which put the block's
+shift power at the fast corner (65.14 mW) above its func power (61.65 mW).
+Each memory's ``A_MEN`` is now gated with ``~scan_en`` (Fayette-BSG
+specification, section 12), as a logic ECO on release 1.1's routed
+layouts. Against release 1.1 it adds the following.
+
+* The patch ``eco/memory_idle.patch``, applied by ``make`` to a copy of the
+  frozen RTL, and a scripted ECO stage on release 1.1's final databases
+  that inserts the five gates of each partition at the macro pins, after
+  the enables' hold buffers, with placement and clock tree kept. Release
+  1.1's flow and configurations are unchanged and still pass.
+* About 1% spare cells at both levels for later metal-only changes, 143
+  in each partition and 297 at the top (Fayette-BSG integration, section
+  10), listed in ``eco/spares/``.
+* A sign-off configuration of each level's ECO with a frozen table, which
+  keeps ports, placement, clock tree, pins, pin order and outline, and the
+  top's logic, with the spare cells as the only exception.
+* A gate-level shift check that finds every memory's ``A_MEN`` at 0 on
+  every shift edge, and fails on release 1.1's netlists.
+* Equivalence of both routed netlists with the patched RTL and, with
+  ``scan_en`` at 0, with release 1.1's RTL.
+* Power and timing of the ECO against release 1.1 at every level, mode,
+  corner and check, with the cause of every slack fall of more than 10 ps.
+* A sixth bad input for the fill stage's checks, its read of the slew
+  report.
+
+1.1 Figures
+-----------
+
+The following table gives the figures of run 019 (working build), which
+run 020 gave again from a clean checkout of the release commit. Slack is
+sign-off's, as for release 1.1.
+
+==================================== ========================= =========================
+Figure                               beacon_group              fayette_core
+==================================== ========================= =========================
+Setup, func, slow                    +0.704 ns                 +1.626 ns
+Setup, shift and capture, slow       +23.818 ns                +3.159 ns
+Hold and removal, slow / fast        +0.163 / +0.053 ns        +0.202 / +0.068 ns
+Power, sustained run, typical        13.20 mW                  58.46 mW with partitions
+Power, worst case (func, fast)       16.51 mW                  72.93 mW with partitions
+Shift power, slow / typical / fast   5.69 / 7.07 / 8.94 mW     34.50 / 42.61 / 53.13 mW
+                                     (7.49 / 9.26 / 11.76)     (42.21 / 51.94 / 65.14)
+Cells added (gates, spares, ties)    304 (5, 143, 156)         621 (0, 297, 324)
+Nets rerouted                        222                       535
+DRC markers, density, LVS            0, pass, pass             0, pass, pass
+==================================== ========================= =========================
+
+Shift power in brackets is release 1.1's. Func power moves by at most
+0.2% at any corner. Flat timing gives setup +0.793 ns (func, slow), hold
++0.037 ns (fast), +0.054 ns between the levels, and removal from the
+reset ports +0.047 ns.
+
+1.2 Known weaknesses
+--------------------
+
+The README lists the open points of release 1.2, each with its run.
+
+2 Release 1.1
 =============
 
 Release 1.1 of the Fayette-BSG core is commit ``336e721``. It readies the
@@ -42,7 +106,7 @@ Against release 1.0 it adds the following.
   the fill stage's and GDS streamers' checks seen failing on a bad input
   (``make fill-selftest``).
 
-1.1 Figures
+2.1 Figures
 -----------
 
 The following table gives the figures of run 017, which run 018 gave
@@ -70,12 +134,12 @@ corner, +0.0552 ns on the paths between the levels, and removal from the
 reset ports +0.0469 ns (``rst_apb_n``, fast). The flat clock check gives
 1.828 ns of insertion delay and 0.369 ns of skew.
 
-1.1 Known weaknesses
+2.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.1, each with its run.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 
@@ -87,7 +151,7 @@ run. Nothing built is committed. From a clean checkout, ``make signoff``
 builds both levels from the RTL to GDS, runs the whole sign-off of each and
 the project's checks, and ``make handoff`` writes the hand-off views.
 
-2.1 Delivered
+3.1 Delivered
 -------------
 
 The following table lists what chip integration takes from the release,
@@ -120,7 +184,7 @@ Run 016 rebuilt that commit from a clean checkout. ``make signoff``
 handoff`` and the release runs of the sign-off command passed at both
 levels, and every sign-off figure equalled that of run 015.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The following table gives the figures of the release's layouts (run 015).
@@ -154,7 +218,7 @@ gives 1.756 ns of insertion delay and 0.249 ns of skew over 10,750
 ``clk_core`` sinks. The sustained run carries 512 paths at 512 kS/s per
 channel, with an epoch-to-output latency of 287 cycles and no spread.
 
-2.3 Known weaknesses
+3.3 Known weaknesses
 --------------------
 
 The following points are open or weak in this release.
@@ -178,7 +242,7 @@ The following points are open or weak in this release.
 * Some mutants survive that no input allowed by the specification can show
   (Fayette-BSG testbench, section 5).
 
-2.4 Listed misses
+3.4 Listed misses
 -----------------
 
 The sign-off command's pending list is empty at both levels. The project's

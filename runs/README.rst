@@ -58,4 +58,8 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
 018   both          release 1.1,     +0.705,    0           +0.061 -          0     254,613,     018_release_1_1_clean.rst
                     clean checkout,  +1.628                 +0.068                  520,380
                     SIGNOFF PASS
+019   both          release 1.2      +0.704,    0           +0.053 0 -> 1,    0     258,031,     019_release_1_2_eco.rst
+                    logic ECO,       +1.626                 +0.068 32 -> 25         527,390
+                    SIGNOFF PASS,
+                    recorded
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

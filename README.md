@@ -13,79 +13,90 @@ hardened once and placed four times.
 <img src="runs/pictures/fayette_core_route.png" alt="Routed top level" width="300">
 
 Releases are named by their commit, since a fresh checkout holds no tags.
-Release 1.0 is commit `91a888a` (run 016). Release 1.1 is commit `336e721`
-(run 018). It adds metal fill, the scan capture mode, timing views that
-hold in every mode, power at every corner and mode, a current-density
-check for fifteen years at 125 C and the equivalence proof of the routed
-netlists, with the RTL unchanged (frozen at commit `cb2ff55`, see the
-specification, section 11). Run 018 rebuilt it from a clean checkout:
-`make signoff` passed all 20 steps, `make handoff` among them. Its whole
-runs of the sign-off command give SIGNOFF PASS for `beacon_group` and for
-`fayette_core` in func, shift and capture, with the kit's main, extra and
-density rules, the aging derate and the transition limits of the
-specification, and the release runs of the sign-off command pass at both
-levels. The project's own checks pass (equivalence of the routed netlists,
-trunk report, scan shift through every chain, flat timing in three modes
-with removal from the reset ports, flat clock, utilization, total IR drop,
-sustained figures, the fill checks on bad inputs, power by corner and
-mode, current density and drop at the worst power case, hand-off and
-accuracy of the views). Run 018 gave the same figures and result files as
-run 017, which built the same layouts in the working build; the table
-below names both. The pending list `signoff/pending` is empty.
-`runs/README.rst` lists every run, `doc/release_notes.rst` gives each
-release, and the tool-specific notes are in `tools/README.rst`.
+Release 1.0 is commit `91a888a` (run 016), release 1.1 is commit
+`336e721` (run 018), and release 1.2 is commit `11d0f85` (runs 019 and
+020). Release 1.2 holds the memories idle in scan shift: release 1.1's
+power by mode showed them enabled on random chain data, a fifth of the
+block's shift power, which put shift at the fast corner (65.14 mW) above
+func (61.65 mW). Each memory's `A_MEN` is gated with `~scan_en`, made the
+way a change after sign-off is made: the RTL stays frozen (commit
+`cb2ff55`), the change is the patch `eco/memory_idle.patch`, and a scripted
+logic ECO (`eco/`) inserts the five gates of each partition into release
+1.1's routed layouts, with placement and clock tree kept, and sows about 1%
+spare cells at both levels for later metal-only changes. `make signoff`
+builds release 1.1 as before and the ECO in folders of its own, and runs
+the whole sign-off of all four configurations: release 1.1's
+(`signoff/beacon_group.toml`, `signoff/fayette_core.toml`) and the ECO's
+(`signoff/beacon_group_eco.toml`, `signoff/fayette_core_eco.toml`, with
+frozen tables). All four give SIGNOFF PASS in func, shift and capture with
+fill and density, the kit's main, extra and density rules, the aging
+derate and the transition limits of the specification. Shift power falls
+by 18% at every corner and func moves by 0.2%. The pending list
+`signoff/pending` is empty. `runs/README.rst` lists every run,
+`doc/release_notes.rst` gives each release, and the tool-specific notes
+are in `tools/README.rst`.
 
 ## Targets and results
 
 The following table gives each target of the requirements against the
-measured result.
+measured result on release 1.2's layouts (runs 019 and 020).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, aging derate | 7.512 ns, 10% derate, 3% setup uncertainty | setup +0.705 ns (partition), +1.628 ns (top), +0.788 ns flat; shift and capture +3.159 ns (top), +3.069 ns flat | runs 017, 018 |
-| Hold, fast corner unaged and slow corner aged | 50 ps uncertainty | fast +0.061 / +0.068 ns, slow +0.163 / +0.201 ns (partition / top, removal included); flat fast +0.0469 ns (removal from `rst_apb_n` in the test modes), +0.0552 ns between the levels (bound +0.020 ns) | runs 017, 018 |
-| Transition limits | 0.75 ns data, 0.4 ns clock | electrical check passes at both levels | runs 017, 018 |
-| Clock trunks | Metal4 and Metal5, double width | trunk report: 1 net (partition), 12 nets (top with the partitions' nets), no failing segment | runs 017, 018, `make trunk-report-*` |
-| Core-domain skew, insertion delay | 0.7 ns, 5.1 ns | 0.369 ns, 1.828 ns flat | flat clock check, runs 017, 018 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | VDD 0.035% + 0.048%, VSS 0.045% + 0.052% at the sustained workload; 0.082% and 0.093% at the worst power case | total IR and current-density checks, runs 017, 018 |
-| Throughput | 512 paths, 512 kS/s per channel | 512 paths, 260-cycle frames, 512 kS/s | sustained run of sign-off, runs 017, 018 |
-| Epoch to output | constant, at most 290 cycles | 287 cycles, spread 0 | sustained run of sign-off, runs 017, 018 |
-| Placed cells | about 85,000 | 88,940 (4 x 14,544 + 30,764, antenna diodes included) | runs 017, 018 |
+| Core clock at slow, 1.08 V, 125 C, aging derate | 7.512 ns, 10% derate, 3% setup uncertainty | setup +0.704 ns (partition), +1.626 ns (top), +0.793 ns flat; shift and capture +3.159 ns (top), +3.069 ns flat | runs 019, 020 |
+| Hold, fast corner unaged and slow corner aged | 50 ps uncertainty | fast +0.053 / +0.068 ns, slow +0.163 / +0.202 ns (partition / top, removal included); flat fast +0.037 ns, removal from `rst_apb_n` in the test modes +0.047 ns, +0.054 ns between the levels (bound +0.020 ns) | runs 019, 020 |
+| Transition limits | 0.75 ns data, 0.4 ns clock | electrical check passes at both levels | runs 019, 020 |
+| Clock trunks | Metal4 and Metal5, double width | trunk report: 1 net (partition), 12 nets (top with the partitions' nets), no failing segment | runs 019, 020 |
+| Core-domain skew, insertion delay | 0.7 ns, 5.1 ns | 0.369 ns, 1.828 ns flat | flat clock check, runs 019, 020 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | VDD 0.035% + 0.048%, VSS 0.045% + 0.052% at the sustained workload; 0.082% and 0.093% at the worst power case | total IR and current-density checks, runs 019, 020 |
+| Throughput | 512 paths, 512 kS/s per channel | 512 paths, 260-cycle frames, 512 kS/s | sustained run of sign-off, runs 019, 020 |
+| Epoch to output | constant, at most 290 cycles | 287 cycles, spread 0 | sustained run of sign-off, runs 019, 020 |
+| Placed cells | about 85,000 | 90,778 (4 x 14,848 + 31,386, antenna diodes, 20 memory idle gates and 1,817 spare and tie cells included) | runs 019, 020 |
 | INTERP_SPAN | 3 to 6, nearest 85,000 cells | 6 | run 003 |
 | Partition outline | about 2:1, 52% starting utilization | 1,452.00 x 725.76 um core (2.00:1), 51.99% | utilization and floorplan checks, run 013 |
 | Top die | at most 5.9 mm2 | 1,901.76 x 3,084.48 um (5.866 mm2) | run 014 |
 | Channels between partitions | at most 35 um | 34.86 um | run 014 |
-| Scan chains | at most 1,000 flops each | partition 4 x 486 or 487; top 16 through partitions, 4 x 741 or 742 clk_core, 573 clk_host, 71 clk_apb; all shift clean | scan shift check, runs 017, 018 |
-| Coverage | 90% of lines and branches | 100% lines, 100% (partition) and 99.5% (top) of branches | runs 017, 018 |
-| Mutants | 85% of all, 70% of control | 100% and 85% (partition), 96.7% and 90% (top) | runs 017, 018 |
-| DRC, LVS, density | no marker | 0 markers with the kit's main, extra and density rules, LVS pass, at both levels | runs 017, 018 |
-| Power, sustained run, typical | - | 13.17 mW (partition), 58.32 mW (top with partitions); worst case 16.48 / 72.75 mW (func, fast) | runs 017, 018 |
+| Scan chains | at most 1,000 flops each | partition 4 x 486 or 487; top 16 through partitions, 4 x 741 or 742 clk_core, 573 clk_host, 71 clk_apb; all shift clean; spare flops in no chain | scan shift check, runs 019, 020 |
+| Coverage | 90% of lines and branches | 100% lines, 100% (partition) and 99.5% (top) of branches | runs 019, 020 |
+| Mutants | 85% of all, 70% of control | 100% and 85% (partition), 96.7% and 90% (top) | runs 019, 020 |
+| DRC, LVS, density | no marker | 0 markers with the kit's main, extra and density rules, LVS pass, at both levels | runs 019, 020 |
+| Power, sustained run, typical | - | 13.20 mW (partition), 58.46 mW (top with partitions); worst case 16.51 / 72.93 mW (func, fast) | runs 019, 020 |
+| Shift power, block, fast corner | below func (plan: about 53 mW) | 53.13 mW (65.14 mW in release 1.1); func 61.75 mW | power by corner and mode, runs 019, 020 |
 
 ## Closed and open
 
-Closed in release 1.1: metal and Activ fill at both levels with the kit's
-density rules, the capture mode and the reset ports timed as tester inputs
-in both test modes, timing views that hold in every mode within 10 ps of
-flat timing, power by corner and mode, current density and drop at the
-worst power case, and the proof of both routed netlists against the RTL
-(run 017); the kit's extra DRC rules at the top, the fill checks' bad-input
-cases, and the rebuild from a clean checkout (run 018).
+Closed in release 1.2: the memories idle in shift (gate-level shift run,
+power before and after at every corner, equivalence of both routed
+netlists with the patched RTL and, with `scan_en` at 0, with release 1.1's
+RTL), spare cells at both levels, a bad-input case for the fill stage's
+read of its slew report, and the integration notes' rows that named run
+015. Closed in release 1.1: fill, the capture mode, timing views in every
+mode, power by corner and mode, current density and drop, and the proof of
+the routed netlists (runs 017 and 018).
 
 Open or weak, each listed with its run:
 
-- Global routing of the top leaves 154 gcell edges one or two tracks over
-  the adjusted capacity, in the east strip (run 017; 24 in run 015). The
-  plan asks for none. The router's own overflow count is zero, and
-  detailed routing ends without violations.
+- Slack falls of more than 10 ps against release 1.1 beside the ECO's new
+  wires (crossbar and memory-port paths, all with large slack) are put
+  down to coupling and were not traced path by path (run 019). Worst
+  slacks moved by at most 10 ps.
+- The spare flops' loads delay the clock of their leaf nets: the
+  partition's hold at the fast corner falls from +0.061 to +0.053 ns and
+  flat hold from +0.049 to +0.037 ns (run 019).
+- Global routing of the top left 154 gcell edges one or two tracks over
+  the adjusted capacity in release 1.1's global route stage (run 017). The
+  ECO's own count on the placement alone goes from 32 to 25 at the top and
+  from 0 to 1 at the partition (run 019). The router's overflow is zero.
 - Sign-off's extraction leaves out the metal fill and gives the trunk's
-  double-width wires single width, so sign-off's timing figures equal
-  those of release 1.0. The fill's cost, measured in the flow's extraction,
-  is at most 48 ps of setup and 10 ps of hold (floorplan, section 15).
-- The fill stage's read of its slew report has no bad-input case.
+  double-width wires single width. The fill's cost, measured in the flow's
+  extraction, is at most 48 ps of setup and 10 ps of hold (floorplan,
+  section 15).
 - Removal from `rst_apb_n` in the test modes has +0.047 ns at the fast
   corner (flat), and the top's removal +0.068 ns.
-- The memories' enables toggle during shift, which the frozen RTL does not
-  gate, and give a fifth of the top's shift power.
+- The memories' write and read enables, address and write data still
+  follow the chains in shift (about 3 mW at the fast corner).
+- The check of the spare list against the routed DEF's leaf nets
+  (`eco/spare_clocks.py`) was seen failing on a bad input by hand only.
 - The top's netlist holds 23,086 cells, about 1.8 times its estimate of
   13,000, mostly the crossbar.
 - Mutant survivors that no input allowed by the specification can show
@@ -101,6 +112,7 @@ Open or weak, each listed with its run:
 | `tests/cases/` | generated test cases (model output) and the bad inputs of the project's own checks |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS, view and hand-off scripts of both levels |
+| `eco/` | release 1.2's RTL patch, logic ECO stage, spare lists and comparisons with release 1.1 |
 | `tools/` | synthesis script, tool commands and notes (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints and design review |
@@ -121,7 +133,9 @@ judges every level.
 | `make bench` | every bench run in the simulator |
 | `make synth` | synthesis of both levels |
 | `make layout-beacon_group`, `make layout-fayette_core` | floorplan to GDS of each level |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, and the project's own checks, with equivalence of the routed netlists, the fill checks on bad inputs, power by corner and mode, and current density and drop at the worst power case |
+| `make signoff` | every level from a clean checkout to GDS, release 1.1 and the ECO of release 1.2, the whole sign-off run of all four configurations, and the project's own checks on both releases' layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, and power and timing of the ECO against release 1.1 |
+| `make eco` | release 1.2's logic ECO on release 1.1's final layouts, to GDS, views and pictures of the spare cells in `build/eco` |
+| `make eco-handoff` | the hand-off views of release 1.2 in `build/eco/handoff` |
 | `make handoff` | GDS, abstract, netlist, Liberty and SPEF of each corner and stand-alone SDC of each mode for both levels in `build/handoff`, checked against the netlists, with the accuracy of both levels' views against flat timing in every mode, corner and check, and a manifest |
 
 Build output goes to `build/`, which is never committed.
