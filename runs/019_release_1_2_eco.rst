@@ -189,6 +189,15 @@ Current density at the worst power case       tightest top M1 pin stub 40.7%, pa
 Views against flat timing                     worst optimism +0.007 / +0.008 ns
 ============================================= ===========================================
 
+The spare cells stay in the netlists that the equivalence checker reads.
+Their outputs drive nothing and the spare flops hold tied data, so they
+reach no compare point: every point of the RTL is matched and proved, and
+the checker leaves no point of the netlist open or undecided (11,203 and
+18,873 collected, 0 open). The slowest clock pin slew at the slow corner
+is now a spare flop's on each level, 0.174 ns in the partition and 0.188
+ns at the top (0.153 and 0.169 ns in release 1.1, limit 0.4 ns), and the
+flat skew stays 0.369 ns.
+
 The flat hold at the fast corner falls from +0.049 to +0.037 ns, on a scan
 path into ``u_group0/u_chip_generator.u_fetch.q[37]``, whose leaf clock
 net took a spare flop.
