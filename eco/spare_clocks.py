@@ -14,6 +14,11 @@ parser.add_argument("--level", action="append", required=True, nargs=3, metavar=
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
+def fail(message):
+    print(f"SPARE CLOCKS FAIL {message}")
+    sys.exit(1)
+
+
 NET_START = re.compile(r"^\s*-\s+(\S+)", re.M)
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -23,13 +28,13 @@ for level, def_path, spares_path in arguments.level:
         lines = [line for line in stream if not line.startswith("#")]
     leaf_nets = {row["clock_net"] for row in csv.DictReader(lines) if row["clock_net"]}
     if not leaf_nets:
-        sys.exit(f"{spares_path} names no leaf clock net")
+        fail(f"{spares_path} names no leaf clock net")
 
     text = open(def_path).read()
     start = text.find("\nNETS ")
     end = text.find("\nEND NETS", start)
     if start < 0 or end < 0:
-        sys.exit(f"{def_path} has no NETS section")
+        fail(f"{def_path} has no NETS section")
     found = set()
     for block in text[start:end].split(";"):
         name = NET_START.search(block)
@@ -42,7 +47,7 @@ for level, def_path, spares_path in arguments.level:
                 rows.append(f"{level} {inst}")
     missing = leaf_nets - found
     if missing:
-        sys.exit(f"{def_path} lacks the leaf nets {', '.join(sorted(missing))}")
+        fail(f"{def_path} lacks the leaf nets {', '.join(sorted(missing))}")
 
 with open(arguments.output, "w") as stream:
     stream.write("# flops on a leaf clock net that took a spare flop\n")

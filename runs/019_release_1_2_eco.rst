@@ -207,7 +207,9 @@ net took a spare flop.
 
 * The check of the spare list against the DEF's leaf nets
   (``eco/spare_clocks.py``) was seen failing on a list that names a
-  missing net, by hand; it has no case in a self-test.
+  missing net by hand in this run. Its self-test cases (a good list, a
+  list with a missing leaf net, and a hold fall named by a listed flop)
+  were added to ``make eco-compare-selftest`` after the release commit.
 * Falls put down to coupling were not traced path by path.
 * The memory idle check holds ``scan_en`` at 1 through the run, so it does
   not see the first shift edge after ``scan_en`` rises; that edge is left

@@ -22,6 +22,9 @@ POWER_TABLE = os.path.join(args.build, "power", "power.txt")
 PARTITION = os.path.join(args.build, "signoff", "beacon_group")
 TOP = os.path.join(args.build, "signoff", "fayette_core")
 SLOW_FUNC = os.path.join("timing", "func", "slow_1p08V_125C", "sta.tsv")
+SPARE_CLOCKS = ["eco/spare_clocks.py", "--level", "beacon_group",
+                os.path.join(args.build, "beacon_group", "final", "14_final.def")]
+SPARE_LIST = "eco/spares/beacon_group.csv"
 WORST_SETUP = "u_chip_generator.u_low.q[41]$_DFF_PN0_/D"
 
 if os.path.isdir(args.scratch):
@@ -244,6 +247,19 @@ cases = [
     ("timing, the ECO run of another level",
      TIMING + ["--before", PARTITION, "--after", TOP, "--causes", NO_CAUSES], 1,
      [r"^ECO TIMING FAIL .*fayette_core is fayette_core, .*beacon_group is beacon_group"], 1),
+    ("spare clocks, the routed partition and its spare list",
+     SPARE_CLOCKS + [SPARE_LIST, "--output", scratch("spare_clocks.txt")], 0,
+     [r"^spare clocks: \d+ flops$"], 0),
+    ("spare clocks, a spare list that names a missing leaf net",
+     SPARE_CLOCKS + [write(scratch("bad_spares.csv"), open(SPARE_LIST).read().replace(
+         next(row.split(",")[5] for row in open(SPARE_LIST) if row.count(",") == 5 and row.split(",")[5].strip()
+              and not row.startswith("name")).strip(), "clknet_missing")), "--output", scratch("bad_clocks.txt")], 1,
+     [r"^SPARE CLOCKS FAIL .* lacks the leaf nets clknet_missing"], 1),
+    ("timing, a hold fall at a flop listed beside a spare flop",
+     TIMING + ["--before", PARTITION, "--after", signoff_copy("spare_hold", PARTITION, None,
+         {SLOW_FUNC: lower_endpoint("hold", first_endpoint("hold", 5), 0.020)}), "--causes", NO_CAUSES,
+         "--spare-clocks", write(scratch("spare_listed.txt"), "beacon_group " + first_endpoint("hold", 5).rsplit("/", 1)[0] + "\n")], 0,
+     [r"^falls beacon_group: 1 of more than 10 ps where the launching flop"], 0),
     ("timing, a causes row without its cause",
      TIMING + ["--before", PARTITION, "--after", PARTITION, "--causes", write(scratch("short_causes.txt"),
          "beacon_group func slow_1p08V_125C setup\n")], 1,

@@ -95,8 +95,6 @@ Open or weak, each listed with its run:
   corner (flat), and the top's removal +0.068 ns.
 - The memories' write and read enables, address and write data still
   follow the chains in shift (about 3 mW at the fast corner).
-- The check of the spare list against the routed DEF's leaf nets
-  (`eco/spare_clocks.py`) was seen failing on a bad input by hand only.
 - The top's netlist holds 23,086 cells, about 1.8 times its estimate of
   13,000, mostly the crossbar.
 - Mutant survivors that no input allowed by the specification can show
