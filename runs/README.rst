@@ -62,4 +62,7 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     logic ECO,       +1.626                 +0.068 32 -> 25         527,390
                     SIGNOFF PASS,
                     recorded
+020   both          release 1.2,     +0.704,    0           +0.053 -          0     258,031,     020_release_1_2_clean.rst
+                    clean checkout,  +1.626                 +0.068                  527,390
+                    SIGNOFF PASS
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================
