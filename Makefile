@@ -40,6 +40,9 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include flow/fill_selftest.mk
 -include eco/eco.mk
 -include eco/memory_idle.mk
+-include eco/metal.mk
+-include eco/metal_bench.mk
+-include eco/metal_eq.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 
