@@ -43,6 +43,8 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include eco/metal.mk
 -include eco/metal_bench.mk
 -include eco/metal_eq.mk
+-include eco/metal_checks.mk
+-include eco/metal_timing.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 

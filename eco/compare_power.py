@@ -60,6 +60,8 @@ def main():
                     f"{FUNC_LIMIT_PCT:g} % either way. Capture is only reported.")
     parser.add_argument("--before", required=True, metavar="FILE", help="power table of the release")
     parser.add_argument("--after", required=True, metavar="FILE", help="power table of the ECO")
+    parser.add_argument("--shift", choices=("fall", "any"), default="fall",
+                        help="fall: shift power must fall (release 1.2); any: shift is only reported")
     args = parser.parse_args()
 
     failures = []
@@ -87,7 +89,7 @@ def main():
             continue
         change = 100.0 * (after[key] - before[key]) / before[key]
         print(f"{key[0]:14s} {key[1]:8s} {key[2]:7s} {before[key]:10.3f} {after[key]:10.3f} {change:+9.2f}")
-        if key[1] == "shift" and after[key] >= before[key]:
+        if args.shift == "fall" and key[1] == "shift" and after[key] >= before[key]:
             failures.append(f"{name}: shift power did not fall ({before[key]:.3f} to {after[key]:.3f} mW)")
         if key[1] == "func" and abs(change) > FUNC_LIMIT_PCT:
             failures.append(f"{name}: func power moved {change:+.2f} % (at most {FUNC_LIMIT_PCT:g} % either way)")
@@ -97,8 +99,8 @@ def main():
         print(f"ECO POWER FAIL {failure}")
     if failures:
         return 1
-    print(f"ECO POWER PASS: shift falls and func stays within {FUNC_LIMIT_PCT:g} % "
-          f"at {len(CORNERS)} corners of {len(LEVELS)} levels")
+    print(f"ECO POWER PASS: {'shift falls and ' if args.shift == 'fall' else ''}func stays within "
+          f"{FUNC_LIMIT_PCT:g} % at {len(CORNERS)} corners of {len(LEVELS)} levels")
     return 0
 
 
