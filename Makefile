@@ -116,33 +116,53 @@ tables-check:
 # ============================================================================
 # Sign-off of every level from a clean checkout
 # ============================================================================
-# The partition is signed off before the top, whose levels check reads the
-# partition's report under build/signoff. The project's own checks follow:
-# equivalence of the routed netlists with the RTL, trunk reports, scan
-# shift through the routed netlists, flat timing and clock, utilization,
-# total IR drop, the sustained figures, the fill stage's and the streamers'
-# checks on bad inputs, power by corner and mode, and the
-# current density and drop of the supply grids and clock nets at the worst
-# power case. Release 1.2's logic ECO follows on release 1.1's final
-# layouts (eco/eco.mk): its layouts, both of its sign-off runs, equivalence
-# with the patched and with release 1.1's RTL, the memory enables in a
-# gate-level shift run, the same project checks on its layouts, and its power
-# and timing against release 1.1. Every step runs, and the count of failed
-# steps ends the run.
+# The sign-off runs go side by side, each with its own folder: first the
+# partitions of releases 1.1 and 1.2, then the tops of releases 1.1, 1.2 and
+# 1.3, whose levels check reads the partitions' runs. The project's own
+# checks follow: equivalence of the routed netlists with the RTL, trunk
+# reports, scan shift through the routed netlists, flat timing and clock,
+# utilization, total IR drop, the sustained figures, the fill stage's and the
+# streamers' checks on bad inputs, power by corner and mode, and the current
+# density and drop of the supply grids and clock nets at the worst power
+# case. Release 1.2's logic ECO (eco/eco.mk) and release 1.3's metal-only
+# change (eco/metal*.mk) follow with the same checks on their layouts:
+# equivalence with their RTL and with the release before, the memory enables
+# in a gate-level shift run, the bench of release 1.3 on RTL and routed
+# netlists, the held layers and the GDS against release 1.2, and power and
+# timing against the release before. Every step runs, and the count of
+# failed steps ends the run.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-beacon_group signoff-fayette_core \
+SIGNOFF_PARTITIONS := signoff-beacon_group signoff-eco-beacon_group
+SIGNOFF_TOPS       := signoff-fayette_core signoff-eco-fayette_core signoff-metal-fayette_core
+SIGNOFF_POWER      := power-corners power-worst eco-power metal-power
+SIGNOFF_STEPS := signoff-partitions signoff-tops \
                  eq-final-beacon_group eq-final-fayette_core eq-final-selftest \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
                  scan-shift-final scan-shift-selftest checks checks-selftest fill-selftest \
-                 power-corners power-worst power-selftest current-density current-density-selftest \
+                 signoff-power power-selftest current-density current-density-selftest \
                  check-handoff-selftest handoff \
-                 eco-layout signoff-eco-beacon_group signoff-eco-fayette_core eco-eq \
-                 memory-idle-eco memory-idle-selftest eco-scan-shift eco-checks \
-                 eco-power eco-power-compare eco-current-density eco-timing-compare eco-compare-selftest \
-                 eco-handoff
+                 eco-eq memory-idle-eco memory-idle-selftest eco-scan-shift eco-checks \
+                 eco-power-compare eco-current-density eco-timing-compare eco-compare-selftest \
+                 eco-handoff \
+                 metal-layers metal-layers-selftest metal-gds-compare metal-gds-selftest \
+                 metal-eq metal-eq-release metal-eq-selftest \
+                 metal-bench-rtl metal-bench-selftest metal-bench-release12 metal-bench-netlist \
+                 metal-memory-idle metal-scan-shift metal-checks metal-power-compare metal-current-density \
+                 metal-timing-compare metal-timing-selftest metal-handoff
 
 signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+# Side by side, each run's output kept together
+.PHONY: signoff-partitions signoff-tops signoff-power
+signoff-partitions:
+	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_PARTITIONS)) --output-sync=target $(SIGNOFF_PARTITIONS)
+
+signoff-tops:
+	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_TOPS)) --output-sync=target $(SIGNOFF_TOPS)
+
+signoff-power:
+	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_POWER)) --output-sync=target $(SIGNOFF_POWER)
 
 .PHONY: $(addprefix signoff-,$(LEVELS)) scan-shift-final handoff
 signoff-beacon_group: gds-beacon_group views-beacon_group

@@ -15,15 +15,24 @@ import sys
 import klayout.db as db
 
 
+PURPOSES = {0: "drawing", 2: "pin", 4: "blockage", 22: "fill", 25: "text"}
+
+
 def layer_names(path):
-    names = {}
+    """Name of each GDS layer number in the kit's map, and so of each layer
+    and datatype as NAME/PURPOSE."""
+    numbers = {}
     with open(path) as stream:
         for line in stream:
             words = line.split()
             if len(words) >= 4 and not line.startswith("#") and words[-1].isdigit() and words[-2].isdigit():
-                key = (int(words[-2]), int(words[-1]))
-                names.setdefault(key, f"{words[0]}/{words[1]}")
-    return names
+                if words[0] != "NAME":
+                    numbers.setdefault(int(words[-2]), words[0])
+    return numbers
+
+
+def layer_name(numbers, key):
+    return f"{numbers.get(key[0], '?')}/{PURPOSES.get(key[1], key[1])}"
 
 
 def main():
@@ -96,7 +105,7 @@ def main():
             labels.append(texts)
         xor = (regions[0] ^ regions[1]).hier_count()
         label_changes = len(labels[0] ^ labels[1])
-        name = names.get(key, "?")
+        name = layer_name(names, key)
         lines.append(f"{key[0]:>5}/{key[1]:<2} {name:<28} {counts[0]:>10} {counts[1]:>10} {xor:>10} {label_changes:>7}")
         if xor or label_changes:
             differ.append((key, name))

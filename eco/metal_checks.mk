@@ -5,12 +5,23 @@
 # build folder, whose partition is release 1.2's. Floorplan and scan chains
 # are release 1.1's, since neither release changes them.
 
+METAL_COMPARE := $(METAL_DIR)/compare
+
 .PHONY: signoff-metal-fayette_core metal-checks metal-scan-shift metal-memory-idle metal-power \
         metal-power-compare metal-current-density metal-handoff metal-layers metal-layers-selftest \
         metal-gds-compare metal-gds-selftest
 
-signoff-metal-fayette_core: metal-layout metal-bench-files
+signoff-metal-fayette_core: metal-layout metal-bench-files $(METAL_COMPARE)/spare_flop_clocks.csv
 	signoff run signoff/fayette_core_metal.toml --out $(SIGNOFF_OUT)/fayette_core_metal
+
+# Whether each spare flop's leaf clock is gated, and by which enable, for the
+# integration notes; the committed copy is checked by the sign-off run
+$(METAL_COMPARE)/spare_flop_clocks.csv: $(ECO_DIR)/beacon_group/final/14_final.v $(METAL_TOP)/final/13_final.v \
+        eco/spares/beacon_group.csv eco/spares/fayette_core.csv eco/spare_flop_clocks.py
+	@mkdir -p $(@D)
+	@$(PYTHON) eco/spare_flop_clocks.py --output $@ \
+	    --level beacon_group $(ECO_DIR)/beacon_group/final/14_final.v eco/spares/beacon_group.csv \
+	    --level fayette_core $(METAL_TOP)/final/13_final.v eco/spares/fayette_core.csv
 
 METAL_INPUTS = PARTITION_SIGNOFF=$(SIGNOFF_OUT)/beacon_group_eco TOP_SIGNOFF=$(SIGNOFF_OUT)/fayette_core_metal \
                EM_SIGNOFF_beacon_group=$(SIGNOFF_OUT)/beacon_group_eco \
@@ -47,7 +58,6 @@ metal-handoff: | $(METAL_PARTITION)
 # ----------------------------------------------------------------------------
 # Against release 1.2
 # ----------------------------------------------------------------------------
-METAL_COMPARE := $(METAL_DIR)/compare
 
 # Power at every mode and corner; func within 1%
 metal-power-compare:
@@ -59,6 +69,7 @@ metal-power-compare:
 # Held layers of the final DEF, and their check on release 1.1 against 1.2,
 # whose ECO moved Metal4 and Metal5 wires, which must fail
 metal-layers:
+	@mkdir -p $(METAL_COMPARE)
 	@$(PYTHON) eco/compare_layers.py --lef $(METAL_TECH_LEF) --before $(METAL_START).def \
 	    --after $(METAL_TOP)/final/13_final.def --layers $(METAL_HELD) --report $(METAL_COMPARE)/layers.txt
 
@@ -87,6 +98,6 @@ metal-gds-selftest:
 	    --after $(ECO_DIR)/fayette_core/final/fayette_core.gds --map $(LAYER_MAP) \
 	    --allow Metal1 Metal2 Metal3 Via1 Via2 --plant 50/0 --report $(METAL_COMPARE)/gds_selftest.txt \
 	    > /dev/null; status=$$?; tail -n 1 $(METAL_COMPARE)/gds_selftest.txt; \
-	    [ $$status -eq 1 ] && grep -qx 'layers that differ: Metal4/[^,]* (50/0)' $(METAL_COMPARE)/gds_selftest.txt \
+	    [ $$status -eq 1 ] && grep -qx 'layers that differ: Metal4/drawing (50/0)' $(METAL_COMPARE)/gds_selftest.txt \
 	    || { echo "$@: FAIL, a box planted on Metal4 was not found there alone"; exit 1; }
 	@echo "$@: PASS, a box planted on Metal4 fails the comparison there alone"

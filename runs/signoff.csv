@@ -67,3 +67,20 @@ fayette_core_eco,setup_slack_ns,1.62634
 fayette_core_eco,synth_cells,23086
 fayette_core_eco,timed_endpoints,25489
 fayette_core_eco,wire_length_um,2.25072e+06
+fayette_core_metal,bench_active_paths,512
+fayette_core_metal,bench_epoch_latency_cycles,287
+fayette_core_metal,bench_epoch_latency_spread_cycles,0
+fayette_core_metal,bench_frame_cycles,260
+fayette_core_metal,cell_area_um2,527390
+fayette_core_metal,core_area_um2,5.65714e+06
+fayette_core_metal,die_area_um2,5.86594e+06
+fayette_core_metal,excepted_endpoints,1118
+fayette_core_metal,exceptions,14
+fayette_core_metal,hold_slack_ns,0.067889
+fayette_core_metal,max_delays_ns,7.512
+fayette_core_metal,period_ns,7.512
+fayette_core_metal,power_mw,58.4617
+fayette_core_metal,setup_slack_ns,1.62634
+fayette_core_metal,synth_cells,23142
+fayette_core_metal,timed_endpoints,25489
+fayette_core_metal,wire_length_um,2.25218e+06

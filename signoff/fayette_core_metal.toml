@@ -70,3 +70,8 @@ max = 59.047
 [[rebuilt]]
 committed = "eco/spares/fayette_core_metal_left.csv"
 built = "build/metal/fayette_core/route/12_1_metal.spares_left.csv"
+
+# Whether each spare flop's leaf clock is gated, as the integration notes give it
+[[rebuilt]]
+committed = "eco/spares/spare_flop_clocks.csv"
+built = "build/metal/compare/spare_flop_clocks.csv"
