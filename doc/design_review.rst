@@ -419,7 +419,90 @@ proved); and the top's spares go into strips whose global route is the
 most crowded (the count of gcell edges over the adjusted capacity went
 from 32 to 25 in the ECO's own count).
 
-6 Points the reviews could not show
+6 Review of the metal-only change of release 1.3
+=================================================
+
+The plan of release 1.3 (plan, section 12) adds STATUS.REVISION as a
+metal-only change with release 1.2's spares at the top. It was worked
+through against the requirements, the sign-off command's documented
+behaviour, the kit's layer list and the flow as landed. The following
+table keeps each fault that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 22 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R24
+     - A decode of address 1 ORed into the three flops does not equal the
+       patched RTL. A STATUS write takes with ``error`` set and loads 0,
+       but a bare decode loads the field, so the write returns
+       0x00001300 with ``apb_pslverr``, which the locked bench never
+       looks at; a decode without ``take`` adds the bits in the
+       crosspoint cycle, which the register-by-register proof fails at all
+       three bits.
+     - serious
+     - The term is ``take & ~access_write & (access_address == 1)``, made
+       once and ORed into each bit's old data net; the bench patch checks
+       ``apb_prdata`` 0 with ``apb_pslverr`` on a STATUS write.
+     - The top's equivalence with the patched RTL and the sweep against
+       release 1.2's RTL; the patched bench on RTL and routed netlist
+     - Run 021: proof passes; the only unequal points against release
+       1.2's RTL are ``response_data`` bits 8, 9 and 12; the patched bench
+       passes on both, fails on release 1.2 at the first STATUS read.
+   * - R25
+     - Release 1.2's ECO pattern changes the layers that a metal-only
+       change must keep: it destroyed the whole wire of each touched net
+       and let the router move neighbours, so Metal4 and Metal5 changed
+       and a trunk taper needed widening (run 019). The three data nets
+       and the decode nets cannot be put back on Metal4 by a route held to
+       Metal3.
+     - serious
+     - Every existing wire stays. Only the branch to each lost pin is cut
+       below Metal4, the router routes only the new connections with every
+       other net held, and the stage fails on any shape that differs from
+       Via3 up.
+     - ``[frozen]`` with base layers and the layers list; the held-layer
+       comparison of the DEFs; the layer-by-layer GDS comparison
+     - Run 021: frozen passes on every layer; the three data nets had no
+       Metal4 wire and lost only their Metal1 to Metal3 branches.
+   * - R26
+     - Release 1.1's fill stage fills all seven layers in one pass, with
+       keep-outs round trunks and slow nets that reach the layers above
+       and below, so running it after the change would rewrite the fill of
+       Metal4 to TopMetal2.
+     - moderate
+     - The change's fill step runs the fill stage with only Metal1 to
+       Metal3 filled again, keeps the fill from Metal4 up and fails on a
+       changed net over the fill stage's 0.6 ns bound.
+     - The layers list of ``[frozen]``, which includes fill, and density
+       in the top's sign-off run
+     - Run 021: fill from Metal4 up unchanged; slowest changed net 0.46
+       ns; drc with density passes.
+   * - R27
+     - Via3 was left out of the frozen layers: the plan said every layer
+       from Via3 up, but its list began at Metal4, so a Via3 removed with a
+       cut branch would go unchecked while the plan claims no Via3 mask.
+     - moderate
+     - Via3 is in the list, and the cut stops below it.
+     - ``[frozen]`` layer Via3; the held-layer comparison
+     - Run 021: Via3 unchanged (30,504 vias).
+
+Also noted and not shown as faults: the term needs a net that complements
+part of ``take``, which the routed netlist has, so one spare makes it;
+the tie wire of a spare runs over the input pins that leave it, so the
+stage cuts a used spare's tie wire whole and routes the pins that stay
+tied anew (one 3.7 um connection, on ``spare_mux2_1_20``'s ``A1``); and the
+top's spare column next to the register bank holds only inverters and
+buffers within 100 um, so the new wires are 1.49 mm in all, with the
+slowest changed net at 0.46 ns at the slow corner, under the 0.75 ns limit.
+
+7 Points the reviews could not show
 ===================================
 
 The following table settles the points that the review suspected but
@@ -459,7 +542,7 @@ could not show.
      - They get one: biphase-L bursts are a phase modulation of
        +/- 1.107 rad with a residual carrier (section 7.2).
 
-7 Proposals not taken
+8 Proposals not taken
 =====================
 
 A derate of 10% at the slow corner only and 5% elsewhere was proposed.

@@ -873,7 +873,155 @@ pin order and outline, and at the top the logic too, with the spares as
 the only exception. ``make handoff`` of the ECO's layouts writes its views
 to ``build/eco/handoff``.
 
-11 What was not checked
+11 Release 1.3: STATUS.REVISION by a metal-only change
+=====================================================
+
+11.1 The field
+--------------
+
+From release 1.3, STATUS bits 15:8 give the release as two BCD digits,
+0x13 (Fayette-BSG interface, section 6); releases 1.0 to 1.2 read 0x00
+there. Software tells the releases apart by that field alone: ID and every
+other register and bit are as before. In the logic the field is the term
+``take & ~access_write & (access_address == 1)`` ORed into the old data
+net of each of ``response_data`` bits 8, 9 and 12 of ``register_bank``, so
+a STATUS write, which takes with ``error`` set, still returns 0 with
+``apb_pslverr``. Only the top changed. The partition, its views, GDS and
+sign-off run are release 1.2's.
+
+11.2 Spares used and left
+-------------------------
+
+The change takes four of release 1.2's spares at the top, chosen by the
+stage (``eco/metal_eco.tcl``) by distance from the three flops and the
+address decode. The register bank lies in the top's west strip, where the
+nearest spares that make a two-input function are the 2:1 muxes and XOR
+gates of the strip's spare column. The term is ``a & ~b`` of two nets of
+release 1.2's routed netlist, found by their function
+(``eco/revision_nets.py``): ``a`` is the decode of ``access_address ==
+1``, and ``b`` the NAND of ``take`` with a read decode that holds at
+address 1, so that ``a & ~b`` is the term for every value of the access
+logic's fifteen inputs. Each OR is a mux
+with both its select and its 1-input on the term, or, for bit 8, an XOR,
+which equals the OR there because the old data net is 0 whenever the term
+is 1 (the stage checks it over the access logic's inputs, and the
+equivalence proof covers it).
+
+=================== ============== ==================== ==============================================
+Spare               Kind           Place (um)           Role
+=================== ============== ==================== ==============================================
+``spare_mux2_1_20`` mux2           50.40, 2305.80       term: ``A0`` on ``a``, ``S`` on ``b``, ``A1`` on
+                                                        its tie-low
+``spare_xor2_1_20`` xor2           111.36, 2305.80      ``response_data[8]``: old data net ^ term
+``spare_mux2_1_19`` mux2           50.40, 2245.32       ``response_data[9]``: old data net \| term
+``spare_mux2_1_21`` mux2           111.36, 2426.76      ``response_data[12]``: old data net \| term
+=================== ============== ==================== ==============================================
+
+The spares left are 293 at the top: 27 each of nand2, nor2, and2, or2,
+inv_1, inv_4, buf_1, buf_4 and sdfrbp_1, 24 mux2 and 26 xor2, listed with
+their places in ``eco/spares/fayette_core_metal_left.csv``, which the
+stage writes and sign-off checks against the build. The partition's 143
+spares are all left (``eco/spares/beacon_group.csv``).
+
+11.3 Spare flops and their clocks
+---------------------------------
+
+A spare flop's clock pin sits on a leaf of the clock tree (section 10.2).
+Where that leaf is behind a clock gate, the flop is clocked only while the
+gate is open, so a change that uses it must either want that enable or
+leave the flop's data held while the gate is shut. The following table,
+written by ``eco/spare_flop_clocks.py`` from the routed netlists
+(``eco/spares/spare_flop_clocks.csv``), gives each spare flop's clock
+gate. 34 of the 40 are behind a gate; six hang on ungated leaves of
+``clk_core``.
+
+============== ============= ============================================================== ==================================
+Level          Spare flop    Clock gate of its leaf (RTL instance)                          Gate enable, routed netlist
+============== ============= ============================================================== ==================================
+beacon_group   sdfrbp_1_0    ``u_stepper.u_line.u_gate``                                    ``net4028``
+beacon_group   sdfrbp_1_1    ``u_schedule_port.u_data.u_gate``                              ``net2334``
+beacon_group   sdfrbp_1_2    ``u_schedule_port.u_data.u_gate``                              ``net2334``
+beacon_group   sdfrbp_1_3    none: ``clk_core`` ungated                                     none
+beacon_group   sdfrbp_1_4    none: ``clk_core`` ungated                                     none
+beacon_group   sdfrbp_1_5    ``u_rotator.u_held.u_gate``                                    ``u_sequencer.slot_valid[12]``
+beacon_group   sdfrbp_1_6    ``u_schedule_port.u_data.u_gate``                              ``net2334``
+beacon_group   sdfrbp_1_7    ``u_chip_generator.u_high.u_gate``                             ``net3933``
+beacon_group   sdfrbp_1_8    ``u_chip_generator.u_low.u_gate``                              ``net3932``
+beacon_group   sdfrbp_1_9    none: ``clk_core`` ungated                                     none
+beacon_group   sdfrbp_1_10   ``u_stepper.u_line.u_gate``                                    ``net4028``
+beacon_group   sdfrbp_1_11   ``u_chip_generator.u_low.u_gate``                              ``net3932``
+beacon_group   sdfrbp_1_12   ``u_chip_generator.u_fetch.u_gate``                            ``net3931``
+fayette_core   sdfrbp_1_0    ``u_host_ingress.u_fifo_write.g_entry[11].u_entry_gate``       ``net24518``
+fayette_core   sdfrbp_1_1    ``u_crossbar.g_slice[0].u_slice.u_local_gate``                 ``u_crossbar.g_slice[0].u_slice._0009_``
+fayette_core   sdfrbp_1_2    ``u_crossbar.g_slice[0].u_slice.u_local_gate``                 ``u_crossbar.g_slice[0].u_slice._0009_``
+fayette_core   sdfrbp_1_3    ``u_crossbar.g_slice[0].u_slice.g_crosspoint[0].u_crosspoint_gate`` ``u_crossbar.g_slice[0].u_slice._0016_``
+fayette_core   sdfrbp_1_4    ``u_crossbar.g_slice[0].u_slice.g_crosspoint[0].u_crosspoint_gate`` ``u_crossbar.g_slice[0].u_slice._0016_``
+fayette_core   sdfrbp_1_5    ``u_crossbar.g_slice[0].u_slice.u_sum_gate``                   ``u_crossbar.g_slice[0].u_slice._0008_``
+fayette_core   sdfrbp_1_6    ``u_crossbar.g_slice[1].u_slice.u_sum_gate``                   ``u_crossbar.g_slice[1].u_slice._00017_``
+fayette_core   sdfrbp_1_7    ``u_crossbar.g_slice[1].u_slice.u_local_gate``                 ``u_crossbar.g_slice[1].u_slice._00018_``
+fayette_core   sdfrbp_1_8    ``u_crossbar.g_slice[1].u_slice.u_sum_gate``                   ``u_crossbar.g_slice[1].u_slice._00017_``
+fayette_core   sdfrbp_1_9    none: ``clk_core`` ungated                                     none
+fayette_core   sdfrbp_1_10   ``u_host_ingress.u_scheduler.g_port[1].u_port_gate``           ``net23480``
+fayette_core   sdfrbp_1_11   ``u_host_ingress.u_fifo_write.g_entry[1].u_entry_gate``        ``net24510``
+fayette_core   sdfrbp_1_12   ``u_host_ingress.u_fifo_write.g_entry[13].u_entry_gate``       ``net24370``
+fayette_core   sdfrbp_1_13   ``u_host_ingress.u_assembler.u_command_gate``                  ``net24623``
+fayette_core   sdfrbp_1_14   none: ``clk_core`` ungated                                     none
+fayette_core   sdfrbp_1_15   ``u_crossbar.g_slice[2].u_slice.u_local_gate``                 ``u_crossbar.g_slice[2].u_slice._00009_``
+fayette_core   sdfrbp_1_16   ``u_crossbar.g_slice[2].u_slice.u_local_gate``                 ``u_crossbar.g_slice[2].u_slice._00009_``
+fayette_core   sdfrbp_1_17   ``u_crossbar.g_slice[2].u_slice.u_local_gate``                 ``u_crossbar.g_slice[2].u_slice._00009_``
+fayette_core   sdfrbp_1_18   ``u_crossbar.g_slice[2].u_slice.u_sum_gate``                   ``u_crossbar.g_slice[2].u_slice._00008_``
+fayette_core   sdfrbp_1_19   ``u_crossbar.g_slice[3].u_slice.g_crosspoint[3].u_crosspoint_gate`` ``net23581``
+fayette_core   sdfrbp_1_20   ``u_crossbar.g_slice[3].u_slice.u_local_gate``                 ``u_crossbar.g_slice[3].u_slice._00009_``
+fayette_core   sdfrbp_1_21   none: ``clk_core`` ungated                                     none
+fayette_core   sdfrbp_1_22   ``u_crossbar.g_slice[3].u_slice.u_local_gate``                 ``u_crossbar.g_slice[3].u_slice._00009_``
+fayette_core   sdfrbp_1_23   ``u_host_ingress.u_assembler.u_dropped_gate``                  ``net23588``
+fayette_core   sdfrbp_1_24   ``u_host_ingress.u_scheduler.g_port[3].u_port_gate``           ``net24613``
+fayette_core   sdfrbp_1_25   ``u_host_ingress.u_scheduler.g_port[3].u_port_gate``           ``net24613``
+fayette_core   sdfrbp_1_26   ``u_host_ingress.u_scheduler.g_port[2].u_port_gate``           ``net23481``
+============== ============= ============================================================== ==================================
+
+11.4 A later revision value
+---------------------------
+
+A later metal-only change sets another value in the same way. The term net
+``revision_term`` stays and can drive more ORs. For each field bit that
+turns to 1, one spare that makes a two-input OR (a mux2 or or2; an xor2
+where the old data net is 0 whenever the term is 1; or a nand2 with two
+inverters) goes between that bit's old data net and its flop, as in
+release 1.3. For each bit that turns to 0, the flop's ``D`` is joined to
+its old data net again and the OR's output is left open. With 0x13 set,
+0x14 needs one more OR (bit 10) and two reconnections (bits 8 and 9). Near
+the register bank the spares left are inverters and buffers within 100 um
+(``spare_inv_4_21``, ``spare_buf_1_21``, ``spare_inv_1_21``,
+``spare_inv_4_22``, ``spare_inv_1_22``), the next two-input gates about
+300 um off (``spare_xor2_1_19``, ``spare_or2_1_19``), so a later change
+runs longer wires or builds its OR from a nand2 and inverters. The stage
+chooses from the list of release 1.2's spares that are still on their tie
+nets, so it skips those that release 1.3 used.
+
+11.5 Metal-only flow
+--------------------
+
+The change reads release 1.2's final top database and writes only under
+``build/metal``. Its stage removes the fill of Metal1 to Metal3, connects
+the four spares, cuts at each flop only the branch of its old data net that
+reaches the pin, below Metal4, and the tie wires of the spare inputs that
+move (``eco/cut_branches.py``), routes the new connections alone on Metal2
+and Metal3 with every other net held, and fails on any change to a cell,
+to another net's wire, to the supply wiring or to the fill from Metal4 up.
+The fill step runs the fill stage of release 1.1 with only Metal1 to
+Metal3 filled again, with its keep-outs, and fails if a changed net is
+slower than the fill stage's 0.6 ns bound. The final stage and the GDS then
+run with release 1.1's rules. ``eco/compare_layers.py`` compares every
+shape from Via3 up, every cell and every port with release 1.2's DEF, and
+``eco/compare_gds.py`` lists the GDS layers that differ. The configuration
+``signoff/fayette_core_metal.toml`` holds ``[frozen]`` with ports,
+placement, clock tree, pins, pin order, outline and base layers, and the
+layers Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2. ``make metal-handoff`` writes release 1.3's views to
+``build/metal/handoff``.
+
+12 What was not checked
 =======================
 
 The following table lists what the checks left out, or cover only

@@ -329,7 +329,8 @@ Address                Name           Access Contents
 ====================== ============== ====== ==================================================
 0x000                  ID             RO     0x4642_5347
 0x004                  STATUS         RO     bit 0 running, bit 1 armed, bit 2 active bank,
-                                             bit 3 holding commands behind an ARM
+                                             bit 3 holding commands behind an ARM, bits
+                                             15:8 REVISION
 0x008                  EPOCH_COUNT    RO     epochs since core reset, wraps
 0x00C                  OFFGRID_COUNT  RO     epochs off the grid while running, saturates
 0x010                  DROPPED_COUNT  RO     commands dropped for their opcode or target,
@@ -344,4 +345,12 @@ A register write reaches clk_core through a four-phase handshake, and
 at the moment the core takes the request. Each access spends three
 clk_core cycles in the core, the time that a crosspoint read needs to
 return from the east strip. The crosspoint registers hold 16 bits, so bits
-31:16 of XP_g_n read 0 and ignore writes, and STATUS bits 31:4 read 0.
+31:16 of XP_g_n read 0 and ignore writes. STATUS bits 31:16 and 7:4 read 0.
+
+STATUS.REVISION (bits 15:8) gives the release as two BCD digits, the major
+number in bits 15:12 and the minor in bits 11:8: 0x13 in release 1.3.
+Releases 1.0 to 1.2 read 0x00 there, where their STATUS bits 31:4 read 0.
+Like the rest of STATUS it is read-only: a write to STATUS completes with
+``apb_pslverr`` set, reads 0 and writes nothing. A later metal-only change
+that sets another value does so with the spare cells left by release 1.3
+(Fayette-BSG integration notes, section 11).

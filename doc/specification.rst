@@ -476,6 +476,11 @@ Release 1.2 leaves ``rtl/`` as frozen. Its one change is a patch in
 ``eco/`` that the build applies to a copy of ``beacon_group.sv``, and the
 routed layouts of release 1.1 take it as a logic ECO (section 12).
 
+Release 1.3 also leaves ``rtl/`` as frozen. Its change is a second patch in
+``eco/``, applied to a copy of ``register_bank.sv`` after release 1.2's
+patch, and release 1.2's routed top takes it as a metal-only change with
+release 1.2's spare cells (section 12). The partition is release 1.2's.
+
 12 Record of changes
 ====================
 
@@ -490,5 +495,14 @@ Release Change                             Reason
         partition). Functional and         power, so that shift at the fast corner (65.14 mW)
         capture behaviour is unchanged.    is above func (61.65 mW). A tester supplies shift
                                            power.
+1.3     STATUS bits 15:8 are REVISION,     Release 1.2 changed the block's netlist and its
+        read-only: the release as two BCD  behaviour in test, yet software and a test program
+        digits, 0x13 in release 1.3.       read the same ID and STATUS from every release, so
+        Releases 1.0 to 1.2 read 0x00      they cannot tell which release they are on. A block
+        there. No other register or bit    that takes metal-only changes needs its release
+        changes, and a write to STATUS     readable at its registers, and the change that adds
+        still completes with               the field is itself the first metal-only change.
+        ``apb_pslverr``, reads 0 and
+        writes nothing.
 ======= ================================== =====================================================
 
