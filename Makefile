@@ -135,7 +135,7 @@ SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_PARTITIONS := signoff-beacon_group signoff-eco-beacon_group
 SIGNOFF_TOPS       := signoff-fayette_core signoff-eco-fayette_core signoff-metal-fayette_core
 SIGNOFF_POWER      := power-corners power-worst eco-power metal-power
-SIGNOFF_STEPS := signoff-partitions signoff-tops \
+SIGNOFF_STEPS := signoff-partitions signoff-tops eco-spares-picture \
                  eq-final-beacon_group eq-final-fayette_core eq-final-selftest \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
                  scan-shift-final scan-shift-selftest checks checks-selftest fill-selftest \
@@ -144,7 +144,7 @@ SIGNOFF_STEPS := signoff-partitions signoff-tops \
                  eco-eq memory-idle-eco memory-idle-selftest eco-scan-shift eco-checks \
                  eco-power-compare eco-current-density eco-timing-compare eco-compare-selftest \
                  eco-handoff \
-                 metal-layers metal-layers-selftest metal-gds-compare metal-gds-selftest \
+                 metal-picture metal-layers metal-layers-selftest metal-gds-compare metal-gds-selftest \
                  metal-eq metal-eq-release metal-eq-selftest \
                  metal-bench-rtl metal-bench-selftest metal-bench-release12 metal-bench-netlist \
                  metal-memory-idle metal-scan-shift metal-checks metal-power-compare metal-current-density \

@@ -101,3 +101,18 @@ metal-gds-selftest:
 	    [ $$status -eq 1 ] && grep -qx 'layers that differ: Metal4/drawing (50/0)' $(METAL_COMPARE)/gds_selftest.txt \
 	    || { echo "$@: FAIL, a box planted on Metal4 was not found there alone"; exit 1; }
 	@echo "$@: PASS, a box planted on Metal4 fails the comparison there alone"
+
+# Picture of the change's wires, over the west strip by the register bank
+METAL_PICTURE := $(METAL_TOP)/final/fayette_core_metal.png
+METAL_PICTURE_CELLS := spare_mux2_1_19 spare_mux2_1_20 spare_mux2_1_21 spare_xor2_1_20 \
+                       u_apb_regfile.u_registers.response_data*
+
+$(METAL_PICTURE): $(METAL_TOP)/final/13_final.odb eco/metal_picture.tcl
+	@DESIGN=fayette_core FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	 EXTRA_LEFS="$(ECO_DIR)/beacon_group/views/beacon_group.lef" DEF_FILE=$(METAL_TOP)/final/13_final.def \
+	 METAL_NETS=$(METAL_STAGE).nets METAL_CELLS="$(METAL_PICTURE_CELLS)" AREA="0 2150 170 2560" \
+	 IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	 $(PICTURE_TOOL) -no_init -exit eco/metal_picture.tcl > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
+
+metal-picture: $(METAL_PICTURE)
+.PHONY: metal-picture

@@ -80,6 +80,7 @@ fayette_core_metal,hold_slack_ns,0.067889
 fayette_core_metal,max_delays_ns,7.512
 fayette_core_metal,period_ns,7.512
 fayette_core_metal,power_mw,58.4617
+fayette_core_metal,sample_rate_ksps,512
 fayette_core_metal,setup_slack_ns,1.62634
 fayette_core_metal,synth_cells,23142
 fayette_core_metal,timed_endpoints,25489
