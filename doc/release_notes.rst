@@ -8,9 +8,80 @@ Fayette-BSG release notes
 
 Each release is named by its commit, since a checkout holds no tags. The
 RTL is the same in every release; release 1.2 changes the partition by a
-patch applied as a logic ECO.
+patch applied as a logic ECO, and release 1.3 the top by a patch applied as
+a metal-only change.
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 of the Fayette-BSG core is commit ``8d13a9f``. It makes the
+release readable at the registers: STATUS bits 15:8 are REVISION, 0x13,
+where releases 1.0 to 1.2 read 0x00 (Fayette-BSG interface, section 6).
+Release 1.2 changed the block's netlist and its behaviour in test, yet
+software and a test program read the same ID and STATUS from every release
+(Fayette-BSG specification, section 12). The change is the block's first
+metal-only change, on release 1.2's routed top. Against release 1.2 it adds
+the following.
+
+* The patch ``eco/revision.patch``, applied by ``make`` to a copy of the
+  register bank after release 1.2's patch, which ORs the term ``take &
+  ~access_write & (access_address == 1)`` into the data of
+  ``response_data`` bits 8, 9 and 12. A STATUS write still returns 0 with
+  ``apb_pslverr``.
+* A metal-only stage on release 1.2's final top database that makes the
+  term and the three ORs from four of release 1.2's spares (three muxes and
+  an XOR) and adds, removes, moves or resizes no cell. It cuts only the
+  branches that reached the flops' data pins, below Metal4, routes the new
+  connections alone on Metal2 and Metal3 with every other wire held, and
+  fills Metal1 to Metal3 again with the fill stage's rules and keep-outs.
+  The GDS differs from release 1.2's on Metal2, Via1, Via2 and Metal3
+  only; Metal1 and every layer from Via3 up are unchanged.
+* A third top configuration, ``signoff/fayette_core_metal.toml``, with
+  release 1.2's partition and a frozen table on the base layers and on
+  Via3 to TopMetal2, and the spares left (``eco/spares/fayette_core_metal_left.csv``).
+* The bench patch ``eco/revision_bench.patch``, applied to copies of the
+  bench, which expects the field in every STATUS read and checks a STATUS
+  write's ``apb_prdata``. It passes on the patched RTL and on release 1.3's
+  routed top, and fails at the first STATUS read on release 1.2's RTL and
+  routed top.
+* The routed top proved equal to the patched RTL; against release 1.2's
+  RTL the only unequal points are ``response_data`` bits 8, 9 and 12.
+* Timing against release 1.2 at every mode, corner and check, each slack
+  fall over 10 ps traced to the nets on its path whose extraction changed.
+
+1.1 Figures
+-----------
+
+The following table gives the figures of release 1.3's top in run 021
+(working build), which run 022 gave again from a clean checkout of the
+release commit. The partition is release 1.2's. Slack is sign-off's.
+
+==================================== =============================================
+Figure                               fayette_core (release 1.2 in brackets)
+==================================== =============================================
+Setup, func, slow                    +1.626 ns (+1.626)
+Setup, shift and capture, slow       +2.694 ns (+3.159), at ``response_data[9]``
+Hold and removal, slow / fast        +0.202 / +0.068 ns (unchanged)
+Power, sustained run, typical        58.46 mW with partitions (58.46)
+Power, func, slow / typical / fast   40.46 / 49.49 / 61.75 mW (within 0.01%)
+Spares used, left                    4, 293
+Cells added, removed, moved, resized 0, 0, 0, 0
+Nets rerouted (sign-off's count)     14
+New wire, Metal2 / Metal3            1,219.8 / 271.9 um
+GDS layers changed                   Metal2, Via1, Via2, Metal3 (drawing and fill)
+DRC markers, density, LVS            0, pass, pass
+==================================== =============================================
+
+Flat timing gives setup +0.793 ns (func, slow) and +2.598 ns (shift,
+slow), hold +0.037 ns (fast), +0.052 ns between the levels, and removal
+from the reset ports +0.047 ns.
+
+1.2 Known weaknesses
+--------------------
+
+The README lists the open points of release 1.3, each with its run.
+
+2 Release 1.2
 =============
 
 Release 1.2 of the Fayette-BSG core is commit ``11d0f85``. It holds the
@@ -41,7 +112,7 @@ layouts. Against release 1.1 it adds the following.
 * A sixth bad input for the fill stage's checks, its read of the slew
   report.
 
-1.1 Figures
+2.1 Figures
 -----------
 
 The following table gives the figures of run 019 (working build), which
@@ -68,12 +139,12 @@ Shift power in brackets is release 1.1's. Func power moves by at most
 +0.037 ns (fast), +0.054 ns between the levels, and removal from the
 reset ports +0.047 ns.
 
-1.2 Known weaknesses
+2.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.2, each with its run.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of the Fayette-BSG core is commit ``336e721``. It readies the
@@ -106,7 +177,7 @@ Against release 1.0 it adds the following.
   the fill stage's and GDS streamers' checks seen failing on a bad input
   (``make fill-selftest``).
 
-2.1 Figures
+3.1 Figures
 -----------
 
 The following table gives the figures of run 017, which run 018 gave
@@ -134,12 +205,12 @@ corner, +0.0552 ns on the paths between the levels, and removal from the
 reset ports +0.0469 ns (``rst_apb_n``, fast). The flat clock check gives
 1.828 ns of insertion delay and 0.369 ns of skew.
 
-2.2 Known weaknesses
+3.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.1, each with its run.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 
@@ -151,7 +222,7 @@ run. Nothing built is committed. From a clean checkout, ``make signoff``
 builds both levels from the RTL to GDS, runs the whole sign-off of each and
 the project's checks, and ``make handoff`` writes the hand-off views.
 
-3.1 Delivered
+4.1 Delivered
 -------------
 
 The following table lists what chip integration takes from the release,
@@ -184,7 +255,7 @@ Run 016 rebuilt that commit from a clean checkout. ``make signoff``
 handoff`` and the release runs of the sign-off command passed at both
 levels, and every sign-off figure equalled that of run 015.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The following table gives the figures of the release's layouts (run 015).
@@ -218,7 +289,7 @@ gives 1.756 ns of insertion delay and 0.249 ns of skew over 10,750
 ``clk_core`` sinks. The sustained run carries 512 paths at 512 kS/s per
 channel, with an epoch-to-output latency of 287 cycles and no spread.
 
-3.3 Known weaknesses
+4.3 Known weaknesses
 --------------------
 
 The following points are open or weak in this release.
@@ -242,7 +313,7 @@ The following points are open or weak in this release.
 * Some mutants survive that no input allowed by the specification can show
   (Fayette-BSG testbench, section 5).
 
-3.4 Listed misses
+4.4 Listed misses
 -----------------
 
 The sign-off command's pending list is empty at both levels. The project's

@@ -65,4 +65,12 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
 020   both          release 1.2,     +0.704,    0           +0.053 -          0     258,031,     020_release_1_2_clean.rst
                     clean checkout,  +1.626                 +0.068                  527,390
                     SIGNOFF PASS
+021   fayette_core  release 1.3      +1.626     0           +0.068 -          0     527,390      021_release_1_3_metal.rst
+                    metal-only, 32
+                    passed, record
+                    rows written
+022   both          release 1.3,     +0.704,    0           +0.053 -          0     258,031,     022_release_1_3_clean.rst
+                    clean checkout,  +1.626                 +0.068                  527,390
+                    all five
+                    configurations
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

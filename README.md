@@ -14,58 +14,84 @@ hardened once and placed four times.
 
 Releases are named by their commit, since a fresh checkout holds no tags.
 Release 1.0 is commit `91a888a` (run 016), release 1.1 is commit
-`336e721` (run 018), and release 1.2 is commit `11d0f85` (runs 019 and
-020). Release 1.2 holds the memories idle in scan shift: release 1.1's
-power by mode showed them enabled on random chain data, a fifth of the
-block's shift power, which put shift at the fast corner (65.14 mW) above
-func (61.65 mW). Each memory's `A_MEN` is gated with `~scan_en`, made the
-way a change after sign-off is made: the RTL stays frozen (commit
-`cb2ff55`), the change is the patch `eco/memory_idle.patch`, and a scripted
-logic ECO (`eco/`) inserts the five gates of each partition into release
-1.1's routed layouts, with placement and clock tree kept, and sows about 1%
-spare cells at both levels for later metal-only changes. `make signoff`
-builds release 1.1 as before and the ECO in folders of its own, and runs
-the whole sign-off of all four configurations: release 1.1's
-(`signoff/beacon_group.toml`, `signoff/fayette_core.toml`) and the ECO's
-(`signoff/beacon_group_eco.toml`, `signoff/fayette_core_eco.toml`, with
-frozen tables). All four give SIGNOFF PASS in func, shift and capture with
-fill and density, the kit's main, extra and density rules, the aging
-derate and the transition limits of the specification. Shift power falls
-by 18% at every corner and func moves by 0.2%. The pending list
-`signoff/pending` is empty. `runs/README.rst` lists every run,
-`doc/release_notes.rst` gives each release, and the tool-specific notes
-are in `tools/README.rst`.
+`336e721` (run 018), release 1.2 is commit `11d0f85` (runs 019 and 020),
+and release 1.3 is commit `8d13a9f` (runs 021 and 022).
+
+Release 1.3 makes the release readable at the registers: STATUS bits 15:8
+are REVISION, 0x13, where releases 1.0 to 1.2 read 0x00. Release 1.2 had
+changed the block's netlist and its behaviour in test while software and a
+test program read the same ID and STATUS from every release. The change
+is the block's first metal-only change: the RTL patch
+`eco/revision.patch` (applied to a copy, after release 1.2's patch) ORs
+the term `take & ~access_write & (access_address == 1)` into the data of
+`response_data` bits 8, 9 and 12, and a scripted stage (`eco/metal_eco.tcl`)
+makes it on release 1.2's routed top from four of its spare cells, with no
+cell added, removed, moved or resized. Only the branches that reached the
+flops' data pins are cut, the new connections are routed alone on Metal2
+and Metal3 with every other wire held, Metal1 to Metal3 are filled again
+with the fill stage's rules, and the GDS differs from release 1.2's only on
+Metal2, Via1, Via2 and Metal3. The partition is release 1.2's.
+
+Release 1.2 holds the memories idle in scan shift: release 1.1's power by
+mode showed them enabled on random chain data, a fifth of the block's shift
+power, which put shift at the fast corner (65.14 mW) above func (61.65
+mW). Each memory's `A_MEN` is gated with `~scan_en` by the patch
+`eco/memory_idle.patch` and a scripted logic ECO on release 1.1's routed
+layouts, which also sows about 1% spare cells at both levels. The RTL in
+`rtl/` stays frozen (commit `cb2ff55`).
+
+`make signoff` builds release 1.1 as before, release 1.2 and release 1.3
+in folders of their own, and runs the whole sign-off of all five
+configurations: release 1.1's (`signoff/beacon_group.toml`,
+`signoff/fayette_core.toml`), release 1.2's (`signoff/beacon_group_eco.toml`,
+`signoff/fayette_core_eco.toml`) and release 1.3's
+(`signoff/fayette_core_metal.toml`, whose frozen table keeps the base
+layers and every layer from Via3 up). All five give SIGNOFF PASS in func,
+shift and capture with fill and density, the kit's main, extra and density
+rules, the aging derate and the transition limits of the specification.
+The pending list `signoff/pending` is empty. `runs/README.rst` lists every
+run, `doc/release_notes.rst` gives each release, and the tool-specific
+notes are in `tools/README.rst`.
 
 ## Targets and results
 
 The following table gives each target of the requirements against the
-measured result on release 1.2's layouts (runs 019 and 020).
+measured result on release 1.3's layouts (runs 021 and 022): release 1.2's
+partition and release 1.3's top.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, aging derate | 7.512 ns, 10% derate, 3% setup uncertainty | setup +0.704 ns (partition), +1.626 ns (top), +0.793 ns flat; shift and capture +3.159 ns (top), +3.069 ns flat | runs 019, 020 |
-| Hold, fast corner unaged and slow corner aged | 50 ps uncertainty | fast +0.053 / +0.068 ns, slow +0.163 / +0.202 ns (partition / top, removal included); flat fast +0.037 ns, removal from `rst_apb_n` in the test modes +0.047 ns, +0.054 ns between the levels (bound +0.020 ns) | runs 019, 020 |
-| Transition limits | 0.75 ns data, 0.4 ns clock | electrical check passes at both levels | runs 019, 020 |
-| Clock trunks | Metal4 and Metal5, double width | trunk report: 1 net (partition), 12 nets (top with the partitions' nets), no failing segment | runs 019, 020 |
-| Core-domain skew, insertion delay | 0.7 ns, 5.1 ns | 0.369 ns, 1.828 ns flat | flat clock check, runs 019, 020 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | VDD 0.035% + 0.048%, VSS 0.045% + 0.052% at the sustained workload; 0.082% and 0.093% at the worst power case | total IR and current-density checks, runs 019, 020 |
-| Throughput | 512 paths, 512 kS/s per channel | 512 paths, 260-cycle frames, 512 kS/s | sustained run of sign-off, runs 019, 020 |
-| Epoch to output | constant, at most 290 cycles | 287 cycles, spread 0 | sustained run of sign-off, runs 019, 020 |
-| Placed cells | about 85,000 | 90,778 (4 x 14,848 + 31,386, antenna diodes, 20 memory idle gates and 1,817 spare and tie cells included) | runs 019, 020 |
+| Core clock at slow, 1.08 V, 125 C, aging derate | 7.512 ns, 10% derate, 3% setup uncertainty | setup +0.704 ns (partition), +1.626 ns (top), +0.793 ns flat; shift and capture +2.694 ns (top), +2.598 ns flat, at `response_data[9]` on release 1.3's new wires (+3.159 and +3.069 ns in release 1.2) | runs 021, 022 |
+| Hold, fast corner unaged and slow corner aged | 50 ps uncertainty | fast +0.053 / +0.068 ns, slow +0.163 / +0.202 ns (partition / top, removal included); flat fast +0.037 ns, removal from `rst_apb_n` in the test modes +0.047 ns, +0.052 ns between the levels (bound +0.020 ns) | runs 021, 022 |
+| Transition limits | 0.75 ns data, 0.4 ns clock | electrical check passes at both levels | runs 021, 022 |
+| Clock trunks | Metal4 and Metal5, double width | trunk report: 1 net (partition), 12 nets (top with the partitions' nets), no failing segment | runs 021, 022 |
+| Core-domain skew, insertion delay | 0.7 ns, 5.1 ns | 0.369 ns, 1.828 ns flat | flat clock check, runs 021, 022 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | VDD 0.035% + 0.048%, VSS 0.045% + 0.052% at the sustained workload; 0.082% and 0.093% at the worst power case | total IR and current-density checks, runs 021, 022 |
+| Throughput | 512 paths, 512 kS/s per channel | 512 paths, 260-cycle frames, 512 kS/s | sustained run of sign-off, runs 021, 022 |
+| Epoch to output | constant, at most 290 cycles | 287 cycles, spread 0 | sustained run of sign-off, runs 021, 022 |
+| Placed cells | about 85,000 | 90,778 (4 x 14,848 + 31,386, antenna diodes, 20 memory idle gates and 1,817 spare and tie cells included; release 1.3 adds none) | runs 019 to 022 |
 | INTERP_SPAN | 3 to 6, nearest 85,000 cells | 6 | run 003 |
 | Partition outline | about 2:1, 52% starting utilization | 1,452.00 x 725.76 um core (2.00:1), 51.99% | utilization and floorplan checks, run 013 |
 | Top die | at most 5.9 mm2 | 1,901.76 x 3,084.48 um (5.866 mm2) | run 014 |
 | Channels between partitions | at most 35 um | 34.86 um | run 014 |
-| Scan chains | at most 1,000 flops each | partition 4 x 486 or 487; top 16 through partitions, 4 x 741 or 742 clk_core, 573 clk_host, 71 clk_apb; all shift clean; spare flops in no chain | scan shift check, runs 019, 020 |
-| Coverage | 90% of lines and branches | 100% lines, 100% (partition) and 99.5% (top) of branches | runs 019, 020 |
-| Mutants | 85% of all, 70% of control | 100% and 85% (partition), 96.7% and 90% (top) | runs 019, 020 |
-| DRC, LVS, density | no marker | 0 markers with the kit's main, extra and density rules, LVS pass, at both levels | runs 019, 020 |
-| Power, sustained run, typical | - | 13.20 mW (partition), 58.46 mW (top with partitions); worst case 16.51 / 72.93 mW (func, fast) | runs 019, 020 |
-| Shift power, block, fast corner | below func (plan: about 53 mW) | 53.13 mW (65.14 mW in release 1.1); func 61.75 mW | power by corner and mode, runs 019, 020 |
+| Scan chains | at most 1,000 flops each | partition 4 x 486 or 487; top 16 through partitions, 4 x 741 or 742 clk_core, 573 clk_host, 71 clk_apb; all shift clean; spare flops in no chain | scan shift check, runs 021, 022 |
+| Coverage | 90% of lines and branches | 100% lines, 100% (partition) and 99.5% (top) of branches | runs 021, 022 |
+| Mutants | 85% of all, 70% of control | 100% and 85% (partition), 96.7% and 90% (top) | runs 021, 022 |
+| DRC, LVS, density | no marker | 0 markers with the kit's main, extra and density rules, LVS pass, at both levels | runs 021, 022 |
+| Power, sustained run, typical | - | 13.20 mW (partition), 58.46 mW (top with partitions); worst case 16.51 / 72.93 mW (func, fast) | runs 021, 022 |
+| Metal-only change (release 1.3) | no cell added, removed, moved or resized; base layers and Via3 to TopMetal2 unchanged | 0 cells; 4 spares used, 14 nets rerouted (sign-off's count); frozen passes on base layers and all eight held layers; GDS differs on Metal2, Via1, Via2 and Metal3 only | frozen check, GDS comparison, runs 021, 022 |
+| STATUS.REVISION | 0x13, read-only, STATUS write returns 0 | proved equal to the patched RTL (688 points); against release 1.2's RTL only `response_data` bits 8, 9 and 12 differ; the patched bench passes on RTL and routed netlist and fails on release 1.2 | equivalence and bench runs, runs 021, 022 |
+| Shift power, block, fast corner | below func (plan: about 53 mW) | 53.13 mW (65.14 mW in release 1.1); func 61.75 mW, within 0.01% of release 1.2 at every corner and mode | power by corner and mode, runs 021, 022 |
 
 ## Closed and open
 
-Closed in release 1.2: the memories idle in shift (gate-level shift run,
+Closed in release 1.3: STATUS.REVISION (0x13) by a metal-only change,
+with the frozen check on the base layers and every layer from Via3 up, the
+GDS compared layer by layer with release 1.2's, the proof of the routed top
+against the patched RTL and the sweep against release 1.2's RTL, the
+patched bench on RTL and both routed tops, and every slack fall over 10 ps
+against release 1.2 traced to the nets on its path whose extraction
+changed (201 falls, all traced; run 021). Closed in release 1.2: the memories idle in shift (gate-level shift run,
 power before and after at every corner, equivalence of both routed
 netlists with the patched RTL and, with `scan_en` at 0, with release 1.1's
 RTL), spare cells at both levels, a bad-input case for the fill stage's
@@ -76,10 +102,27 @@ the routed netlists (runs 017 and 018).
 
 Open or weak, each listed with its run:
 
-- Slack falls of more than 10 ps against release 1.1 beside the ECO's new
-  wires (crossbar and memory-port paths, all with large slack) are put
+- Release 1.3's new wires run up to 260 um from the three flops, since the
+  spare column beside the register bank holds only inverters and buffers
+  within 100 um: setup in shift and capture falls by 465 ps at the slow
+  corner to +2.694 ns at `response_data[9]`, and func setup at
+  `response_data[8]` by 830 ps to a slack still above the top's worst; the
+  slowest changed net has 0.46 ns of slew (runs 021, 022).
+- Release 1.3's bit 8 uses an XOR spare as its OR, which equals the OR
+  only because the old data net is 0 whenever the term is 1; the stage
+  checks that over the access logic and the equivalence proof covers it
+  (run 021).
+- The tie wire of each used spare is cut whole, since it runs over the pins
+  that leave it, and the one input that stays tied (`spare_mux2_1_20`'s
+  `A1`) is routed anew on Metal2 (3.7 um, run 021).
+- The timing trace of release 1.3 times its paths with the kit's copy of
+  the cell Liberty, a later revision than the platform's copy that
+  sign-off reads; its slack lies up to 0.2 ns below sign-off's, and each
+  path is taken through sign-off's startpoint (run 021).
+- Slack falls of more than 10 ps against release 1.1 beside release 1.2's
+  new wires (crossbar and memory-port paths, all with large slack) are put
   down to coupling and were not traced path by path (run 019). Worst
-  slacks moved by at most 10 ps.
+  slacks moved by at most 10 ps. Release 1.3 touches none of those paths.
 - The spare flops' loads delay the clock of their leaf nets: the
   partition's hold at the fast corner falls from +0.061 to +0.053 ns and
   flat hold from +0.049 to +0.037 ns (run 019).
@@ -110,7 +153,7 @@ Open or weak, each listed with its run:
 | `tests/cases/` | generated test cases (model output) and the bad inputs of the project's own checks |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS, view and hand-off scripts of both levels |
-| `eco/` | release 1.2's RTL patch, logic ECO stage, spare lists and comparisons with release 1.1 |
+| `eco/` | release 1.2's RTL patch, logic ECO stage, spare lists and comparisons with release 1.1; release 1.3's RTL and bench patches, metal-only stage and fill step, spares left, and comparisons with release 1.2 |
 | `tools/` | synthesis script, tool commands and notes (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints and design review |
@@ -131,7 +174,9 @@ judges every level.
 | `make bench` | every bench run in the simulator |
 | `make synth` | synthesis of both levels |
 | `make layout-beacon_group`, `make layout-fayette_core` | floorplan to GDS of each level |
-| `make signoff` | every level from a clean checkout to GDS, release 1.1 and the ECO of release 1.2, the whole sign-off run of all four configurations, and the project's own checks on both releases' layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, and power and timing of the ECO against release 1.1 |
+| `make signoff` | every level from a clean checkout to GDS, release 1.1, the logic ECO of release 1.2 and the metal-only change of release 1.3, the whole sign-off run of all five configurations (side by side), and the project's own checks on every release's layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, power and timing of each change against the release before, release 1.3's bench on RTL and routed netlists, its held layers and its GDS against release 1.2 |
+| `make metal-layout` | release 1.3's metal-only change on release 1.2's final top, to GDS, in `build/metal` |
+| `make metal-handoff` | the hand-off views of release 1.3 in `build/metal/handoff` |
 | `make eco` | release 1.2's logic ECO on release 1.1's final layouts, to GDS, views and pictures of the spare cells in `build/eco` |
 | `make eco-handoff` | the hand-off views of release 1.2 in `build/eco/handoff` |
 | `make handoff` | GDS, abstract, netlist, Liberty and SPEF of each corner and stand-alone SDC of each mode for both levels in `build/handoff`, checked against the netlists, with the accuracy of both levels' views against flat timing in every mode, corner and check, and a manifest |
