@@ -77,11 +77,15 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="names of the runs to take")
+    parser.add_argument("--plusargs", action="append", default=[],
+                        help="a run of these plusargs in place of the design's runs (the xcheck run, say)")
     parser.add_argument("--print", dest="show", choices=["runs"], help="list the runs, and stop")
     arguments = parser.parse_args()
 
     try:
         table = json.loads((ROOT / arguments.design).read_text())
+        if arguments.plusargs:
+            table["bench"]["plusargs"] = arguments.plusargs
         chosen = run_bench.runs(table)
     except (OSError, ValueError, KeyError) as error:
         fail(f"no bench in {arguments.design}: {error}")
