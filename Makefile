@@ -146,7 +146,7 @@ SIGNOFF_STEPS := signoff-partitions signoff-tops eco-spares-picture \
                  eco-handoff \
                  metal-picture metal-layers metal-layers-selftest metal-gds-compare metal-gds-selftest \
                  metal-eq metal-eq-release metal-eq-selftest \
-                 metal-bench-rtl metal-bench-selftest metal-bench-release12 metal-bench-netlist \
+                 metal-bench-rtl metal-bench-selftest metal-bench-release12 metal-bench-netlist metal-xcheck \
                  metal-memory-idle metal-scan-shift metal-checks metal-power-compare metal-current-density \
                  metal-timing-compare metal-timing-selftest metal-handoff
 

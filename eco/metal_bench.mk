@@ -103,3 +103,14 @@ metal-bench-release12: $(METAL_BENCH_FILES) $(METAL_DESIGN) $(ECO_RTL_beacon_gro
 metal-bench-netlist: metal-bench-files
 	@$(METAL_GATE_RUN) $(addprefix --rtl ,$(call metal_rtl,$(beacon_group_RTL))) --netlist $(METAL_NETLIST) \
 	    --out $(METAL_BENCH_OUT)/netlist
+
+# ----------------------------------------------------------------------------
+# Four-state check of the control outputs on release 1.3's routed top
+# ----------------------------------------------------------------------------
+# The xcheck run of the bench (tools/xcheck.sh on the RTL): every reset port
+# asserted once from unknown registers, and no unknown host_ready,
+# apb_pready, apb_pslverr or dacN_frame after it
+.PHONY: metal-xcheck
+metal-xcheck: metal-bench-files
+	@$(METAL_GATE_RUN) $(addprefix --rtl ,$(call metal_rtl,$(beacon_group_RTL))) --netlist $(METAL_NETLIST) \
+	    --plusargs +test=xcheck --out $(METAL_BENCH_OUT)/xcheck
