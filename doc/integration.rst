@@ -1007,7 +1007,8 @@ The change reads release 1.2's final top database and writes only under
 the four spares, cuts at each flop only the branch of its old data net that
 reaches the pin, below Metal4, and the tie wires of the spare inputs that
 move (``eco/cut_branches.py``), routes the new connections alone on Metal2
-and Metal3 with every other net held, and fails on any change to a cell,
+and Metal3 with every other net held, cures antennas with metal bridges
+only (none were needed), and fails on any change to a cell,
 to another net's wire, to the supply wiring or to the fill from Metal4 up.
 The fill step runs the fill stage of release 1.1 with only Metal1 to
 Metal3 filled again, with its keep-outs, and fails if a changed net is
@@ -1087,4 +1088,13 @@ Release 1.2 timing             Slack falls of more than 10 ps against release 1.
                                ECO's new wires are put down to coupling and were not traced
                                path by path (run 019). The switch of ``scan_en`` from shift to
                                capture at the new gates is not timed, as at the scan flops.
+Release 1.3 timing             Each slack fall of more than 10 ps against release 1.2 is
+                               traced to a changed net on its path, with the project's own
+                               timer, which reads the kit's later revision of the cell
+                               Liberty; any changed net on the path counts as the cause, and
+                               the size of its change is listed, not judged (run 021).
+Release 1.3 OR of bit 8        An XOR spare serves as the OR, which holds only because the old
+                               data net is 0 whenever the term is 1. The stage shows that over
+                               the access logic's inputs with the data net's other inputs
+                               free, and the equivalence proof with the patched RTL covers it.
 ============================== ==============================================================
