@@ -118,7 +118,7 @@ tables-check:
 # ============================================================================
 # The sign-off runs go side by side, each with its own folder: first the
 # partitions of releases 1.1 and 1.2, then the tops of releases 1.1, 1.2 and
-# 1.3, whose levels check reads the partitions' runs. The project's own
+# 1.3, whose levels check reads the partitions' runs. The rest runs in turn. The project's own
 # checks follow: equivalence of the routed netlists with the RTL, trunk
 # reports, scan shift through the routed netlists, flat timing and clock,
 # utilization, total IR drop, the sustained figures, the fill stage's and the
@@ -134,35 +134,32 @@ tables-check:
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_PARTITIONS := signoff-beacon_group signoff-eco-beacon_group
 SIGNOFF_TOPS       := signoff-fayette_core signoff-eco-fayette_core signoff-metal-fayette_core
-SIGNOFF_POWER      := power-corners power-worst eco-power metal-power
 SIGNOFF_STEPS := signoff-partitions signoff-tops eco-spares-picture \
                  eq-final-beacon_group eq-final-fayette_core eq-final-selftest \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
                  scan-shift-final scan-shift-selftest checks checks-selftest fill-selftest \
-                 signoff-power power-selftest current-density current-density-selftest \
+                 power-corners power-worst power-selftest current-density current-density-selftest \
                  check-handoff-selftest handoff \
                  eco-eq memory-idle-eco memory-idle-selftest eco-scan-shift eco-checks \
-                 eco-power-compare eco-current-density eco-timing-compare eco-compare-selftest \
+                 eco-power eco-power-compare eco-current-density eco-timing-compare eco-compare-selftest \
                  eco-handoff \
                  metal-picture metal-layers metal-layers-selftest metal-gds-compare metal-gds-selftest \
                  metal-eq metal-eq-release metal-eq-selftest \
                  metal-bench-rtl metal-bench-selftest metal-bench-release12 metal-bench-netlist metal-xcheck \
-                 metal-memory-idle metal-scan-shift metal-checks metal-power-compare metal-current-density \
+                 metal-memory-idle metal-scan-shift metal-checks metal-power metal-power-compare \
+                 metal-current-density \
                  metal-timing-compare metal-timing-selftest metal-handoff
 
 signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 # Side by side, each run's output kept together
-.PHONY: signoff-partitions signoff-tops signoff-power
+.PHONY: signoff-partitions signoff-tops
 signoff-partitions:
 	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_PARTITIONS)) --output-sync=target $(SIGNOFF_PARTITIONS)
 
 signoff-tops:
 	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_TOPS)) --output-sync=target $(SIGNOFF_TOPS)
-
-signoff-power:
-	@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_POWER)) --output-sync=target $(SIGNOFF_POWER)
 
 .PHONY: $(addprefix signoff-,$(LEVELS)) scan-shift-final handoff
 signoff-beacon_group: gds-beacon_group views-beacon_group

@@ -65,6 +65,12 @@ METAL_SPARES    := eco/spares/fayette_core.csv
 
 .PHONY: metal-layout metal-stage metal-fill
 
+# The final stages write their DEF and netlist beside the database, a little
+# before it, so a parallel make waits for the database before it reads them
+$(METAL_START).def $(METAL_START).v: | $(METAL_START).odb ;
+$(ECO_DIR)/beacon_group/final/14_final.v: | $(ECO_DIR)/beacon_group/final/14_final.odb ;
+$(METAL_TOP)/final/13_final.def $(METAL_TOP)/final/13_final.v: | $(METAL_TOP)/final/13_final.odb ;
+
 # Nets of the term, by function, in release 1.2's routed netlist
 $(METAL_NETS).tcl: $(METAL_START).v eco/revision_nets.py
 	@mkdir -p $(@D)
