@@ -14,7 +14,7 @@ a metal-only change.
 1 Release 1.3
 =============
 
-Release 1.3 of the Fayette-BSG core is commit ``8d13a9f``. It makes the
+Release 1.3 of the Fayette-BSG core is commit ``a77f47f``. It makes the
 release readable at the registers: STATUS bits 15:8 are REVISION, 0x13,
 where releases 1.0 to 1.2 read 0x00 (Fayette-BSG interface, section 6).
 Release 1.2 changed the block's netlist and its behaviour in test, yet

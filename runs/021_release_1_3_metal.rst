@@ -21,7 +21,9 @@ stage is ``eco/metal_eco.tcl`` and its fill step ``eco/metal_fill.tcl``.
 
 This run built releases 1.1 and 1.2 again in a new working build (their
 DEFs equal run 020's) and then release 1.3 on top of them, at commits
-``2c081e9`` to ``8d13a9f``.
+``2c081e9`` to ``8d13a9f``, whose stage, scripts and configuration the
+release commit ``a77f47f`` keeps; it changes only the order in which a
+parallel ``make signoff`` reads the final stages' files.
 
 2 Metal-only stage
 ==================

@@ -15,7 +15,7 @@ hardened once and placed four times.
 Releases are named by their commit, since a fresh checkout holds no tags.
 Release 1.0 is commit `91a888a` (run 016), release 1.1 is commit
 `336e721` (run 018), release 1.2 is commit `11d0f85` (runs 019 and 020),
-and release 1.3 is commit `8d13a9f` (runs 021 and 022).
+and release 1.3 is commit `a77f47f` (runs 021 and 022).
 
 Release 1.3 makes the release readable at the registers: STATUS bits 15:8
 are REVISION, 0x13, where releases 1.0 to 1.2 read 0x00. Release 1.2 had
