@@ -4,44 +4,70 @@
 
 METAL_COMPARE       ?= $(METAL_DIR)/compare
 METAL_COMPARE_TEST  := $(METAL_DIR)/compare_test
-METAL_TIMING_BEFORE ?= $(SIGNOFF_OUT)/fayette_core_eco
-METAL_TIMING_AFTER  ?= $(SIGNOFF_OUT)/fayette_core_metal
 TIMING_TOOL         ?= sta -no_splash
 
 .PHONY: metal-timing-compare metal-timing-selftest
 
 # ============================================================================
-# Timer run of release 1.3
+# Timing trace between two releases of the top
 # ============================================================================
-# Each sign-off corner reads the kit's cells of the same name and the
-# partition view of the flow corner beside it. Sign-off reads an older
-# revision of the cell Liberty, so the timer's slack lies up to 0.2 ns below
-# sign-off's. Each path is therefore taken through sign-off's startpoint.
-METAL_TIMING_CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typical fast_1p32V_m40C:fast
-METAL_TIMING_MODES   := func shift capture
+# Each sign-off corner reads the cell Liberty that sign-off reads there, the
+# flow platform's, and the partition view of the flow corner beside it. The
+# kit's later revision gives every input pin a capacitance range, whose upper
+# end the timer takes on late paths and lower end on early ones, which put
+# its slack up to 0.21 ns below sign-off's. The trace fails on any Liberty
+# file that the sign-off run did not read, and on a traced slack that does
+# not agree with sign-off's.
+TRACE_CELL_LIB_DIR ?= $(PLATFORM_DIR)/lib
+TRACE_CORNERS      := slow_1p08V_125C:slow typ_1p20V_25C:typical fast_1p32V_m40C:fast
+TRACE_MODES        := func shift capture
 
-metal_timing_liberty = --liberty $(1)=$(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-                       --liberty $(1)=$(ECO_DIR)/beacon_group/views/beacon_group_$(2).lib
+trace_corner = $(word 1,$(subst :, ,$(1)))
+trace_view   = $(word 2,$(subst :, ,$(1)))
 
-METAL_TRACE_ARGS = --netlist $(METAL_TOP)/final/13_final.v --design fayette_core \
-    $(foreach mode,$(METAL_TIMING_MODES),--sdc $(mode)=constraints/fayette_core.$(mode).sdc) \
-    $(foreach pair,$(METAL_TIMING_CORNERS),\
-        $(call metal_timing_liberty,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))) \
-    --timer "$(TIMING_TOOL)" --script eco/trace_paths.tcl --change-nets $(METAL_STAGE).nets
+# $(1) top, $(2) its routed netlist, $(3) partition views up to the corner
+# suffix, $(4) nets of the change, $(5) names of the two releases
+trace_timing_args = --netlist $(2) --design $(1) --releases $(5) \
+    $(foreach mode,$(TRACE_MODES),--sdc $(mode)=constraints/$(1).$(mode).sdc) \
+    $(foreach pair,$(TRACE_CORNERS),\
+        --liberty $(call trace_corner,$(pair))=$(TRACE_CELL_LIB_DIR)/sg13g2_stdcell_$(call trace_corner,$(pair)).lib \
+        $(foreach view,$(3),--liberty $(call trace_corner,$(pair))=$(view)_$(call trace_view,$(pair)).lib)) \
+    --timer "$(TIMING_TOOL)" --script eco/trace_paths.tcl --change-nets $(4)
+
+# $(1) earlier sign-off run, $(2) later one, $(3) arguments as above,
+# $(4) output folder
+define trace_timing_compare
+	@mkdir -p $(4)
+	@$(PYTHON) eco/trace_timing.py --before $(1) --after $(2) $(3) --work $(4)/timer \
+	    --nets $(4)/changed_nets.tsv > $(4)/timing.txt; status=$$?; cat $(4)/timing.txt; exit $$status
+endef
+
+# $(1) later sign-off run, $(2) scratch folder, $(3) arguments as above,
+# $(4) nets of the change
+define trace_timing_selftest
+	@$(PYTHON) tests/cases/eco/metal_timing_selftest.py --run $(1) --scratch $(2) --change-nets $(4) \
+	    --foreign-liberty slow_1p08V_125C=$(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    -- $(3)
+endef
 
 # ============================================================================
-# Comparison
+# Release 1.3
 # ============================================================================
+METAL_TIMING_BEFORE  ?= $(SIGNOFF_OUT)/fayette_core_eco
+METAL_TIMING_AFTER   ?= $(SIGNOFF_OUT)/fayette_core_metal
+METAL_TIMING_NETLIST ?= $(METAL_TOP)/final/13_final.v
+METAL_TIMING_VIEWS   ?= $(ECO_DIR)/beacon_group/views/beacon_group
+METAL_TIMING_NETS    ?= $(METAL_STAGE).nets
+
+METAL_TRACE_ARGS = $(call trace_timing_args,fayette_core,$(METAL_TIMING_NETLIST),$(METAL_TIMING_VIEWS),\
+                       $(METAL_TIMING_NETS),1.2 1.3)
+
 # Every fall of more than 10 ps must have a net on its path whose extraction
 # changed between the two sign-off runs
 metal-timing-compare:
-	@mkdir -p $(METAL_COMPARE)
-	@$(PYTHON) eco/trace_timing.py --before $(METAL_TIMING_BEFORE) --after $(METAL_TIMING_AFTER) \
-	    $(METAL_TRACE_ARGS) --work $(METAL_COMPARE)/timer --nets $(METAL_COMPARE)/changed_nets.tsv \
-	    > $(METAL_COMPARE)/timing.txt; status=$$?; cat $(METAL_COMPARE)/timing.txt; exit $$status
+	$(call trace_timing_compare,$(METAL_TIMING_BEFORE),$(METAL_TIMING_AFTER),$(METAL_TRACE_ARGS),$(METAL_COMPARE))
 
 # Release 1.3 against itself and doctored copies of its run, each of which
 # must end as the case says
 metal-timing-selftest:
-	@$(PYTHON) tests/cases/eco/metal_timing_selftest.py --run $(METAL_TIMING_AFTER) \
-	    --scratch $(METAL_COMPARE_TEST) --change-nets $(METAL_STAGE).nets -- $(METAL_TRACE_ARGS)
+	$(call trace_timing_selftest,$(METAL_TIMING_AFTER),$(METAL_COMPARE_TEST),$(METAL_TRACE_ARGS),$(METAL_TIMING_NETS))

@@ -42,7 +42,23 @@ set ::clock_tree_built 1
 if {[catch {source $::env(SDC_FILE)} message]} {
     stop "$::env(SDC_FILE): $message"
 }
-set_propagated_clock [all_clocks]
+
+# Analysis as sign-off sets it
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+    }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The parasitics are read again after the SDC, as sign-off does. The timer
+# keeps the net models of the SDC's first arrival request, which a later
+# set_load would not reach.
+if {[catch {read_spef $::env(SPEF_FILE)} message]} {
+    stop "reading the parasitics again: $message"
+}
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 

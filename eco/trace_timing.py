@@ -19,11 +19,16 @@ import time
 FALL_LIMIT_NS = 0.010
 ROUNDING_NS = 0.5e-6
 
+# The timer reads what sign-off read, so its slack on a traced path may
+# differ from sign-off's by rounding alone
+AGREEMENT_LIMIT_NS = 0.001
+
 # Extracted figures that differ by no more than this are the same wire
 CAP_LIMIT_FF = 0.01
 RES_LIMIT_OHM = 0.01
 
 SLACK_TEXT = re.compile(r"(\S+) ns \(at least [^)]*\), (.+)$")
+SIGNOFF_LIBERTY = re.compile(r"^set ::so::libs \[list (.*)\]$", re.M)
 CAP_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6}
 RES_UNITS = {"OHM": 1.0, "KOHM": 1e3}
 ESCAPE = re.compile(r"\\(.)")
@@ -132,6 +137,16 @@ def read_endpoints(folder, mode, corner):
     if not ended:
         raise InputError(f"{path}: no end line, the table is cut")
     return endpoints, references
+
+
+# Liberty files that sign-off read at one mode and corner, as its script
+# for that run lists them
+def signoff_liberty(folder, mode, corner):
+    path = os.path.join(folder, "timing", mode, corner, "sta.tcl")
+    match = SIGNOFF_LIBERTY.search("\n".join(read_lines(path)))
+    if not match:
+        raise InputError(f"{path}: no list of the Liberty files that sign-off read")
+    return {os.path.realpath(name) for name in re.findall(r'"([^"]+)"', match.group(1))}
 
 
 # ============================================================================
@@ -266,7 +281,7 @@ def spef_pair(before_path, after_path):
 # ============================================================================
 # Timer runs
 # ============================================================================
-# One run of the timer for a mode and corner of release 1.3, which
+# One run of the timer for a mode and corner of the later release, which
 # answers every request of that mode and corner with the nets of its path
 def run_timer(args, mode, corner, requests, work):
     stem = os.path.join(work, f"{mode}_{corner}")
@@ -391,8 +406,9 @@ def report_rounding(value):
     return 0.5 * 10 ** (math.floor(math.log10(abs(value))) - 4)
 
 
-def compare_worst(before, after, level, failures):
-    print(f"Worst slack of {level}, release 1.2 against release 1.3")
+def compare_worst(args, before, after, level, failures):
+    earlier, later = args.releases
+    print(f"Worst slack of {level}, release {earlier} against release {later}")
     print(f"  {'mode':8s} {'corner':16s} {'check':14s} {'before_ns':>10s} {'after_ns':>10s} "
           f"{'change_ps':>10s}  worst endpoint after")
     worst_falls = []
@@ -400,7 +416,7 @@ def compare_worst(before, after, level, failures):
         mode, corner, check = key
         if key not in before or key not in after:
             failures.append(f"{mode} {corner} {check}: no worst slack in release "
-                            f"{'1.2' if key not in before else '1.3'}")
+                            f"{earlier if key not in before else later}")
             continue
         old, new = before[key][0], after[key][0]
         change = new - old
@@ -427,7 +443,8 @@ def compare_endpoints(args, pairs, failures):
             for endpoint, record in sorted(old_slacks.items()):
                 if endpoint not in new_slacks:
                     counts["gone"] += 1
-                    failures.append(f"{mode} {corner} {check} {endpoint}: timed in release 1.2, not in 1.3")
+                    failures.append(f"{mode} {corner} {check} {endpoint}: timed in release "
+                                    f"{args.releases[0]}, not in {args.releases[1]}")
                     continue
                 counts["compared"] += 1
                 change = new_slacks[endpoint]["slack"] - record["slack"]
@@ -438,7 +455,8 @@ def compare_endpoints(args, pairs, failures):
                     continue
                 counts["large"] += 1
                 falls[(mode, corner, check, endpoint)] = dict(new_slacks[endpoint], before=record["slack"],
-                                                              after=new_slacks[endpoint]["slack"])
+                                                              after=new_slacks[endpoint]["slack"],
+                                                              rounding=ROUNDING_NS)
         print(f"Endpoints {mode} {corner}: {counts['compared']} compared, {counts['small']} fell by at most "
               f"{1e3 * FALL_LIMIT_NS:g} ps, {counts['large']} fell by more, {counts['gone']} no longer timed, "
               f"{counts['new']} new")
@@ -460,7 +478,8 @@ def add_worst_falls(worst_falls, falls, failures):
             failures.append(f"{mode} {corner} {check}: the worst slack fell, and the check has no path to trace")
             continue
         falls[(mode, corner, check, endpoint)] = {"slack": new_slack, "role": role, "side": side,
-                                                  "start": start, "before": old_slack, "after": new_slack}
+                                                  "start": start, "before": old_slack, "after": new_slack,
+                                                  "rounding": report_rounding(new_slack)}
 
 
 def extraction_changes(args, corners, failures):
@@ -487,6 +506,7 @@ def time_paths(args, falls, changed, references, failures):
         requests_by_pair[(mode, corner)].append((record["request"], kind, record["side"], record["role"], endpoint,
                                          record["start"] or "-"))
     traced = {}
+    shown = set()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         jobs = {}
         for (mode, corner), requests in requests_by_pair.items():
@@ -495,6 +515,22 @@ def time_paths(args, falls, changed, references, failures):
             if mode not in args.sdc_by_mode or corner not in args.liberty_by_corner:
                 failures.append(f"{mode} {corner}: no constraints or Liberty given for the timer")
                 continue
+
+            # The timer reads no Liberty file that sign-off did not
+            try:
+                read = signoff_liberty(args.after, mode, corner)
+            except InputError as error:
+                failures.append(str(error))
+                continue
+            foreign = [lib for lib in args.liberty_by_corner[corner] if os.path.realpath(lib) not in read]
+            if foreign:
+                failures.append(f"{mode} {corner}: sign-off did not read the timer's Liberty {' '.join(foreign)}")
+                continue
+            if corner not in shown:
+                shown.add(corner)
+                print(f"  Liberty at {corner}, as sign-off read it: "
+                      + ", ".join(args.liberty_by_corner[corner]))
+
             requests = requests + [(f"reference:{clock}", "reference", "max", "-", pin, "-")
                                    for clock, pin in sorted(references[(mode, corner)].items())]
             jobs[(mode, corner)] = pool.submit(run_timer, args, mode, corner, requests, args.work)
@@ -511,6 +547,7 @@ def time_paths(args, falls, changed, references, failures):
 
 def judge_falls(falls, traced, changed, failures):
     largest = collections.Counter()
+    differences = []
     for (mode, corner, check, endpoint), record in sorted(falls.items()):
         name = f"{mode} {corner} {check} {endpoint}"
         text = (f"slack fell {1e3 * (record['before'] - record['after']):.1f} ps "
@@ -543,6 +580,11 @@ def judge_falls(falls, traced, changed, failures):
         where = f"path from {path['start']}" if path["start"] != "-" else "clock paths of the pin"
         if path["slack"] is not None:
             where += f", timer slack {path['slack']:.4f} ns"
+            difference = path["slack"] - record["after"]
+            differences.append((abs(difference), difference, name))
+            if abs(difference) > AGREEMENT_LIMIT_NS + record["rounding"]:
+                failures.append(f"{name}: the timer's slack {path['slack']:.4f} ns is "
+                                f"{1e3 * difference:+.1f} ps off sign-off's {record['after']:.4f} ns")
         print(f"fall   {name}: {text}")
         print(f"       {where}, nets: {shape or 'none'}")
         if not path["pinned"]:
@@ -561,6 +603,12 @@ def judge_falls(falls, traced, changed, failures):
         for net, count in largest.most_common():
             print(f"  {net:40s} {count:5d}")
 
+    if differences:
+        _, worst, name = max(differences)
+        print()
+        print(f"Timer against sign-off on {len(differences)} traced paths: largest difference "
+              f"{1e3 * worst:+.3f} ps ({name}), limit {1e3 * AGREEMENT_LIMIT_NS:g} ps")
+
 
 def pairs_of(items, parser, what):
     found = collections.defaultdict(list)
@@ -574,17 +622,21 @@ def pairs_of(items, parser, what):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Compare the slack of release 1.3's sign-off run of the top with release 1.2's, "
+        description="Compare the slack of a later release's sign-off run of the top with an earlier one's, "
                     f"and trace every fall of more than {1e3 * FALL_LIMIT_NS:g} ps to the nets of its path "
-                    "whose extraction changed. The path is release 1.3's, from a run of the timer "
-                    "on the routed netlist with the sign-off run's parasitics.")
-    parser.add_argument("--before", required=True, metavar="FOLDER", help="sign-off folder of release 1.2")
-    parser.add_argument("--after", required=True, metavar="FOLDER", help="sign-off folder of release 1.3")
-    parser.add_argument("--netlist", required=True, help="routed netlist of release 1.3")
+                    "whose extraction changed. The path is the later release's, from a run of the timer "
+                    "on the routed netlist with the sign-off run's parasitics and Liberty, whose slack "
+                    "must agree with sign-off's.")
+    parser.add_argument("--before", required=True, metavar="FOLDER", help="sign-off folder of the earlier release")
+    parser.add_argument("--after", required=True, metavar="FOLDER", help="sign-off folder of the later release")
+    parser.add_argument("--releases", required=True, nargs=2, metavar=("EARLIER", "LATER"),
+                        help="names of the two releases, such as 1.2 1.3")
+    parser.add_argument("--netlist", required=True, help="routed netlist of the later release")
     parser.add_argument("--design", required=True, help="top module")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=FILE",
-                        help="Liberty file of a sign-off corner; give each file of each corner")
+                        help="Liberty file of a sign-off corner, one that sign-off read there; "
+                             "give each file of each corner")
     parser.add_argument("--timer", required=True, help="command of the static timer")
     parser.add_argument("--script", required=True, help="the timer's path script")
     parser.add_argument("--work", required=True, help="folder for the timer's requests, results and logs")
@@ -608,7 +660,7 @@ def main():
     except InputError as error:
         print(f"METAL TIMING FAIL {error}")
         return 1
-    worst_falls = compare_worst(before, after, level, failures)
+    worst_falls = compare_worst(args, before, after, level, failures)
 
     # Endpoints
     print()
@@ -631,7 +683,7 @@ def main():
     if args.nets:
         write_nets(args.nets, changed)
 
-    # Paths of the falls in release 1.3
+    # Paths of the falls in the later release
     print()
     print(f"Falls of more than {1e3 * FALL_LIMIT_NS:g} ps: {len(falls)}")
     traced = time_paths(args, falls, changed, references, failures)

@@ -17,6 +17,8 @@ parser = argparse.ArgumentParser(
 parser.add_argument("--run", required=True, help="sign-off folder of release 1.3's top")
 parser.add_argument("--scratch", required=True, help="folder for the doctored copies")
 parser.add_argument("--change-nets", required=True, help="nets that the change routed or cut")
+parser.add_argument("--foreign-liberty", required=True, metavar="CORNER=FILE",
+                    help="a cell Liberty that sign-off did not read at that corner")
 parser.add_argument("trace", nargs=argparse.REMAINDER, help="-- and the trace's other arguments")
 args = parser.parse_args()
 trace_arguments = args.trace[1:] if args.trace[:1] == ["--"] else args.trace
@@ -24,6 +26,7 @@ trace_arguments = args.trace[1:] if args.trace[:1] == ["--"] else args.trace
 MODE, CORNER = "func", "slow_1p08V_125C"
 SLOW_TABLE = os.path.join("timing", MODE, CORNER, "sta.tsv")
 SLOW_SPEF = os.path.join("parasitics", f"{CORNER}.spef")
+SLOW_SCRIPT = os.path.join("timing", MODE, CORNER, "sta.tcl")
 SHIFT_TABLE = os.path.join("timing", "shift", "typ_1p20V_25C", "sta.tsv")
 FAST_SPEF = os.path.join("parasitics", "fast_1p32V_m40C.spef")
 
@@ -49,15 +52,16 @@ def fail(message):
 # ============================================================================
 # Doctored runs
 # ============================================================================
-# A copy of the run holds links to the report, the timer's tables and the
-# extractions, except for the files that an edit rewrites or that are left
-# out
+# A copy of the run holds links to the report, the timer's tables and
+# scripts and the extractions, except for the files that an edit rewrites or
+# that are left out
 def run_copy(name, edits=None, leave_out=()):
     folder = scratch(name)
     files = ["report.json"]
     for mode in sorted(os.listdir(os.path.join(args.run, "timing"))):
         for corner in sorted(os.listdir(os.path.join(args.run, "timing", mode))):
             files.append(os.path.join("timing", mode, corner, "sta.tsv"))
+            files.append(os.path.join("timing", mode, corner, "sta.tcl"))
     files += [os.path.join("parasitics", spef) for spef in sorted(os.listdir(os.path.join(args.run, "parasitics")))
               if spef.endswith(".spef")]
     for path in files:
@@ -74,13 +78,13 @@ def run_copy(name, edits=None, leave_out=()):
     return folder
 
 
-# Setup slack of one endpoint lowered, in every line of the table
-def lower_setup(endpoint, by_ns):
+# Setup slack of one endpoint moved, in every line of the table
+def move_setup(endpoint, change_ns):
     def edit(source, stream):
         for line in source:
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "slack" and fields[2] == "setup" and fields[5] == endpoint:
-                fields[4] = f"{float(fields[4]) - by_ns:.6f}"
+                fields[4] = f"{float(fields[4]) + change_ns:.6f}"
                 line = "\t".join(fields) + "\n"
             stream.write(line)
     return edit
@@ -197,17 +201,18 @@ results.append(run_case(
     [rf"^Nets whose extraction changed at {CORNER}: 0 ", r"^Falls of more than 10 ps: 0$",
      r"^METAL TIMING PASS: no slack fell"], 0))
 
+# Falls are made by raising release 1.2's slack, so that the timer still
+# has release 1.3's own figures to agree with
 results.append(run_case(
-    "a setup fall of exactly 10 ps", trace("exactly_10ps", run, run_copy(
-        "exactly_10ps", {SLOW_TABLE: lower_setup(ENDPOINT, 0.010)})), 0,
+    "a setup fall of exactly 10 ps", trace("exactly_10ps", run_copy(
+        "exactly_10ps", {SLOW_TABLE: move_setup(ENDPOINT, 0.010)}), run), 0,
     [rf"^Endpoints {MODE} {CORNER}: \d+ compared, 1 fell by at most 10 ps, 0 fell by more",
      r"^METAL TIMING PASS: no slack fell"], 0))
 
 # A changed net away from the path must not explain the fall
-far_before = run_copy("far_net_before", {SLOW_SPEF: raise_nets({FAR_NET})})
-fell_20 = run_copy("setup_20ps", {SLOW_TABLE: lower_setup(ENDPOINT, 0.020)})
+far_before = run_copy("far_net_before", {SLOW_SPEF: raise_nets({FAR_NET}), SLOW_TABLE: move_setup(ENDPOINT, 0.020)})
 results.append(run_case(
-    f"a 20 ps setup fall at {ENDPOINT}, and only {FAR_NET} changed", trace("far_net", far_before, fell_20), 1,
+    f"a 20 ps setup fall at {ENDPOINT}, and only {FAR_NET} changed", trace("far_net", far_before, run), 1,
     [rf"^Nets whose extraction changed at {CORNER}: 1 ", rf"^  {re.escape(FAR_NET)} ",
      "^METAL TIMING FAIL " + FALL_TEXT + r" .*, and no net on its path changed$"], 1))
 
@@ -225,11 +230,34 @@ with open(timer_nets) as stream:
 if not path_nets:
     fail(f"the timer gave no data net on the path of {ENDPOINT}")
 path_net = path_nets[len(path_nets) // 2]
-near_before = run_copy("path_net_before", {SLOW_SPEF: raise_nets({FAR_NET, path_net})})
+near_before = run_copy("path_net_before", {SLOW_SPEF: raise_nets({FAR_NET, path_net}),
+                                           SLOW_TABLE: move_setup(ENDPOINT, 0.020)})
 results.append(run_case(
-    f"the same fall with {path_net} of its path changed", trace("path_net", near_before, fell_20), 0,
+    f"the same fall with {path_net} of its path changed", trace("path_net", near_before, run), 0,
     ["^fall   " + FALL_TEXT, rf"^       changed on its path: {re.escape(path_net)} \(data, -1\.120 fF\)$",
+     r"^Timer against sign-off on 1 traced paths: largest difference [+-]0\.\d+ ps ",
      r"^METAL TIMING PASS: every fall"], 0))
+
+# Release 1.3's table 5 ps below what the timer gives for the same path
+results.append(run_case(
+    "a sign-off slack that the timer does not give", trace("disagree", near_before, run_copy(
+        "disagree", {SLOW_TABLE: move_setup(ENDPOINT, -0.005)})), 1,
+    [rf"^METAL TIMING FAIL {MODE} {CORNER} setup {re.escape(ENDPOINT)}: the timer's slack .* is \+5\.0 ps "
+     r"off sign-off's"], 1))
+
+# The kit's cell Liberty, which sign-off does not read, stops the timer run,
+# so the fall is left untraced as well
+results.append(run_case(
+    "a cell Liberty that sign-off did not read",
+    trace("foreign_liberty", near_before, run) + ["--liberty", args.foreign_liberty], 1,
+    [rf"^METAL TIMING FAIL {MODE} {CORNER}: sign-off did not read the timer's Liberty ",
+     "^METAL TIMING FAIL " + FALL_TEXT + r" .*, and its path was not timed$"], 2))
+
+results.append(run_case(
+    "sign-off's timing script missing", trace("no_script", near_before, run_copy(
+        "no_script", leave_out={SLOW_SCRIPT})), 1,
+    [rf"^METAL TIMING FAIL .*{re.escape(SLOW_SCRIPT)}: No such file",
+     "^METAL TIMING FAIL " + FALL_TEXT + r" .*, and its path was not timed$"], 2))
 
 results.append(run_case(
     "an extraction missing", trace("no_spef", run, run_copy("no_spef", leave_out={FAST_SPEF})), 1,
