@@ -69,7 +69,8 @@ define eco_stage
 	@cat $(3).rpt
 endef
 
-ECO_COMMON := $(ECO_SCRIPTS)/logic_eco.tcl $(ECO_SCRIPTS)/congestion.tcl $(LATE_COMMON)
+ECO_COMMON := $(ECO_SCRIPTS)/logic_eco.tcl $(ECO_SCRIPTS)/eco_procs.tcl $(ECO_SCRIPTS)/spares.tcl \
+              $(ECO_SCRIPTS)/congestion.tcl $(LATE_COMMON)
 
 ECO_PARTITION_STAGE := $(ECO_DIR)/beacon_group/route/13_1_eco
 ECO_TOP_STAGE       := $(ECO_DIR)/fayette_core/route/12_1_eco

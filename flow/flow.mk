@@ -170,9 +170,12 @@ endef
 
 PARTITION_BUILD := $(BUILD_DIR)/beacon_group
 
+# A later release sows spare cells between the tree and its repair
+PARTITION_REPAIR_INPUT ?= $(PARTITION_BUILD)/cts/10_cts.odb
+
 $(eval $(call LATE_STAGE,beacon_group,trunk,9,cts,$(FLOW_DIR)/beacon_group/trunk.tcl,$(PARTITION_BUILD)/place/8_detail_place.odb))
 $(eval $(call LATE_STAGE,beacon_group,cts,10,cts,$(FLOW_DIR)/common/cts.tcl,$(PARTITION_BUILD)/cts/9_trunk.odb))
-$(eval $(call LATE_STAGE,beacon_group,cts_repair,11,cts,$(FLOW_DIR)/common/cts_repair.tcl,$(PARTITION_BUILD)/cts/10_cts.odb))
+$(eval $(call LATE_STAGE,beacon_group,cts_repair,11,cts,$(FLOW_DIR)/common/cts_repair.tcl,$(PARTITION_REPAIR_INPUT)))
 $(eval $(call LATE_STAGE,beacon_group,global_route,12,route,$(FLOW_DIR)/common/global_route.tcl,$(PARTITION_BUILD)/cts/11_cts_repair.odb))
 $(eval $(call LATE_STAGE,beacon_group,detail_route,13,route,$(FLOW_DIR)/common/detail_route.tcl,$(PARTITION_BUILD)/route/12_global_route.odb))
 $(eval $(call LATE_STAGE,beacon_group,eco,13_1,route,$(FLOW_DIR)/common/eco.tcl,$(PARTITION_BUILD)/route/13_detail_route.odb))
