@@ -45,6 +45,11 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include eco/metal_eq.mk
 -include eco/metal_checks.mk
 -include eco/metal_timing.mk
+-include eco/recovery.mk
+-include eco/recovery_proof.mk
+-include eco/recovery_top.mk
+-include eco/recovery_bench.mk
+-include eco/recovery_checks.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 

@@ -11,6 +11,10 @@ parser.add_argument("design")
 parser.add_argument("output")
 parser.add_argument("--replace", action="append", default=[], metavar="FILE=PATCHED")
 parser.add_argument("--bench", action="append", default=[], metavar="FILE=PATCHED")
+parser.add_argument("--bench-add", action="append", default=[], metavar="FILE",
+                    help="a bench file added after the bench's own")
+parser.add_argument("--unlisted", action="store_true",
+                    help="leave out replacements of files that the design does not list")
 arguments = parser.parse_args()
 
 with open(arguments.design) as stream:
@@ -25,13 +29,15 @@ def replace(files, items, where=""):
             files[index] = replacements[name]
             found.add(name)
     missing = set(replacements) - found
-    if missing:
+    if missing and not arguments.unlisted:
         raise SystemExit(f"{arguments.design} lists no {', '.join(sorted(missing))}{where}")
 
 
 replace(design["files"], arguments.replace)
 if arguments.bench:
     replace(design["bench"]["files"], arguments.bench, " among its bench files")
+if arguments.bench_add:
+    design["bench"]["files"] += arguments.bench_add
 
 with open(arguments.output, "w") as stream:
     json.dump(design, stream, indent=2)

@@ -69,7 +69,7 @@ define LEVEL
 $(call STAGE,$(1),floorplan,1,floorplan,$(FLOW_DIR)/$(1)/floorplan.tcl,$$($(1)_NETLIST))
 $(call STAGE,$(1),scan_swap,2,floorplan,$(FLOW_DIR)/common/scan_swap.tcl,$(BUILD_DIR)/$(1)/floorplan/1_floorplan.odb)
 $(call STAGE,$(1),grid,3,floorplan,$(FLOW_DIR)/$(1)/grid.tcl,$(BUILD_DIR)/$(1)/floorplan/2_scan_swap.odb)
-$(call STAGE,$(1),early_place,4,place,$(FLOW_DIR)/common/early_place.tcl,$(BUILD_DIR)/$(1)/floorplan/3_grid.odb)
+$(call STAGE,$(1),early_place,4,place,$(FLOW_DIR)/common/early_place.tcl,$$(or $$($(1)_PLACE_INPUT),$(BUILD_DIR)/$(1)/floorplan/3_grid.odb))
 $(call STAGE,$(1),scan_stitch,5,place,$(FLOW_DIR)/common/scan_stitch.tcl,$(BUILD_DIR)/$(1)/place/4_early_place.odb)
 $(call STAGE,$(1),global_place,6,place,$(FLOW_DIR)/common/global_place.tcl,$(BUILD_DIR)/$(1)/place/5_scan_stitch.odb)
 $(call STAGE,$(1),resize,7,place,$(FLOW_DIR)/common/resize.tcl,$(BUILD_DIR)/$(1)/place/6_global_place.odb)
@@ -170,11 +170,13 @@ endef
 
 PARTITION_BUILD := $(BUILD_DIR)/beacon_group
 
-# A later release sows spare cells between the tree and its repair
+# A later release builds its tree with a script of its own and sows spare
+# cells between the tree and its repair
+PARTITION_CTS_SCRIPT   ?= $(FLOW_DIR)/common/cts.tcl
 PARTITION_REPAIR_INPUT ?= $(PARTITION_BUILD)/cts/10_cts.odb
 
 $(eval $(call LATE_STAGE,beacon_group,trunk,9,cts,$(FLOW_DIR)/beacon_group/trunk.tcl,$(PARTITION_BUILD)/place/8_detail_place.odb))
-$(eval $(call LATE_STAGE,beacon_group,cts,10,cts,$(FLOW_DIR)/common/cts.tcl,$(PARTITION_BUILD)/cts/9_trunk.odb))
+$(eval $(call LATE_STAGE,beacon_group,cts,10,cts,$(PARTITION_CTS_SCRIPT),$(PARTITION_BUILD)/cts/9_trunk.odb))
 $(eval $(call LATE_STAGE,beacon_group,cts_repair,11,cts,$(FLOW_DIR)/common/cts_repair.tcl,$(PARTITION_REPAIR_INPUT)))
 $(eval $(call LATE_STAGE,beacon_group,global_route,12,route,$(FLOW_DIR)/common/global_route.tcl,$(PARTITION_BUILD)/cts/11_cts_repair.odb))
 $(eval $(call LATE_STAGE,beacon_group,detail_route,13,route,$(FLOW_DIR)/common/detail_route.tcl,$(PARTITION_BUILD)/route/12_global_route.odb))

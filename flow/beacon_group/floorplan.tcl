@@ -37,6 +37,11 @@ set row_height [micron [[row_site] getHeight]]
 set core_area [expr {($macro_area + $cell_area) / $utilization}]
 set height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set width [expr {ceil($core_area / $height / $site_width - 1e-9) * $site_width}]
+
+# A later release is laid out again inside a released outline
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) width height
+}
 set core_x0 [expr {ceil($core_margin / $site_width - 1e-9) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height - 1e-9) * $row_height}]
 set core_x1 [expr {$core_x0 + $width}]
