@@ -5,7 +5,9 @@
 # Both layouts are read flat from their top cells, layer by layer (number and
 # datatype), and compared by XOR of their shapes and by their labels. The
 # report names each layer from the kit's layer map. The comparison fails if
-# a layer outside the allowed ones differs, or if a file can't be read.
+# a layer outside the allowed ones differs, or if a file can't be read. A
+# hardened block that was laid out again can be left out with --skip-cell,
+# once its instances are shown to stand where they stood.
 #
 #   compare_gds.py --before A.gds --after B.gds --map KIT.map --allow Metal1 ...
 
@@ -44,6 +46,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--plant", metavar="LAYER/DATATYPE",
                         help="self-test: one more box on this layer of the second layout, in its top cell")
+    parser.add_argument("--skip-cell", action="append", default=[], metavar="NAME",
+                        help="leave out every instance of this cell and all below it")
     arguments = parser.parse_args()
 
     names = layer_names(arguments.map)
@@ -68,6 +72,26 @@ def main():
         layout.top_cell().shapes(layout.layer(layer, datatype)).insert(
             db.Box(centre.x, centre.y, centre.x + 1000, centre.y + 1000))
 
+    # Cells left out: the same extent and the same instances in both
+    skip_lines = []
+    for name in arguments.skip_cell:
+        placements = []
+        extents = []
+        for layout in layouts:
+            placements.append(sorted(str(instance.dcplx_trans) for instance in layout.top_cell().each_inst()
+                                     if instance.cell.name == name))
+            cell = layout.cell(name)
+            extents.append(str(cell.dbbox()) if cell else "none")
+        if not placements[0] or placements[0] != placements[1]:
+            print(f"GDS FAIL: instances of {name} differ or are missing: "
+                  f"{len(placements[0])} before, {len(placements[1])} after")
+            return 1
+        if extents[0] != extents[1]:
+            print(f"GDS FAIL: {name} spans {extents[1]}, not {extents[0]} as before")
+            return 1
+        skip_lines.append(f"left out: {name}, {len(placements[0])} instances placed as before, "
+                          f"extent {extents[0]} um")
+
     keys = set()
     for layout in layouts:
         for index in layout.layer_indexes():
@@ -90,11 +114,16 @@ def main():
                 labels.append(set())
                 counts.append(0)
                 continue
-            region = db.Region(top.begin_shapes_rec(index), store)
+            iterator = top.begin_shapes_rec(index)
+            for name in arguments.skip_cell:
+                iterator.unselect_cells(name)
+            region = db.Region(iterator, store)
             regions.append(region)
             counts.append(region.hier_count())
             texts = set()
             iterator = top.begin_shapes_rec(index)
+            for name in arguments.skip_cell:
+                iterator.unselect_cells(name)
             iterator.shape_flags = db.Shapes.STexts
             while not iterator.at_end():
                 shape = iterator.shape()
@@ -112,6 +141,7 @@ def main():
 
     outside = [(key, name) for key, name in differ if name.split("/")[0] not in arguments.allow]
     lines.append("")
+    lines.extend(skip_lines)
     lines.append("layers that differ: " + (", ".join(f"{name} ({key[0]}/{key[1]})" for key, name in differ) or "none"))
     if outside:
         lines.append("GDS FAIL: layers outside " + " ".join(arguments.allow) + " differ: "

@@ -8,6 +8,12 @@
 # the spare inputs taken into use, each cut below Metal4. Only the new
 # connections are routed, on Metal2 and Metal3, with every other wire held,
 # and every shape from Via3 up must equal release 1.2's.
+#
+# A later revision value runs the same stage on the release before it. The
+# environment gives the bits that gain an OR, those whose flop is joined to
+# its old data net again, and those whose old data net needs a buffer before
+# its OR. The term net of release 1.3 stays and drives the new ORs. The
+# defaults are release 1.3's change.
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/$stage_corners
@@ -26,6 +32,21 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+
+proc setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set release        [setting METAL_RELEASE 1.3]
+set start_release  [setting METAL_START_RELEASE 1.2]
+set revision_value [setting REVISION_VALUE 0x13]
+set set_bits       [setting REVISION_SET {8 9 12}]
+set clear_bits     [setting REVISION_CLEAR {}]
+set buffer_bits    [setting REVISION_BUFFER {}]
+
 set step_times {}
 set step_start [clock milliseconds]
 
@@ -150,10 +171,9 @@ end_step "start state"
 # ----------------------------------------------------------------------------
 # Nets of the change
 # ----------------------------------------------------------------------------
-# The nets that make the term, found by their function in release 1.2's
-# routed netlist (eco/revision_nets.py)
+# The nets that make the term, or the term net itself, found by their
+# function in the start's routed netlist (eco/revision_nets.py)
 source $::env(REVISION_NETS)
-set bits {8 9 12}
 
 proc find_net {name} {
     set net [$::block findNet $name]
@@ -210,7 +230,7 @@ proc driver_pin {net} {
 }
 
 set flops [dict create]
-foreach bit $bits {
+foreach bit $set_bits {
     set entry [dict get $revision flops $bit]
     set flop [find_inst [dict get $entry flop]]
     set data_pin [find_iterm $flop D]
@@ -222,16 +242,45 @@ foreach bit $bits {
         driver [driver_pin $old_net] exclusive [dict get $entry exclusive]]
 }
 
+# A bit that turns to 0 takes its flop back to the old data net, which is
+# the OR's other input, and leaves the OR's output open
+set term_net ""
+if {[dict exists $revision term_net]} {
+    set term_net [find_net [dict get $revision term_net]]
+}
+set rejoins [dict create]
+foreach bit $clear_bits {
+    set entry [dict get $revision flops $bit]
+    set flop [find_inst [dict get $entry flop]]
+    set data_pin [find_iterm $flop D]
+    set or_net [$data_pin getNet]
+    if {$or_net eq "NULL" || [$or_net getName] ne [dict get $entry data_net]} {
+        fail "[dict get $entry flop]/D is not on [dict get $entry data_net]"
+    }
+    set or_inst [[driver_pin $or_net] getInst]
+    set kind [string map {sg13g2_ ""} [[$or_inst getMaster] getName]]
+    set pins [expr {$kind eq "mux2_1" ? {A0 S A1} : {A B}}]
+    set term_pins [lrange $pins 1 end]
+    foreach pin $term_pins {
+        if {$term_net eq "" || [[find_iterm $or_inst $pin] getNet] ne $term_net} {
+            fail "[$or_inst getName] drives response_data\[$bit\] with $pin off the term net"
+        }
+    }
+    dict set rejoins $bit [dict create pin $data_pin or [$or_inst getName] \
+        old [[find_iterm $or_inst [lindex $pins 0]] getNet]]
+}
+
 # ----------------------------------------------------------------------------
 # Choice of spares
 # ----------------------------------------------------------------------------
-# Release 1.2's spares at the top, each still on its tie net. The term
+# The spares of the list, each still on its tie net. The term
 # a & ~b is one mux2 (A0 = a, S = b, A1 left on its tie-low). Each OR is a
 # mux2 (A0 = old data, S = A1 = term), an or2, or an xor2 where the old data
 # net is 0 whenever the term is 1. An xor2_1's output transition at the slow
 # corner is about twice that of mux2_1 or or2_1 for the same load (kit
 # Liberty), so the wire that it drives counts twice. The set with the least
-# wire, counted as distance from pin to pin, is taken.
+# wire, counted as distance from pin to pin, is taken. Where the term net
+# stands already, each OR counts its distance to that net's nearest pin.
 set spare_list $::env(SPARES_FILE)
 set stream [open $spare_list]
 set spares [dict create]
@@ -284,6 +333,9 @@ set candidates 6
 
 # Term: the pair whose nets lie nearest
 set term_options {}
+if {$term_net ne ""} {
+    set term_options [list [list "" "" "" 0]]
+}
 foreach pair [dict get $revision pairs] {
     lassign $pair a_name b_name
     set a_net [find_net $a_name]
@@ -296,8 +348,26 @@ foreach pair [dict get $revision pairs] {
     }
 }
 
+# A bit whose old data net has a weak driver far from every OR spare first
+# takes the spare buffer nearest that driver, which then drives the long wire
+# to the OR in its place
+set buffers [dict create]
+foreach bit $buffer_bits {
+    if {$bit ni $set_bits} {
+        fail "bit $bit is buffered but gains no OR"
+    }
+    set taken [dict values $buffers]
+    set found [nearest_spares {buf_1 buf_4} [pin_centre [dict get $flops $bit driver]] [expr {[llength $taken] + 1}]]
+    set name [lindex [lmap candidate $found {expr {$candidate in $taken ? [continue] : $candidate}}] 0]
+    if {$name eq ""} {
+        fail "no free buffer spare for response_data\[$bit\]"
+    }
+    dict set buffers $bit $name
+    dict set flops $bit driver [find_iterm [dict get $spares $name inst] X]
+}
+
 set or_options [dict create]
-foreach bit $bits {
+foreach bit $set_bits {
     set flop_place [pin_centre [dict get $flops $bit pin]]
     set driver_place [pin_centre [dict get $flops $bit driver]]
     set kinds [expr {[dict get $flops $bit exclusive] ? $or_kinds_exclusive : $or_kinds_plain}]
@@ -310,37 +380,64 @@ foreach bit $bits {
     dict set or_options $bit $options
 }
 
+proc term_gap {term_name place} {
+    if {$term_name eq ""} {
+        return [net_distance $::term_net $place]
+    }
+    return [distance [spare_place $term_name] $place]
+}
+
+# One OR for each bit in turn, each spare used once; ties go to the first
+# set of names in order
+proc search_ors {term_name a_net b_net names cost bits} {
+    if {[llength $bits] == 0} {
+        if {$::best eq "" || $cost < [lindex $::best 0]
+                || ($cost == [lindex $::best 0] && $names < [lindex $::best 1])} {
+            set ::best [list $cost $names $a_net $b_net]
+        }
+        return
+    }
+    foreach option [dict get $::or_options [lindex $bits 0]] {
+        lassign $option name option_cost
+        if {$name in $names} {
+            continue
+        }
+        search_ors $term_name $a_net $b_net [concat $names [list $name]] \
+            [expr {$cost + $option_cost + [term_gap $term_name [spare_place $name]]}] [lrange $bits 1 end]
+    }
+}
+
 set best ""
 foreach term $term_options {
     lassign $term term_name a_net b_net term_cost
-    set term_place [spare_place $term_name]
-    foreach o8 [dict get $or_options 8] {
-        foreach o9 [dict get $or_options 9] {
-            foreach o12 [dict get $or_options 12] {
-                set names [list $term_name [lindex $o8 0] [lindex $o9 0] [lindex $o12 0]]
-                if {[llength [lsort -unique $names]] != 4} {
-                    continue
-                }
-                set cost [expr {$term_cost + [lindex $o8 1] + [lindex $o9 1] + [lindex $o12 1]}]
-                foreach option [list $o8 $o9 $o12] {
-                    set cost [expr {$cost + [distance $term_place [spare_place [lindex $option 0]]]}]
-                }
-                if {$best eq "" || $cost < [lindex $best 0]
-                        || ($cost == [lindex $best 0] && $names < [lindex $best 1])} {
-                    set best [list $cost $names $a_net $b_net]
-                }
-            }
-        }
+    set names {}
+    if {$term_name ne ""} {
+        set names [list $term_name]
     }
+    search_ors $term_name $a_net $b_net $names $term_cost $set_bits
 }
 if {$best eq ""} {
-    fail "no set of free spares makes the term and the three ORs"
+    fail "no set of free spares makes the term and the ORs of bits $set_bits"
 }
 lassign $best best_cost chosen a_net b_net
-lassign $chosen term_spare or8 or9 or12
-set or_spares [dict create 8 $or8 9 $or9 12 $or12]
-puts "metal eco: term $term_spare ([$a_net getName] & ~[$b_net getName]), ORs $or8 $or9 $or12,\
+if {$term_net eq ""} {
+    set term_spare [lindex $chosen 0]
+    set chosen [lrange $chosen 1 end]
+}
+set or_spares [dict create]
+foreach bit $set_bits name $chosen {
+    dict set or_spares $bit $name
+}
+dict for {bit name} $buffers {
+    puts "metal eco: response_data\[$bit\] buffered by $name"
+}
+if {$term_net eq ""} {
+    puts "metal eco: term $term_spare ([$a_net getName] & ~[$b_net getName]), ORs [join $chosen],\
  [format %.1f [micron $best_cost]] um from pin to pin"
+} else {
+    puts "metal eco: term [$term_net getName] as it stands, ORs [join $chosen],\
+ [format %.1f [micron $best_cost]] um from pin to pin"
+}
 end_step "choice of spares"
 
 # ----------------------------------------------------------------------------
@@ -380,28 +477,39 @@ proc move_pin {inst pin net} {
     $iterm connect $net
 }
 
-set term_net [odb::dbNet_create $block revision_term]
-set term_inst [take_spare $term_spare "term = [$a_net getName] & ~[$b_net getName]"]
-move_pin $term_inst A0 $a_net
-move_pin $term_inst S  $b_net
-move_pin $term_inst X  $term_net
+set new_nets {}
+if {$term_net eq ""} {
+    set term_net [odb::dbNet_create $block revision_term]
+    set term_inst [take_spare $term_spare "term = [$a_net getName] & ~[$b_net getName]"]
+    move_pin $term_inst A0 $a_net
+    move_pin $term_inst S  $b_net
+    move_pin $term_inst X  $term_net
+    lappend new_nets $term_net
+}
 
-set new_nets [list $term_net]
-foreach bit $bits {
+foreach bit $set_bits {
     set name [dict get $or_spares $bit]
     set old_net [dict get $flops $bit old]
     set data_net [odb::dbNet_create $block revision_data_$bit]
     lappend new_nets $data_net
+    set source_net $old_net
+    if {[dict exists $buffers $bit]} {
+        set source_net [odb::dbNet_create $block revision_buffer_$bit]
+        lappend new_nets $source_net
+        set buffer [take_spare [dict get $buffers $bit] "response_data\[$bit\]: buffer of [$old_net getName]"]
+        move_pin $buffer A $old_net
+        move_pin $buffer X $source_net
+    }
     set inst [take_spare $name "response_data\[$bit\] = [$old_net getName] | term"]
     switch -- [dict get $spares $name kind] {
         mux2_1 {
-            move_pin $inst A0 $old_net
+            move_pin $inst A0 $source_net
             move_pin $inst S  $term_net
             move_pin $inst A1 $term_net
             move_pin $inst X  $data_net
         }
         default {
-            move_pin $inst A $old_net
+            move_pin $inst A $source_net
             move_pin $inst B $term_net
             move_pin $inst X $data_net
         }
@@ -410,13 +518,22 @@ foreach bit $bits {
     $data_pin disconnect
     $data_pin connect $data_net
 }
+
+set rejoined {}
+foreach bit $clear_bits {
+    set data_pin [dict get $rejoins $bit pin]
+    set old_net [dict get $rejoins $bit old]
+    $data_pin disconnect
+    $data_pin connect $old_net
+    lappend rejoined [list $bit [dict get $rejoins $bit or] [$old_net getName]]
+}
 end_step "connections"
 
 # ----------------------------------------------------------------------------
 # Branches cut
 # ----------------------------------------------------------------------------
 # Each net that lost a pin loses the branch to it, below Metal4, as read from
-# release 1.2's DEF, whose routing of the net must equal the database's
+# the start's DEF, whose routing of the net must equal the database's
 proc pin_boxes {net pins} {
     set result {}
     foreach pin $pins {
@@ -594,7 +711,7 @@ drt::check_drc -output_file $check_report
 set violations [expr {$violations + [router_violations $check_report]}]
 set wiring_faults [check_wiring]
 if {$wiring_faults > $start_wiring_faults} {
-    lappend faults "$wiring_faults wiring faults, $start_wiring_faults in release 1.2"
+    lappend faults "$wiring_faults wiring faults, $start_wiring_faults in release $start_release"
 }
 end_step "checks"
 
@@ -656,7 +773,7 @@ foreach net [$block getNets] {
     lappend rerouted $name
 }
 
-# Every shape of a routed net on a held layer equals release 1.2's, and every
+# Every shape of a routed net on a held layer equals the start's, and every
 # shape that the cut left stands
 foreach net [concat $routed_nets $cut_only] {
     set name [$net getName]
@@ -665,9 +782,14 @@ foreach net [concat $routed_nets $cut_only] {
     set held_start [lmap shape $start {expr {[shape_layer $shape] in $changed_layers ? [continue] : $shape}}]
     set held_end [lmap shape $shapes {expr {[shape_layer $shape] in $changed_layers ? [continue] : $shape}}]
     if {$held_start ne $held_end} {
-        lappend faults "$name has wire from Via3 up that differs from release 1.2's"
+        lappend faults "$name has wire from Via3 up that differs from release $start_release's"
     }
 }
+# An old data net that regains its flop has the new pin beside its driver,
+# inside its own global route. The router then routes that net anew and may
+# move its wire below Via3, which is listed, not failed.
+set rejoined_nets [lmap item $rejoined {lindex $item 2}]
+set moved [dict create]
 foreach net $routed_nets {
     set name [$net getName]
     set shapes [dict create]
@@ -675,10 +797,15 @@ foreach net $routed_nets {
         dict set shapes $shape 1
     }
     foreach shape [dict get $pre_route $name] {
-        if {![dict exists $shapes $shape]} {
-            lappend faults "$name lost wire that the cut left: $shape"
-            break
+        if {[dict exists $shapes $shape]} {
+            continue
         }
+        if {$name in $rejoined_nets && [shape_layer $shape] in $changed_layers} {
+            dict lappend moved $name $shape
+            continue
+        }
+        lappend faults "$name lost wire that the cut left: $shape"
+        break
     }
 }
 if {[special_shapes] ne $start_special} {
@@ -688,7 +815,7 @@ set held_fills_start [lmap shape $start_fills {expr {[lindex $shape 0] in $fill_
 if {[fill_shapes] ne $held_fills_start} {
     lappend faults "fill from Metal4 up changed"
 }
-end_step "comparison with release 1.2"
+end_step "comparison with release $start_release"
 
 # ----------------------------------------------------------------------------
 # New wire and its slew
@@ -740,9 +867,11 @@ foreach net [concat $routed_nets $cut_only] {
     }
     dict set slews [$net getName] $worst
 }
+# Every flop of the field that the start lists, changed or not
+set slack_bits [lsort -integer [dict keys [dict get $revision flops]]]
 set flop_slack [dict create]
-foreach bit $bits {
-    set pin [get_pins [[dict get $flops $bit flop] getName]/D]
+foreach bit $slack_bits {
+    set pin [get_pins [dict get $revision flops $bit flop]/D]
     dict set flop_slack $bit [list [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 foreach corner $corners {
@@ -754,7 +883,7 @@ end_step "extraction"
 # Reports
 # ----------------------------------------------------------------------------
 set stream [open $::env(STAGE_OUT).spares_used.csv w]
-puts $stream "# fayette_core spare cells taken into use by release 1.3, generated by the metal-only stage (eco/metal_eco.tcl)"
+puts $stream "# fayette_core spare cells taken into use by release $release, generated by the metal-only stage (eco/metal_eco.tcl)"
 puts $stream "name,master,x_um,y_um,role"
 foreach item $used {
     lassign $item name role
@@ -765,7 +894,7 @@ foreach item $used {
 close $stream
 
 set stream [open $::env(STAGE_OUT).spares_left.csv w]
-puts $stream "# fayette_core spare cells left after release 1.3, generated by the metal-only stage (eco/metal_eco.tcl)"
+puts $stream "# fayette_core spare cells left after release $release, generated by the metal-only stage (eco/metal_eco.tcl)"
 puts $stream "name,master,x_um,y_um,orient"
 set left_counts [dict create]
 foreach name [lsort -dictionary [dict keys $spares]] {
@@ -780,7 +909,7 @@ foreach name [lsort -dictionary [dict keys $spares]] {
 close $stream
 
 set stream [open $::env(STAGE_OUT).rpt w]
-puts $stream "Metal-only change of release 1.3: STATUS.REVISION = 0x13"
+puts $stream "Metal-only change of release $release: STATUS.REVISION = $revision_value"
 puts $stream ""
 puts $stream [format "%-36s %10d" "cells added, removed, moved, resized" 0]
 puts $stream [format "%-36s %10d" "spare cells taken into use" [llength $used]]
@@ -791,8 +920,8 @@ puts $stream [format "%-36s %10d" "fill shapes of Metal1-Metal3 removed" $fills_
 puts $stream [format "%-36s %10d" "router violations" $violations]
 puts $stream [format "%-36s %10d" "antenna violations" $antenna_violations]
 puts $stream [format "%-36s %10d" "wiring faults" $wiring_faults]
-puts $stream [format "%-36s %10d" "wiring faults in release 1.2" $start_wiring_faults]
-puts $stream [format "%-36s %10d" "differences from release 1.2" [llength $faults]]
+puts $stream [format "%-36s %10d" "wiring faults in release $start_release" $start_wiring_faults]
+puts $stream [format "%-36s %10d" "differences from release $start_release" [llength $faults]]
 puts $stream ""
 puts $stream "Spares used"
 foreach item $used {
@@ -800,6 +929,21 @@ foreach item $used {
     set inst [dict get $spares $name inst]
     lassign [$inst getLocation] x y
     puts $stream [format "  %-20s %-14s %9.2f %9.2f  %s" $name [[$inst getMaster] getName] [micron $x] [micron $y] $role]
+}
+if {[llength $rejoined] > 0} {
+    puts $stream ""
+    puts $stream "Flops joined to their old data nets again (OR output left open)"
+    foreach item $rejoined {
+        lassign $item bit name old
+        puts $stream [format "  response_data\[%s\] %-20s %s" $bit $name $old]
+    }
+    puts $stream ""
+    puts $stream "Wire of those nets that the router moved, below Via3"
+    dict for {name shapes} $moved {
+        foreach shape $shapes {
+            puts $stream "  $name $shape"
+        }
+    }
 }
 puts $stream ""
 puts $stream "Spares left by kind"
@@ -825,8 +969,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     puts $stream [format "  %-12s %10.2f um %10.2f um" $layer [micron $added] [micron $removed]]
 }
 puts $stream ""
-puts $stream "Slack at the data pins of the three flops (setup slow, hold fast, ns)"
-foreach bit $bits {
+puts $stream "Slack at the data pins of the field's flops (setup slow, hold fast, ns)"
+foreach bit $slack_bits {
     puts $stream [format "  response_data\[%s\] %8.3f %8.3f" $bit {*}[dict get $flop_slack $bit]]
 }
 puts $stream ""
@@ -836,7 +980,7 @@ foreach {name seconds} $step_times {
 }
 if {[llength $faults] > 0} {
     puts $stream ""
-    puts $stream "Differences from release 1.2"
+    puts $stream "Differences from release $start_release"
     foreach fault $faults {
         puts $stream "  $fault"
     }
@@ -844,7 +988,7 @@ if {[llength $faults] > 0} {
 close $stream
 
 if {[llength $faults] > 0} {
-    fail "the change differs from release 1.2 where it must not:\n[join [lrange $faults 0 20] \n]"
+    fail "the change differs from release $start_release where it must not:\n[join [lrange $faults 0 20] \n]"
 }
 if {$violations > 0 || $antenna_violations > 0} {
     fail "the routes hold $violations router violations and $antenna_violations antenna violations"

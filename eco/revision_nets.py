@@ -9,7 +9,8 @@
 # Liberty functions, and lists the pairs of existing nets (a, b) with
 # a & ~b equal to the term, so that one spare gate makes it. It also shows
 # that each old data net is 0 wherever the term is 1, so that an XOR of the
-# two equals their OR.
+# two equals their OR. On a netlist that already holds the term, --term-net
+# names that net, which must equal the term, and no pair is searched.
 
 import argparse
 import json
@@ -96,7 +97,11 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--tcl", required=True, help="the same as a Tcl dict, for the layout stage")
+    parser.add_argument("--bits", type=int, nargs="+", default=list(BITS),
+                        help="response_data bits whose flops are listed")
+    parser.add_argument("--term-net", help="net that already makes the term")
     arguments = parser.parse_args()
+    field_bits = tuple(arguments.bits)
 
     functions = liberty_functions(arguments.liberty)
     cells = read_netlist(arguments.netlist)
@@ -164,23 +169,27 @@ def main():
 
     names = sorted(values)
     pairs = []
-    for first in names:
-        if values[first] & term != term:
-            continue
-        for second in names:
-            if values[first] & ~values[second] & full == term:
-                pairs.append([first, second])
-    if not pairs:
-        sys.exit("revision_nets: no pair of nets a, b with a & ~b equal to the term")
+    if arguments.term_net:
+        if values.get(arguments.term_net) != term:
+            sys.exit(f"revision_nets: {arguments.term_net} does not equal the term")
+    else:
+        for first in names:
+            if values[first] & term != term:
+                continue
+            for second in names:
+                if values[first] & ~values[second] & full == term:
+                    pairs.append([first, second])
+        if not pairs:
+            sys.exit("revision_nets: no pair of nets a, b with a & ~b equal to the term")
 
     # The flops and their old data nets
     flops = {}
     for master, name, pins in cells:
-        for bit in BITS:
+        for bit in field_bits:
             if name.startswith(f"{BANK}.response_data[{bit}]$") and pins.get("Q") == f"{BANK}.response_data[{bit}]":
                 flops[bit] = {"flop": name, "master": master, "data_net": pins.get("D")}
-    if sorted(flops) != sorted(BITS):
-        sys.exit(f"revision_nets: found flops of bits {sorted(flops)}, not {list(BITS)}")
+    if sorted(flops) != sorted(field_bits):
+        sys.exit(f"revision_nets: found flops of bits {sorted(flops)}, not {list(field_bits)}")
 
     # Each old data net is 0 wherever the term is 1: its cone holds the
     # flop's own output and the crosspoint data as well, so this is shown on
@@ -193,8 +202,10 @@ def main():
         "inputs": INPUTS,
         "term": "take & ~access_write & (access_address == 1)",
         "pairs": pairs,
-        "flops": {str(bit): flops[bit] for bit in BITS},
+        "flops": {str(bit): flops[bit] for bit in field_bits},
     }
+    if arguments.term_net:
+        result["term_net"] = arguments.term_net
     with open(arguments.output, "w") as stream:
         json.dump(result, stream, indent=2)
         stream.write("\n")
@@ -203,7 +214,9 @@ def main():
         stream.write(f"set revision {tcl_word(database_names(result))}\n")
     for first, second in pairs:
         print(f"revision_nets: term = {first} & ~{second}")
-    for bit in BITS:
+    if arguments.term_net:
+        print(f"revision_nets: term = {arguments.term_net}")
+    for bit in field_bits:
         entry = flops[bit]
         print(f"revision_nets: bit {bit} flop {entry['flop']} data net {entry['data_net']}"
               f" exclusive {entry['exclusive']}")
@@ -219,6 +232,8 @@ def database_names(result):
         entry["flop"] = name(entry["flop"])
         entry["data_net"] = name(entry["data_net"])
     copy["inputs"] = [name(text) for text in copy["inputs"]]
+    if "term_net" in copy:
+        copy["term_net"] = name(copy["term_net"])
     return copy
 
 
