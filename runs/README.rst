@@ -73,4 +73,8 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     clean checkout,  +1.626                 +0.068                  527,390
                     all five
                     configurations
+023   beacon_group  release 1.4      -          -           -      -          -     -            023_release_1_4_power_analysis.rst
+                    power analysis
+                    of release 1.2,
+                    no layout
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================
