@@ -122,23 +122,25 @@ tables-check:
 # Sign-off of every level from a clean checkout
 # ============================================================================
 # The sign-off runs go side by side, each with its own folder: first the
-# partitions of releases 1.1 and 1.2, then the tops of releases 1.1, 1.2 and
-# 1.3, whose levels check reads the partitions' runs. The rest runs in turn. The project's own
+# partitions of releases 1.1, 1.2 and 1.4, then the tops of releases 1.1 to
+# 1.4, whose levels check reads the partitions' runs. The rest runs in turn. The project's own
 # checks follow: equivalence of the routed netlists with the RTL, trunk
 # reports, scan shift through the routed netlists, flat timing and clock,
 # utilization, total IR drop, the sustained figures, the fill stage's and the
 # streamers' checks on bad inputs, power by corner and mode, and the current
 # density and drop of the supply grids and clock nets at the worst power
-# case. Release 1.2's logic ECO (eco/eco.mk) and release 1.3's metal-only
-# change (eco/metal*.mk) follow with the same checks on their layouts:
+# case. Release 1.2's logic ECO (eco/eco.mk), release 1.3's metal-only
+# change (eco/metal*.mk) and release 1.4's power recovery (eco/recovery*.mk)
+# follow with the same checks on their layouts:
 # equivalence with their RTL and with the release before, the memory enables
 # in a gate-level shift run, the bench of release 1.3 on RTL and routed
 # netlists, the held layers and the GDS against release 1.2, and power and
 # timing against the release before. Every step runs, and the count of
 # failed steps ends the run.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
-SIGNOFF_PARTITIONS := signoff-beacon_group signoff-eco-beacon_group
-SIGNOFF_TOPS       := signoff-fayette_core signoff-eco-fayette_core signoff-metal-fayette_core
+SIGNOFF_PARTITIONS := signoff-beacon_group signoff-eco-beacon_group signoff-recovery-beacon_group
+SIGNOFF_TOPS       := signoff-fayette_core signoff-eco-fayette_core signoff-metal-fayette_core \
+                      signoff-recovery-fayette_core
 SIGNOFF_STEPS := signoff-partitions signoff-tops eco-spares-picture \
                  eq-final-beacon_group eq-final-fayette_core eq-final-selftest \
                  trunk-report-beacon_group trunk-report-fayette_core check-trunk-selftest \
@@ -153,7 +155,16 @@ SIGNOFF_STEPS := signoff-partitions signoff-tops eco-spares-picture \
                  metal-bench-rtl metal-bench-selftest metal-bench-release12 metal-bench-netlist metal-xcheck \
                  metal-memory-idle metal-scan-shift metal-checks metal-power metal-power-compare \
                  metal-current-density \
-                 metal-timing-compare metal-timing-selftest metal-handoff
+                 metal-timing-compare metal-timing-selftest metal-handoff \
+                 recovery-top-picture recovery-top-layers recovery-top-layers-selftest \
+                 recovery-top-gds-compare recovery-top-gds-selftest \
+                 recovery-lef-compare recovery-lef-selftest recovery-interface recovery-interface-selftest \
+                 recovery-proof recovery-proof-selftest \
+                 recovery-bench recovery-bench-release13 recovery-bench-netlist recovery-xcheck \
+                 recovery-eq recovery-eq-release recovery-eq-selftest \
+                 recovery-memory-idle recovery-scan-shift recovery-checks \
+                 recovery-power recovery-power-compare recovery-current-density \
+                 recovery-timing-compare recovery-timing-selftest recovery-handoff
 
 signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)

@@ -149,12 +149,15 @@ endif
 # gates are placed where release 1.2 has them before the first placement, and
 # its clock tree is built again from release 1.2's buffers, places and nets
 
-# Release 1.2's database is read in the outer make, whose build folder holds it
+# Release 1.2's database is read in the outer make, whose build folder holds
+# it, and is made only where it is missing, since its files are older than a
+# fresh checkout
 ifndef RECOVERY_INNER
-$(RECOVERY_CLONE): $(ECO_DIR)/beacon_group/final/14_final.odb eco/recovery/clock_extract.tcl
+$(RECOVERY_CLONE): eco/recovery/clock_extract.tcl | $(ECO_DIR)/beacon_group/final/14_final.odb
 	@mkdir -p $(@D)
 	@DESIGN=beacon_group FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	 SDC_FILE=$(beacon_group_SDC) EXTRA_LEFS= EXTRA_LIBS= STAGE_IN=$< STAGE_OUT=$(basename $@) OUTPUT=$@ \
+	 SDC_FILE=$(beacon_group_SDC) EXTRA_LEFS= EXTRA_LIBS= STAGE_IN=$(ECO_DIR)/beacon_group/final/14_final.odb \
+	 STAGE_OUT=$(basename $@) OUTPUT=$@ \
 	 $(PNR_TOOL) -exit -no_init eco/recovery/clock_extract.tcl > $(basename $@).log 2>&1 \
 	 || { tail -n 30 $(basename $@).log; exit 1; }
 endif

@@ -79,9 +79,12 @@ foreach rule [$block getNonDefaultRules] {
     lappend rules [list [$rule getName] $layers]
 }
 
-# Pins of the ports
+# Pins of the signal ports; the supply pins are the grid's
 set pins {}
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             lappend pins [list [$bterm getName] [[$box getTechLayer] getName] \
