@@ -101,3 +101,21 @@ fayette_core_metal,setup_slack_ns,1.62634
 fayette_core_metal,synth_cells,23142
 fayette_core_metal,timed_endpoints,25489
 fayette_core_metal,wire_length_um,2.25218e+06
+fayette_core_recovery,bench_active_paths,512
+fayette_core_recovery,bench_epoch_latency_cycles,287
+fayette_core_recovery,bench_epoch_latency_spread_cycles,0
+fayette_core_recovery,bench_frame_cycles,260
+fayette_core_recovery,cell_area_um2,527390
+fayette_core_recovery,core_area_um2,5.65714e+06
+fayette_core_recovery,die_area_um2,5.86594e+06
+fayette_core_recovery,excepted_endpoints,1118
+fayette_core_recovery,exceptions,14
+fayette_core_recovery,hold_slack_ns,0.067906
+fayette_core_recovery,max_delays_ns,7.512
+fayette_core_recovery,period_ns,7.512
+fayette_core_recovery,power_mw,54.6838
+fayette_core_recovery,sample_rate_ksps,512
+fayette_core_recovery,setup_slack_ns,1.4261
+fayette_core_recovery,synth_cells,23099
+fayette_core_recovery,timed_endpoints,25489
+fayette_core_recovery,wire_length_um,2.25262e+06
