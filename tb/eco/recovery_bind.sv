@@ -26,11 +26,15 @@ bind beacon_group recovery_schedule_check u_recovery_schedule (
     .address       (schedule_read_address),
     .oqpsk_fetch   (u_chip_generator.oqpsk_fetch),
     .slot_valid    (slot_valid),
+    .slot_cancel   (slot_cancel),
+    .host_write    (schedule_accept),
     .macro_enable  (u_schedule_sram.enable),
     .macro_write   (u_schedule_sram.write),
     .macro_read    (u_schedule_sram.read),
     .macro_address (u_schedule_sram.address),
     .memory        (u_schedule_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory),
+    .word0_load    (u_chip_generator.u_word0.load),
+    .word1_load    (u_chip_generator.u_word1.load),
     .oqpsk         (u_chip_generator.oqpsk),
     .enable        (u_chip_generator.enable),
     .length        (u_chip_generator.length),
