@@ -18,9 +18,11 @@ foreach have $core_size want $clone_core_size {
     }
 }
 
-# A register of the released partition keeps its place, orientation and
-# size, so that the clock network copied after placement reaches it as it
-# did there. Registers that the patch renamed or added are placed freely.
+# A register of the released partition keeps its place and orientation, so
+# that the clock network copied after placement reaches it as it did there.
+# Registers that the patch renamed or added are placed freely. Sizes stay
+# the netlist's: the scan stitch takes the scan flop of one size alone, and
+# repair sizes them later as it did in release 1.2.
 set seeded 0
 set resized 0
 foreach entry $clone_registers {
@@ -30,11 +32,6 @@ foreach entry $clone_registers {
         continue
     }
     if {[[$inst getMaster] getName] ne $master} {
-        set new_master [$db findMaster $master]
-        if {$new_master eq "NULL"} {
-            fail "no library holds $master"
-        }
-        $inst swapMaster $new_master
         incr resized
     }
     $inst setOrient $orient
@@ -54,7 +51,7 @@ foreach entry $clone_pins {
 
 set stream [open $::env(STAGE_OUT).rpt w]
 puts $stream [format "%-32s %10d" "registers and gates seeded" $seeded]
-puts $stream [format "%-32s %10d" "of them resized" $resized]
+puts $stream [format "%-32s %10d" "of them sized up in release 1.2" $resized]
 puts $stream [format "%-32s %10d" "released registers and gates" [llength $clone_registers]]
 puts $stream [format "%-32s %10d" "pins placed as released" $pins]
 close $stream
