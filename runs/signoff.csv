@@ -35,18 +35,18 @@ beacon_group_recovery,bench_active_paths,512
 beacon_group_recovery,bench_epoch_latency_cycles,287
 beacon_group_recovery,bench_epoch_latency_spread_cycles,0
 beacon_group_recovery,bench_frame_cycles,260
-beacon_group_recovery,cell_area_um2,260187
+beacon_group_recovery,cell_area_um2,261996
 beacon_group_recovery,core_area_um2,1.0538e+06
 beacon_group_recovery,die_area_um2,1.07041e+06
 beacon_group_recovery,excepted_endpoints,0
 beacon_group_recovery,exceptions,6
-beacon_group_recovery,hold_slack_ns,0.056877
+beacon_group_recovery,hold_slack_ns,0.046694
 beacon_group_recovery,period_ns,7.512
-beacon_group_recovery,power_mw,12.2243
-beacon_group_recovery,setup_slack_ns,0.265698
+beacon_group_recovery,power_mw,12.1956
+beacon_group_recovery,setup_slack_ns,0.685071
 beacon_group_recovery,synth_cells,9962
 beacon_group_recovery,timed_endpoints,18847
-beacon_group_recovery,wire_length_um,799510
+beacon_group_recovery,wire_length_um,799518
 fayette_core,bench_active_paths,512
 fayette_core,bench_epoch_latency_cycles,287
 fayette_core,bench_epoch_latency_spread_cycles,0

@@ -452,6 +452,36 @@ dict for {root_name iterms} $clustered {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers left without loads
+# ----------------------------------------------------------------------------
+# A released buffer whose sinks all moved behind a new gate drives nothing,
+# and one above it may drive nothing once it is gone
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst $created {
+        set net [[$inst findITerm [output_pin $inst]] getNet]
+        set loads 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                incr loads [$iterm isInputSignal]
+            }
+        }
+        if {$loads == 0} {
+            set created [lsearch -all -inline -not -exact $created $inst]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+            break
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Non-default rules of the released nets
 # ----------------------------------------------------------------------------
 # The tree builder gave the released tree's upper nets a rule of double
@@ -506,6 +536,7 @@ puts $stream [format "%-32s %10d" "loads hung on leaves" $hung]
 puts $stream [format "%-32s %10d" "cluster buffers" $cluster_count]
 puts $stream [format "%-32s %10d" "new clock gates on the tap" [llength $new_gates]]
 puts $stream [format "%-32s %10d" "nets with a released rule" $ruled]
+puts $stream [format "%-32s %10d" "buffers left without loads" $removed]
 close $stream
 
 save_stage
