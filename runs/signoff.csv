@@ -113,9 +113,9 @@ fayette_core_recovery,exceptions,14
 fayette_core_recovery,hold_slack_ns,0.067906
 fayette_core_recovery,max_delays_ns,7.512
 fayette_core_recovery,period_ns,7.512
-fayette_core_recovery,power_mw,54.5565
+fayette_core_recovery,power_mw,54.4419
 fayette_core_recovery,sample_rate_ksps,512
-fayette_core_recovery,setup_slack_ns,1.4205
+fayette_core_recovery,setup_slack_ns,1.62634
 fayette_core_recovery,synth_cells,23099
 fayette_core_recovery,timed_endpoints,25489
 fayette_core_recovery,wire_length_um,2.25262e+06
