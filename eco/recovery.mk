@@ -128,14 +128,17 @@ $(RECOVERY_DIR)/compare/spare_flop_clocks.csv: $(RECOVERY_PARTITION)/final/14_fi
 	@$(PYTHON) eco/spare_flop_clocks.py --output $@ \
 	    --level beacon_group $(RECOVERY_PARTITION)/final/14_final.v eco/spares/beacon_group_recovery.csv
 
-$(RECOVERY_PARTITION)/final/14_final.v $(RECOVERY_PARTITION)/final/14_final.def: | $(RECOVERY_PARTITION)/final/14_final.odb ;
 
 # ============================================================================
 # Sign-off runs
 # ============================================================================
 .PHONY: signoff-recovery-beacon_group signoff-recovery-fayette_core
 ifndef RECOVERY_INNER
-signoff-recovery-beacon_group: recovery-rtl recovery-layout $(RECOVERY_DIR)/compare/spare_flop_clocks.csv
+# The layout's files come from the layout's own make, so the spare-flop
+# table is made once that has run
+signoff-recovery-beacon_group: recovery-rtl
+	@$(MAKE) --no-print-directory recovery-layout
+	@$(MAKE) --no-print-directory $(RECOVERY_DIR)/compare/spare_flop_clocks.csv
 	signoff run signoff/beacon_group_recovery.toml --out $(SIGNOFF_OUT)/beacon_group_recovery
 
 signoff-recovery-fayette_core: recovery-rtl recovery-top-layout
