@@ -502,7 +502,86 @@ top's spare column next to the register bank holds only inverters and
 buffers within 100 um, so the new wires are 1.49 mm in all, with the
 slowest changed net at 0.46 ns at the slow corner, under the 0.75 ns limit.
 
-7 Points the reviews could not show
+7 Review of the power recovery of release 1.4
+=============================================
+
+The plan of release 1.4 (plan, section 13) recovers power in the partition
+and keeps release 1.3's routed top. It was worked through against the
+requirements, the sign-off command's documented behaviour, the macros'
+Liberty and the project's RTL, bench, configurations and flow as landed.
+The following table keeps each fault that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 22 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R28
+     - The partition's goal did not add up to the block's: the top's own
+       5.66 mW cannot move under a metal-only change, and the pipelines
+       carry both halves of every slot, so gating idle cycles saves little.
+     - serious
+     - The target is 95% of the block (55.5 mW), from which the partition's
+       goal follows (12.46 mW); an analysis record shows the saving of
+       each fix, net of added gates, before the patch.
+     - Sign-off's ``power_mw`` goals at both levels; run 023
+     - Run 023: 1.07 mW estimated; run 024: partition 12.256 mW, block
+       in the top's goal (see the README's targets table).
+   * - R29
+     - REVISION 0x14 fails every existing bench, and the partition's bench
+       is the top's bench around ``u_group0``.
+     - serious
+     - A third bench patch on copies expects 0x14, and is seen failing on
+       release 1.3's routed top.
+     - The bench check of both configurations; ``make recovery-bench-release13``
+     - Run 024: every run fails at the first STATUS read with
+       REVISION 13; the patched bench passes on RTL and both routed
+       netlists.
+   * - R30
+     - Release 1.3's RTL copy held release 1.2's partition, so the top's
+       run would be on other RTL than the partition's, which the levels
+       check fails.
+     - serious
+     - One RTL copy for both levels, both design files written from one
+       list of patched files.
+     - The levels check of ``fayette_core_recovery``
+     - Run 024: levels passes.
+   * - R31
+     - A rebuilt partition tree under a frozen top has no hold repair: a
+       port register clocked 50 to 80 ps later fails hold from the top's
+       frozen launch flops.
+     - serious
+     - The partition keeps release 1.2's tree-path arcs and port-register
+       arrivals within 10 ps, with pin capacitance and hold arcs no worse,
+       checked with flat timing on the frozen top before routing.
+     - ``make recovery-interface``; flat timing between the levels; the
+       top's sign-off with the new views
+     - Run 024: open. Port registers within 42 ps of release 1.2's, and
+       flat hold between the levels passes (bound +0.020 ns), but the
+       10 ps bounds are missed (integration notes, section 12.3).
+   * - R32
+     - Unequal points prove nothing about the outputs: a wrong enable that
+       drops the tail of a cut frame goes unseen where the bench misses
+       that cycle.
+     - serious
+     - Enables from the slot tokens, a bench assertion for every stopped
+       register and skipped read, and a proof from reset of the outputs
+       and macro inputs against release 1.3's partition RTL.
+     - ``make recovery-proof recovery-proof-selftest recovery-bench``
+     - Run 024: proved by induction of length 4; three planted wrong
+       enables fail it; 19 planted faults each fail their own assertion.
+
+Also noted and not shown as faults: the new gates open in shift, so shift
+power rises slightly while the memories stay idle; the skip rules change
+only power, so mutants that stop a skip survive sign-off's bench, which
+sees the ports alone, and are caught by the bound checkers.
+
+8 Points the reviews could not show
 ===================================
 
 The following table settles the points that the review suspected but
@@ -542,7 +621,7 @@ could not show.
      - They get one: biphase-L bursts are a phase modulation of
        +/- 1.107 rad with a residual carrier (section 7.2).
 
-8 Proposals not taken
+9 Proposals not taken
 =====================
 
 A derate of 10% at the slow corner only and 5% elsewhere was proposed.

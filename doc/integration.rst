@@ -1022,7 +1022,235 @@ layers Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
 TopMetal2. ``make metal-handoff`` writes release 1.3's views to
 ``build/metal/handoff``.
 
-12 What was not checked
+12 Release 1.4: power recovery in the partition
+===============================================
+
+12.1 The power patch
+--------------------
+
+Release 1.4 draws less power in the partition where it did work whose
+result was never used. The patch ``eco/power.patch`` is applied to copies
+after release 1.2's memory-idle patch, and the register bank takes
+REVISION 0x14 (``eco/revision14.patch``, after release 1.3's patch). One
+RTL copy in ``build/recovery/rtl`` serves both levels, and both design
+descriptions are written from its one list of patched files. Samples,
+``psum_valid``, ``psum_data``, frame timing and latency are as in release
+1.3. Every enable comes from the sequencer's slot tokens. The following
+table gives the fixes.
+
+==== =========================== ==================================================================
+Fix  Where                       What stops
+==== =========================== ==================================================================
+F1   ``chip_generator``,         The message macro's second read of a slot (the window's last
+     message port                word) where it is the slot's first word, read in the cycle
+                                 before. The request keeps its cycle, so host writes land as
+                                 before; the macro is not enabled and its output still holds
+                                 the word.
+F2   ``chip_generator``,         Schedule words 0 and 1 are held with their beacon
+     schedule port               (``u_word0``, ``u_word1``), and the read of a held word is
+                                 skipped, so a beacon's four satellite slots read each word once.
+                                 Word 1 is never read for a biphase-L beacon. A cut that cancels
+                                 slots in flight and a host write of the schedule end what is
+                                 held.
+F3   ``slot_sequencer``          The per-age copies of each slot's address, flags, satellite and
+                                 marks load only when a token moves into their group: stage 0
+                                 and the even ages in the cycles of the read requests, the odd
+                                 ages between them, behind two new clock gates.
+F4   ``carrier_rotator``         Sine and cosine load only in the cycle after the phase's last
+                                 stage loads, since loading again gives the same value.
+==== =========================== ==================================================================
+
+F1 was first written as a skip of any read of the address that the macro
+read last. In the four-state simulation of the routed netlist, a read of a
+path-state word that the host never wrote carried an unknown address into
+that rule's held address and spoilt every later skip decision (the
+``epochs`` run), so F1 keeps no state from one slot to the next. The
+west-edge input registers and the interpolator's coefficients were
+considered and left out (run 023).
+
+12.2 Partition layout
+---------------------
+
+The partition is synthesized and laid out again with release 1.1's
+scripts, inside release 1.2's outline: the floorplan takes release 1.2's
+core (1,452.00 x 725.76 um), and a stage after the power grid puts every
+signal pin on its released shape and every register and clock gate that
+release 1.2 has (1,798 of 1,977) in its released place, orientation and
+size (``eco/recovery/place_seed.tcl``). The clock tree is built again from
+release 1.2's (``eco/recovery/clock_clone.tcl``): its buffers in their
+places, the released nets with their sinks and non-default rules, where a
+sink keeps its clock domain, less the eight buffers whose sinks all moved
+behind the new gates. The five new clock gates take a buffer of
+their own on the tap, their registers are clustered eight to a buffer, and
+registers new to the tap hang on its nearest leaf. About 1% spare cells
+(132, ``eco/spares/beacon_group_recovery.csv``) are sown after the tree by
+release 1.2's procedure, and the clock gate of each spare flop's leaf is
+in ``eco/spares/spare_flop_clocks_recovery.csv`` (9 of 12 gated). The
+abstract LEF equals release 1.2's in size, pins, supply shapes and
+obstructions (``make recovery-lef-compare``).
+
+12.3 Interface against release 1.2
+----------------------------------
+
+The top's tree, placement and cells are frozen, so the partition must keep
+release 1.2's interface: tree-path arcs and the clock arrival at each port
+register within 10 ps at every corner, pin capacitance not above release
+1.2's and hold arcs no worse (``make recovery-interface``). The present
+layout does not meet it, and the item is pending. The following table gives
+the worst change at each corner (run 024).
+
+=================================== ============ ============ ============
+Item                                slow         typical      fast
+=================================== ============ ============ ============
+``max_clock_tree_path``             +172.9 ps    +61.5 ps     +6.7 ps
+``min_clock_tree_path``             -84.0 ps     -66.9 ps     -51.6 ps
+Port registers outside 10 ps        210 of 241   210 of 241   204 of 241
+Worst port register                 -40.6 ps     -41.9 ps     -37.4 ps
+Input capacitance, largest rise     +1.58 fF     +1.56 fF     +1.58 fF
+Input hold arc, largest rise        +318 ps      +236 ps      +177 ps
+=================================== ============ ============ ============
+
+The tree built by the tree builder (attempt 1) moved port registers by up
+to 145 ps. Rebuilding release 1.2's tree with its registers in place
+(attempt 2) brought them within 44 ps, and its non-default rules and the
+gates' own buffer (attempt 3) within 23 ps at the fast corner and 34 ps at
+the slow one, with 226 of 241 within 10 ps at the fast corner. That layout
+left 39 registers that release 1.2 had sized up out of every scan chain,
+since the scan stitch takes the scan flop of one size alone; with the
+netlist's sizes kept and the eight released buffers that no longer drive
+a load removed, the released layout gives the figures above; giving those
+registers their released size after the stitch did not bring them
+closer. What is left comes
+from the leaves that lost the sequencer's and the rotator's ungated
+flops to the new gates, which now drive fewer loads, from the new gated
+registers, which set the tree's new earliest and latest arrivals, and from
+the paths between pins and port registers, whose buffers are placed anew.
+Flat timing between the levels on the frozen top passes: hold +0.162 ns at
+the fast corner (release 1.3: +0.052 ns, bound +0.020 ns) and setup
++1.886 ns at the slow corner.
+
+12.4 The top
+------------
+
+Release 1.4's top is release 1.3's routed top with STATUS.REVISION set to
+0x14 by wires alone, as section 11.4 describes. The flop of
+``response_data`` bit 10 takes an OR of its old data net with
+``revision_term``, and the flops of bits 8 and 9 are joined to their old
+data nets again; the ORs that drove them keep their inputs and their
+outputs are left open. No cell is added, removed, moved or resized. The
+old data net of bit 10 is driven by a nand3_1 beside the flop and reached
+0.77 ns of slew when routed straight to the OR 300 um away, so a spare
+buffer beside its driver takes the long wire. The following table lists
+the two spares taken into use.
+
+=================== ============== ==================== ==============================================
+Spare               Kind           Place (um)           Role
+=================== ============== ==================== ==============================================
+``spare_buf_1_21``  buf_1          111.36, 2487.24      ``revision_buffer_10`` = ``_1218_``
+``spare_or2_1_19``  or2_1          111.36, 2184.84      ``response_data[10]`` = ``revision_buffer_10``
+                                                        \| ``revision_term``
+=================== ============== ==================== ==============================================
+
+The spares left are 291 at the top (``eco/spares/fayette_core_recovery_left.csv``).
+The change routes 6 nets and cuts 4 more, adds 714.0 um of Metal2 and
+207.9 um of Metal3 and removes 443.7 and 38.0 um, with none on Metal1 or
+from Via3 up. The old data net of bit 8 regains its flop beside its
+driver, so the router routes that net anew and moves 46.6 um of its own
+Metal2. The final DEF keeps every cell, port and held layer of release
+1.3, and the GDS differs only on Metal2 and Metal3 (drawing and fill), Via1
+and Via2; the partition's cell is compared at its own level
+(``make recovery-top-layers recovery-top-gds-compare``).
+
+12.5 Proofs and bench
+---------------------
+
+A proof from reset (``make recovery-proof``) shows the partition with the
+patch equal to release 1.3's partition RTL: ``psum_valid``, ``psum_data``
+and every write input of the five macros in every cycle, read enables
+except where the patched design skips a read, each skipped message read
+a read of the line that the macro's output holds, each skipped schedule
+read covered by invariants on the held words, and every gated register
+equal wherever it is read. Each macro is one shared model of its 256
+lines, written by the reference's writes, with an output register for
+each design. The proof closes by induction of length 4 with a base case of
+5 cycles, with ``scan_en`` and ``test_mode`` at 0, and fails on three
+planted wrong enables. The equivalence checker could not serve, since it
+takes macro pins as outputs that must be equal (``tools/README.rst``).
+
+The bench expects REVISION 0x14 (``eco/recovery_bench.patch``) and fails on
+release 1.3's routed top at the first STATUS read. Bound checkers assert
+every skipped read and stopped register on the RTL (testbench description,
+section 8). The routed netlists are proved equal to the RTL copy, and the
+top against release 1.3's RTL differs only at ``response_data`` bits 8, 9
+and 10 (``eco/recovery/unequal_points.txt``). The partition cannot be
+compared register by register with release 1.3's RTL, since the patch
+regroups its registers (439 have no partner of the same name); the proof
+from reset stands in, and the item is pending.
+
+12.6 Cell Liberty by step
+-------------------------
+
+Sign-off reads the flow platform's cell Liberty, revision 0.1.3. Synthesis,
+the flow, the partition views and the project's flat timing, power and
+current-density checks read the kit's revision 0.1.4. The two revisions'
+delay and constraint tables move the slack of release 1.3's 201 traced
+paths by at most 0.7 ps. Revision 0.1.4 also gives every input pin a
+capacitance range about 11% each side of its nominal value, whose upper
+end the timer takes on late paths and whose lower end on early ones. With
+that range, slack is 8 to 95 ps lower on the traced paths and 214 ps lower
+on the top's worst setup path (func, slow). The following table gives the
+file that each step reads.
+
+=================================== ================ ==========================================
+Step                                Cell Liberty     Record
+=================================== ================ ==========================================
+Synthesis                           kit 0.1.4        ``build/beacon_group/synth/run.json``
+Flow stages                         kit 0.1.4        final stage logs
+Partition views                     kit 0.1.4        view logs
+Flat timing, flat clock, power,     kit 0.1.4        check logs
+current density
+Sign-off                            platform 0.1.3   ``timing/*/*/sta.tcl`` of each run
+Timing trace                        platform 0.1.3   trace logs
+=================================== ================ ==========================================
+
+The timing trace of release 1.3 first read the kit's revision, and its
+slack lay up to 95 ps below sign-off's on the traced paths. It now reads
+the files that sign-off read, fails on any other, and fails on a traced
+slack more than 1 ps from sign-off's; over the 201 traced endpoints the
+largest difference left is 0.002 ps. The project's own flat checks still
+read the kit's revision and so lie below sign-off on setup.
+
+12.7 Power
+----------
+
+Sign-off gives the partition 12.196 mW and the block 54.442 mW (func,
+typical corner, sustained workload), against 13.20 and 58.46 mW in release
+1.3. The project's power run (section 3.5) gives each corner and mode in
+the layout tool's convention, in the following table (run 024).
+
+======= ======== ============= ============= =========== ===========
+Mode    Corner   Block 1.3     Block 1.4     Part. 1.3   Part. 1.4
+======= ======== ============= ============= =========== ===========
+func    slow     40.462 mW     37.756 mW     9.136 mW    8.459 mW
+func    typical  49.494 mW     46.220 mW     11.201 mW   10.383 mW
+func    fast     61.749 mW     57.545 mW     14.024 mW   12.973 mW
+shift   slow     34.496 mW     34.892 mW     5.686 mW    5.782 mW
+shift   typical  42.614 mW     43.097 mW     7.073 mW    7.190 mW
+shift   fast     53.134 mW     53.697 mW     8.938 mW    9.075 mW
+capture slow     7.794 mW      7.287 mW      1.732 mW    1.605 mW
+capture typical  9.439 mW      8.825 mW      2.107 mW    1.953 mW
+capture fast     11.792 mW     11.003 mW     2.641 mW    2.444 mW
+======= ======== ============= ============= =========== ===========
+
+Func power at the fast corner, the worst power case, falls, and shift and
+capture stay below func at every corner. Shift power rises slightly, since
+the new gates open in shift while the memories are already idle. By unit,
+the schedule macro saves 0.30 mW, the message macro 0.20 mW, the
+sequencer 0.26 mW and the rotator 0.05 mW at func typical in that
+convention, against 0.03 mW more in the chip generator and 0.01 mW more in
+the clock gates.
+
+13 What was not checked
 =======================
 
 The following table lists what the checks left out, or cover only
@@ -1090,11 +1318,32 @@ Release 1.2 timing             Slack falls of more than 10 ps against release 1.
                                capture at the new gates is not timed, as at the scan flops.
 Release 1.3 timing             Each slack fall of more than 10 ps against release 1.2 is
                                traced to a changed net on its path, with the project's own
-                               timer, which reads the kit's later revision of the cell
-                               Liberty; any changed net on the path counts as the cause, and
-                               the size of its change is listed, not judged (run 021).
+                               timer, which now reads the cell Liberty that sign-off reads
+                               and agrees with sign-off's slack within 0.002 ps on every
+                               traced path (section 12.6); any changed net on the path counts
+                               as the cause, and the size of its change is listed, not
+                               judged (run 021).
 Release 1.3 OR of bit 8        An XOR spare serves as the OR, which holds only because the old
                                data net is 0 whenever the term is 1. The stage shows that over
                                the access logic's inputs with the data net's other inputs
                                free, and the equivalence proof with the patched RTL covers it.
+Release 1.4 interface          The partition's tree-path arcs, port-register arrivals, pin
+                               capacitance and hold arcs are outside the bounds against
+                               release 1.2's views (section 12.3); flat timing between the
+                               levels on the frozen top covers the paths across the pins.
+Release 1.4 proof              The proof from reset holds with ``scan_en`` and ``test_mode``
+                               at 0, with reset in the first cycle only and both designs'
+                               macro outputs starting equal; the memory ports' own access
+                               checks are left out, since its inputs are free. The
+                               register-by-register comparison with release 1.3's RTL cannot
+                               pair the regrouped registers and is not made.
+Release 1.4 bench checkers     The assertions of every skip and stopped register run on the
+                               RTL only, in the project's bench targets, not in sign-off's
+                               bench, which allows no bound checker. No run shows that a host
+                               write of the schedule ends the held words.
+Release 1.4 workload           The sustained workload runs frames in 29% of its cycles, the
+                               rest host loading, so gates that close when no slot is in
+                               flight save more in it than in continuous running (run 023).
+                               Sign-off's memory power counts each access scaled by the
+                               enable's duty, about a third of the macro Liberty's energy.
 ============================== ==============================================================

@@ -8,10 +8,69 @@ Fayette-BSG release notes
 
 Each release is named by its commit, since a checkout holds no tags. The
 RTL is the same in every release; release 1.2 changes the partition by a
-patch applied as a logic ECO, and release 1.3 the top by a patch applied as
-a metal-only change.
+patch applied as a logic ECO, release 1.3 the top by a patch applied as a
+metal-only change, and release 1.4 the partition by a patch laid out anew
+and the top by a second metal-only change.
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 of the Fayette-BSG core is commit ``6cae57b``. It draws less
+power in the partition, where it did work whose result was never used, with
+the function, the cycle timing and every limit as in release 1.3, and
+STATUS.REVISION reads 0x14. Against release 1.3 it adds the following.
+
+* The patch ``eco/power.patch``, applied by ``make`` to copies after
+  release 1.2's patch: the message macro's second read of a slot is skipped
+  where it is the slot's first word, schedule words 0 and 1 are held with
+  their beacon for its four satellite slots and word 1 is never read for a
+  biphase-L beacon, the sequencer's per-age slot copies load behind two
+  clock gates only when a token moves into them, and sine and cosine load
+  once a slot. REVISION 0x14 comes from ``eco/revision14.patch``, and one
+  RTL copy serves both levels.
+* A new synthesis and layout of the partition inside release 1.2's outline
+  and pins, with release 1.2's registers in their places and its clock
+  tree rebuilt from its buffers, places, nets and rules, and 132 spare
+  cells of its own. The abstract equals release 1.2's.
+* Release 1.3's routed top with REVISION 0x14 by a second metal-only
+  change: one OR and one buffer for bit 10 from release 1.3's spares, bits
+  8 and 9 joined to their old data nets again.
+* Two configurations, ``signoff/beacon_group_recovery.toml`` and
+  ``signoff/fayette_core_recovery.toml``, with the power goals of the
+  release as their own targets.
+* A proof from reset of the partition against release 1.3's partition RTL,
+  bench checkers of every skipped read and stopped register, and a bench
+  patch that expects 0x14 and fails on release 1.3's routed top.
+
+1.1 Figures
+-----------
+
+The following table gives the figures of release 1.4 in run 024. Slack and
+power are sign-off's.
+
+==================================== =============================================
+Figure                               Release 1.4 (release 1.3 in brackets)
+==================================== =============================================
+Power, block, func typical           54.442 mW (58.46)
+Power, partition, func typical       12.196 mW (13.20)
+Setup / hold, partition              +0.685 / +0.047 ns (+0.704 / +0.053)
+Setup / hold, top                    +1.626 / +0.068 ns (+1.626 / +0.068)
+Hold between the levels, flat, fast  +0.162 ns (+0.052)
+Top: cells added, removed, moved,    0, 0, 0, 0
+resized
+Top: spares used, left               2, 291
+Partition spares                     132
+DRC markers, density, LVS            0, pass, pass (both levels)
+==================================== =============================================
+
+1.2 Known weaknesses
+--------------------
+
+The partition's interface is within tens of picoseconds of release 1.2's
+views but misses the 10 ps bounds of the plan (integration notes, section
+12.3). The README lists the other open points, each with its run.
+
+2 Release 1.3
 =============
 
 Release 1.3 of the Fayette-BSG core is commit ``a77f47f``. It makes the
@@ -49,7 +108,7 @@ the following.
 * Timing against release 1.2 at every mode, corner and check, each slack
   fall over 10 ps traced to the nets on its path whose extraction changed.
 
-1.1 Figures
+2.1 Figures
 -----------
 
 The following table gives the figures of release 1.3's top in run 021
@@ -76,12 +135,12 @@ Flat timing gives setup +0.793 ns (func, slow) and +2.598 ns (shift,
 slow), hold +0.037 ns (fast), +0.052 ns between the levels, and removal
 from the reset ports +0.047 ns.
 
-1.2 Known weaknesses
+2.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.3, each with its run.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of the Fayette-BSG core is commit ``11d0f85``. It holds the
@@ -112,7 +171,7 @@ layouts. Against release 1.1 it adds the following.
 * A sixth bad input for the fill stage's checks, its read of the slew
   report.
 
-2.1 Figures
+3.1 Figures
 -----------
 
 The following table gives the figures of run 019 (working build), which
@@ -139,12 +198,12 @@ Shift power in brackets is release 1.1's. Func power moves by at most
 +0.037 ns (fast), +0.054 ns between the levels, and removal from the
 reset ports +0.047 ns.
 
-2.2 Known weaknesses
+3.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.2, each with its run.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of the Fayette-BSG core is commit ``336e721``. It readies the
@@ -177,7 +236,7 @@ Against release 1.0 it adds the following.
   the fill stage's and GDS streamers' checks seen failing on a bad input
   (``make fill-selftest``).
 
-3.1 Figures
+4.1 Figures
 -----------
 
 The following table gives the figures of run 017, which run 018 gave
@@ -205,12 +264,12 @@ corner, +0.0552 ns on the paths between the levels, and removal from the
 reset ports +0.0469 ns (``rst_apb_n``, fast). The flat clock check gives
 1.828 ns of insertion delay and 0.369 ns of skew.
 
-3.2 Known weaknesses
+4.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.1, each with its run.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 
@@ -222,7 +281,7 @@ run. Nothing built is committed. From a clean checkout, ``make signoff``
 builds both levels from the RTL to GDS, runs the whole sign-off of each and
 the project's checks, and ``make handoff`` writes the hand-off views.
 
-4.1 Delivered
+5.1 Delivered
 -------------
 
 The following table lists what chip integration takes from the release,
@@ -255,7 +314,7 @@ Run 016 rebuilt that commit from a clean checkout. ``make signoff``
 handoff`` and the release runs of the sign-off command passed at both
 levels, and every sign-off figure equalled that of run 015.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The following table gives the figures of the release's layouts (run 015).
@@ -289,7 +348,7 @@ gives 1.756 ns of insertion delay and 0.249 ns of skew over 10,750
 ``clk_core`` sinks. The sustained run carries 512 paths at 512 kS/s per
 channel, with an epoch-to-output latency of 287 cycles and no spread.
 
-4.3 Known weaknesses
+5.3 Known weaknesses
 --------------------
 
 The following points are open or weak in this release.
@@ -313,7 +372,7 @@ The following points are open or weak in this release.
 * Some mutants survive that no input allowed by the specification can show
   (Fayette-BSG testbench, section 5).
 
-4.4 Listed misses
+5.4 Listed misses
 -----------------
 
 The sign-off command's pending list is empty at both levels. The project's

@@ -77,4 +77,8 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     power analysis
                     of release 1.2,
                     no layout
+024   both          release 1.4      +0.685,    0           +0.047 -          0     262,000,     024_release_1_4_recovery.rst
+                    power recovery,  +1.626                 +0.068                  527,390
+                    SIGNOFF PASS,
+                    recorded
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

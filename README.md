@@ -15,7 +15,25 @@ hardened once and placed four times.
 Releases are named by their commit, since a fresh checkout holds no tags.
 Release 1.0 is commit `91a888a` (run 016), release 1.1 is commit
 `336e721` (run 018), release 1.2 is commit `11d0f85` (runs 019 and 020),
-and release 1.3 is commit `a77f47f` (runs 021 and 022).
+release 1.3 is commit `a77f47f` (runs 021 and 022), and release 1.4 is
+commit `6cae57b` (runs 023 and 024).
+
+Release 1.4 draws less power in the partition, where it did work whose
+result was never used, and reads REVISION 0x14. The block runs for fifteen
+years at 125 C, so its power sets the die temperature and the current
+density that the grade rests on. The patch `eco/power.patch` (applied to
+copies after release 1.2's patch) skips the message macro's second read of
+a slot where it is the word already read, holds schedule words 0 and 1 for
+a beacon's four satellite slots and never reads word 1 of a biphase-L
+beacon, gates the sequencer's per-age slot copies in two groups, and loads
+sine and cosine once a slot. The partition is synthesized and laid out
+again inside release 1.2's outline and pins, with release 1.2's registers
+and clock tree rebuilt in their places, and the top keeps release 1.3's
+routed layout and takes 0x14 by a second metal-only change. Block power
+falls from 58.46 to 54.442 mW (goal 55.5 mW), each partition from 13.20
+to 12.196 mW (goal 12.46 mW). The partition's interface stays within
+tens of picoseconds of release 1.2's, but not within the 10 ps that the
+plan asks (integration notes, section 12.3).
 
 Release 1.3 makes the release readable at the registers: STATUS bits 15:8
 are REVISION, 0x13, where releases 1.0 to 1.2 read 0x00. Release 1.2 had
@@ -40,14 +58,17 @@ mW). Each memory's `A_MEN` is gated with `~scan_en` by the patch
 layouts, which also sows about 1% spare cells at both levels. The RTL in
 `rtl/` stays frozen (commit `cb2ff55`).
 
-`make signoff` builds release 1.1 as before, release 1.2 and release 1.3
-in folders of their own, and runs the whole sign-off of all five
+`make signoff` builds release 1.1 as before, releases 1.2, 1.3 and 1.4
+in folders of their own, and runs the whole sign-off of all seven
 configurations: release 1.1's (`signoff/beacon_group.toml`,
 `signoff/fayette_core.toml`), release 1.2's (`signoff/beacon_group_eco.toml`,
-`signoff/fayette_core_eco.toml`) and release 1.3's
+`signoff/fayette_core_eco.toml`), release 1.3's
 (`signoff/fayette_core_metal.toml`, whose frozen table keeps the base
-layers and every layer from Via3 up). All five give SIGNOFF PASS in func,
-shift and capture with fill and density, the kit's main, extra and density
+layers and every layer from Via3 up) and release 1.4's
+(`signoff/beacon_group_recovery.toml`, frozen to release 1.2's ports, pins
+and outline, and `signoff/fayette_core_recovery.toml`, frozen as release
+1.3's to release 1.3's top). All seven give SIGNOFF PASS in func, shift
+and capture with fill and density, the kit's main, extra and density
 rules, the aging derate and the transition limits of the specification.
 The pending list `signoff/pending` is empty. `runs/README.rst` lists every
 run, `doc/release_notes.rst` gives each release, and the tool-specific
@@ -57,7 +78,8 @@ notes are in `tools/README.rst`.
 
 The following table gives each target of the requirements against the
 measured result on release 1.3's layouts (runs 021 and 022): release 1.2's
-partition and release 1.3's top.
+partition and release 1.3's top. The targets of release 1.4 follow in a
+table of their own.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -83,6 +105,26 @@ partition and release 1.3's top.
 | STATUS.REVISION | 0x13, read-only, STATUS write returns 0 | proved equal to the patched RTL (688 points); against release 1.2's RTL only `response_data` bits 8, 9 and 12 differ; the patched bench passes on RTL and routed netlist and fails on release 1.2 | equivalence and bench runs, runs 021, 022 |
 | Shift power, block, fast corner | below func (plan: about 53 mW) | 53.13 mW (65.14 mW in release 1.1); func 61.75 mW, within 0.01% of release 1.2 at every corner and mode | power by corner and mode, runs 021, 022 |
 
+The following table gives release 1.4's targets and the results on its
+layouts (run 024): the partition laid out again and release 1.3's top with
+REVISION 0x14. Power is sign-off's `power_mw` (func, typical corner,
+sustained workload).
+
+| Target | Plan | Release 1.3 | Release 1.4 | Source |
+|---|---|---|---|---|
+| Block power | at most 55.5 mW | 58.46 mW | 54.442 mW | top's sign-off, run 024 |
+| Partition power | at most 12.46 mW | 13.20 mW | 12.196 mW | partition's sign-off, run 024 |
+| Func power, fast corner (block) | not above release 1.3's | 61.75 mW | 57.55 mW | `make recovery-power-compare`, run 024 |
+| Shift and capture below func | every corner | yes | yes (shift at the fast corner 53.70 mW, func 57.55 mW) | `make recovery-power-compare`, run 024 |
+| Setup / hold (partition) | not negative | +0.704 / +0.053 ns | +0.685 / +0.047 ns | run 024 |
+| Setup / hold (top) | not negative | +1.626 / +0.068 ns | +1.626 / +0.068 ns | run 024 |
+| Hold between the levels, flat, fast | at least +0.020 ns | +0.052 ns | +0.162 ns | `make recovery-checks`, run 024 |
+| Partition abstract | release 1.2's | - | equal in size, pins, supply shapes and obstructions | `make recovery-lef-compare`, run 024 |
+| Interface against release 1.2 | within 10 ps, caps and hold arcs no worse | - | missed: port registers up to 42 ps from release 1.2's (204 to 210 of 241 outside 10 ps), tree-path arcs up to 173 ps, input capacitance up to 1.6 fF higher and input hold arcs up to 318 ps larger | `make recovery-interface`, run 024 |
+| Proof from reset against release 1.3's partition RTL | passes, fails on a planted enable | - | proved (induction of length 4); three planted enables fail | `make recovery-proof recovery-proof-selftest`, run 024 |
+| Top's change | metal only, Via3 up held | - | 0 cells; 2 spares; GDS differs on Metal2, Metal3, Via1, Via2 | frozen check, `make recovery-top-gds-compare`, run 024 |
+| STATUS.REVISION | 0x14 | 0x13 | 0x14; the bench fails on release 1.3 at the first STATUS read | `make recovery-bench-release13`, run 024 |
+
 ## Closed and open
 
 Closed in release 1.3: STATUS.REVISION (0x13) by a metal-only change,
@@ -100,7 +142,35 @@ read of its slew report, and the integration notes' rows that named run
 mode, power by corner and mode, current density and drop, and the proof of
 the routed netlists (runs 017 and 018).
 
+Closed in release 1.4: partition power recovery with the block and
+partition power goals met at sign-off, REVISION 0x14 by a second
+metal-only change, the proof from reset against release 1.3's partition
+RTL, the bench assertions of every skipped read and stopped register, and
+the timing trace that now reads sign-off's cell Liberty and agrees with
+sign-off within 0.002 ps (run 024).
+
 Open or weak, each listed with its run:
+
+- Release 1.4's partition interface misses the plan's 10 ps bounds against
+  release 1.2's views: port registers up to 42 ps from release 1.2's (204 to 210 of 241 outside 10 ps), tree-path arcs up to 173 ps, input capacitance up to 1.6 fF higher and input hold arcs up to 318 ps larger. Three attempts were made (the tree
+  builder's own tree, release 1.2's tree rebuilt with its registers in
+  place, and with its non-default rules and a buffer of their own for the
+  new gates); what is left comes from leaves that lost ungated flops to the
+  new gates, the new gated registers and the pin-to-register paths placed
+  anew. Flat timing between the levels on the frozen top passes (run 024,
+  integration notes, section 12.3).
+- Release 1.4's partition cannot be compared register by register with
+  release 1.3's RTL, since the patch regroups its registers; the proof from
+  reset stands in (`make recovery-eq-release` fails for the partition, run
+  024).
+- Release 1.4's bench checkers run on the RTL in the project's targets only;
+  sign-off's mutants that change only whether a held word is read again
+  survive its bench (ports only) and are caught by the checkers. No run
+  shows a host schedule write ending the held words (run 024).
+- The sustained workload runs frames in 29% of its cycles, so the saving of
+  gates that close between frames is larger in it than in continuous
+  running, and sign-off's memory power is about a third of the macros'
+  Liberty energy per access (run 023).
 
 - Release 1.3's new wires run up to 260 um from the three flops, since the
   spare column beside the register bank holds only inverters and buffers
@@ -115,10 +185,10 @@ Open or weak, each listed with its run:
 - The tie wire of each used spare is cut whole, since it runs over the pins
   that leave it, and the one input that stays tied (`spare_mux2_1_20`'s
   `A1`) is routed anew on Metal2 (3.7 um, run 021).
-- The timing trace of release 1.3 times its paths with the kit's copy of
-  the cell Liberty, a later revision than the platform's copy that
-  sign-off reads; its slack lies up to 0.2 ns below sign-off's, and each
-  path is taken through sign-off's startpoint (run 021).
+- The project's flat timing, power and current-density checks read the
+  kit's later revision of the cell Liberty, whose input capacitance ranges
+  put their setup slack up to about 0.2 ns below sign-off's (integration
+  notes, section 12.6).
 - Slack falls of more than 10 ps against release 1.1 beside release 1.2's
   new wires (crossbar and memory-port paths, all with large slack) are put
   down to coupling and were not traced path by path (run 019). Worst
@@ -153,7 +223,7 @@ Open or weak, each listed with its run:
 | `tests/cases/` | generated test cases (model output) and the bad inputs of the project's own checks |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS, view and hand-off scripts of both levels |
-| `eco/` | release 1.2's RTL patch, logic ECO stage, spare lists and comparisons with release 1.1; release 1.3's RTL and bench patches, metal-only stage and fill step, spares left, and comparisons with release 1.2 |
+| `eco/` | release 1.2's RTL patch, logic ECO stage, spare lists and comparisons with release 1.1; release 1.3's RTL and bench patches, metal-only stage and fill step, spares left, and comparisons with release 1.2; release 1.4's power and revision patches, bench patch, proof from reset, partition layout stages, spare lists and comparisons with releases 1.2 and 1.3 |
 | `tools/` | synthesis script, tool commands and notes (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints and design review |
@@ -174,7 +244,10 @@ judges every level.
 | `make bench` | every bench run in the simulator |
 | `make synth` | synthesis of both levels |
 | `make layout-beacon_group`, `make layout-fayette_core` | floorplan to GDS of each level |
-| `make signoff` | every level from a clean checkout to GDS, release 1.1, the logic ECO of release 1.2 and the metal-only change of release 1.3, the whole sign-off run of all five configurations (side by side), and the project's own checks on every release's layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, power and timing of each change against the release before, release 1.3's bench on RTL and routed netlists, its held layers and its GDS against release 1.2 |
+| `make signoff` | every level from a clean checkout to GDS, release 1.1, the logic ECO of release 1.2, the metal-only change of release 1.3 and the power recovery of release 1.4, the whole sign-off run of all seven configurations (side by side), and the project's own checks on every release's layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, power and timing of each change against the release before, release 1.3's bench on RTL and routed netlists, its held layers and its GDS against release 1.2, and release 1.4's proofs, bench, abstract and interface against release 1.2 and held layers, GDS, power and timing against release 1.3 |
+| `make recovery-layout`, `make recovery-top-layout` | release 1.4's partition, laid out again, and its top by a metal-only change on release 1.3's final top, to GDS, in `build/recovery` |
+| `make recovery-proof`, `make recovery-bench` | release 1.4's proof from reset against release 1.3's partition RTL, and its bench with the checkers of every skipped read and stopped register |
+| `make recovery-handoff` | the hand-off views of release 1.4 in `build/recovery/handoff` |
 | `make metal-layout` | release 1.3's metal-only change on release 1.2's final top, to GDS, in `build/metal` |
 | `make metal-handoff` | the hand-off views of release 1.3 in `build/metal/handoff` |
 | `make eco` | release 1.2's logic ECO on release 1.1's final layouts, to GDS, views and pictures of the spare cells in `build/eco` |
