@@ -113,3 +113,30 @@ The following checks fail and stay in ``make signoff`` as listed misses.
   partner of the same name), so its register-by-register sweep is
   inconclusive; the proof from reset stands in.
 * ``recovery-timing-compare``: the timing trace agrees with sign-off within 1.74 ps on 8,167 traced paths, above its 1 ps bound, on paths through the partition's slow view; and 15 falls at the partition's clock pin (min_period, up to 283 ps at the slow corner, to +0.383 ns, and pulse_width, 46 ps) come from the view's own clock-pin arcs, which the trace does not follow. Every other worst slack is within 0.1 ps of release 1.3's, but for setup in shift and capture at ``response_data[10]`` on the new wire of bit 10 (180 ps lower at the slow corner, +2.514 ns) and at the partition's scan inputs.
+
+5 Sign-off excerpts
+==================
+
+The last lines of the two ``--record`` runs of the release layouts follow.
+
+.. code-block:: text
+
+    PASS  slack        63 of 63 items passed, 110 s
+    PASS  frozen       4 of 4 items passed, 120 s
+    PASS  power        3 of 3 items passed, 424 s
+    PASS  drc          3 of 3 items passed, 1126 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_frame_cycles=260 bench_active_paths=512 bench_epoch_latency_cycles=287 bench_epoch_latency_spread_cycles=0 synth_cells=9962 die_area_um2=1.0704e+06 core_area_um2=1.0538e+06 cell_area_um2=2.62e+05 wire_length_um=7.99
+    SIGNOFF PASS beacon_group_recovery: 31 passed; not applicable: levels, faults, record
+    PASS  slack        72 of 72 items passed, 140 s
+    PASS  frozen       15 of 15 items passed, 217 s
+    PASS  power        5 of 5 items passed, 523 s
+    PASS  drc          3 of 3 items passed, 1225 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        11 of 11 items passed, 0 s
+    figures: bench_frame_cycles=260 bench_active_paths=512 bench_epoch_latency_cycles=287 bench_epoch_latency_spread_cycles=0 synth_cells=23099 die_area_um2=5.8659e+06 core_area_um2=5.6571e+06 cell_area_um2=5.2739e+05 wire_length_um=2
+    SIGNOFF PASS fayette_core_recovery: 32 passed; not applicable: faults, record
+
+Pictures: ``runs/pictures/beacon_group_recovery_route.png`` (the routed
+partition) and ``runs/pictures/fayette_core_recovery.png`` (the wires of the
+top's change by the register bank).
