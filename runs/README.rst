@@ -81,4 +81,8 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     power recovery,  +1.626                 +0.068                  527,390
                     SIGNOFF PASS,
                     recorded
+025   both          release 1.4,     +0.685,    0           +0.047 -          0     262,000,     025_release_1_4_clean.rst
+                    clean checkout,  +1.626                 +0.068                  527,390
+                    both 1.4 runs
+                    and release runs
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

@@ -16,7 +16,7 @@ Releases are named by their commit, since a fresh checkout holds no tags.
 Release 1.0 is commit `91a888a` (run 016), release 1.1 is commit
 `336e721` (run 018), release 1.2 is commit `11d0f85` (runs 019 and 020),
 release 1.3 is commit `a77f47f` (runs 021 and 022), and release 1.4 is
-commit `6cae57b` (runs 023 and 024).
+commit `6cae57b` (runs 023 to 025).
 
 Release 1.4 draws less power in the partition, where it did work whose
 result was never used, and reads REVISION 0x14. The block runs for fifteen
