@@ -420,3 +420,47 @@ recovery-interface-selftest:
 	    --timing rising_edge --early --table cell_fall --shift -0.020
 	@$(call interface_copy,output,slow)
 	@$(call interface_case,output,(d) slow psum_valid rising_edge cell_fall)
+
+# ============================================================================
+# Clock-pin arcs of the views
+# ============================================================================
+# The session of each timing view, at each corner, reports the worst path
+# between the block's own registers and the sinks that ask the most pulse
+# width of the port, for release 1.2's partition and release 1.4's. The
+# trace passes when they give each view's minimum_period and min_pulse_width.
+RECOVERY_CLOCK_TRACE := $(RECOVERY_COMPARE)/clock_pin
+
+# $(1): partition build, $(2): corner, $(3): trace stem
+define clock_pin_trace
+DESIGN=beacon_group FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+SDC_FILE=$(beacon_group_SDC) EXTRA_LEFS= EXTRA_LIBS= VIEW_CORNER=$(2) STAGE_IN=$(1)/final/14_final.odb \
+STAGE_OUT=$(3) SPEF_FILE=$(1)/final/14_final_$(2).spef \
+$(PNR_TOOL) -exit -no_init eco/recovery/clock_pin_trace.tcl > $(3).log 2>&1 \
+|| { tail -n 20 $(3).log; echo "$@: FAIL, the trace at $(2) stopped, see $(3).log"; exit 1; }
+endef
+
+.PHONY: recovery-clock-pin-trace
+recovery-clock-pin-trace:
+	@$(call recovery_need,$(foreach release,$(RELEASE12_PARTITION) $(RECOVERY_PARTITION),\
+	    $(release)/final/14_final.odb $(foreach corner,$(VIEW_CORNERS),\
+	        $(release)/final/14_final_$(corner).spef $(release)/views/beacon_group_$(corner).lib)))
+	@rm -rf $(RECOVERY_CLOCK_TRACE) && mkdir -p $(RECOVERY_CLOCK_TRACE)/release12 $(RECOVERY_CLOCK_TRACE)/release14
+	@$(foreach corner,$(VIEW_CORNERS),\
+	    $(call clock_pin_trace,$(RELEASE12_PARTITION),$(corner),$(RECOVERY_CLOCK_TRACE)/release12/$(corner)) & \
+	    $(call clock_pin_trace,$(RECOVERY_PARTITION),$(corner),$(RECOVERY_CLOCK_TRACE)/release14/$(corner)) & ) wait
+	@$(PYTHON) eco/recovery/clock_pin_trace.py \
+	    --release 1.2 $(RECOVERY_CLOCK_TRACE)/release12 $(RELEASE12_PARTITION)/views \
+	    --release 1.4 $(RECOVERY_CLOCK_TRACE)/release14 $(RECOVERY_PARTITION)/views \
+	    --output $(RECOVERY_CLOCK_TRACE)/trace.txt
+
+# Release 1.4's traces against release 1.2's views must fail
+.PHONY: recovery-clock-pin-selftest
+recovery-clock-pin-selftest:
+	@$(call recovery_need,$(RECOVERY_CLOCK_TRACE)/release14/slow.log)
+	@if $(PYTHON) eco/recovery/clock_pin_trace.py \
+	        --release swapped $(RECOVERY_CLOCK_TRACE)/release14 $(RELEASE12_PARTITION)/views \
+	        --output $(RECOVERY_CLOCK_TRACE)/swapped.txt > $(RECOVERY_CLOCK_TRACE)/swapped.log; then \
+	    echo "$@: FAIL, release 1.2's views pass on release 1.4's traces"; exit 1; \
+	fi
+	@grep -q "NOT MATCHED" $(RECOVERY_CLOCK_TRACE)/swapped.txt || { echo "$@: FAIL, no arc unmatched"; exit 1; }
+	@echo "$@: PASS, $$(grep -c 'NOT MATCHED' $(RECOVERY_CLOCK_TRACE)/swapped.txt) swapped arcs unmatched as they must be"
