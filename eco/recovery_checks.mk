@@ -464,3 +464,33 @@ recovery-clock-pin-selftest:
 	fi
 	@grep -q "NOT MATCHED" $(RECOVERY_CLOCK_TRACE)/swapped.txt || { echo "$@: FAIL, no arc unmatched"; exit 1; }
 	@echo "$@: PASS, $$(grep -c 'NOT MATCHED' $(RECOVERY_CLOCK_TRACE)/swapped.txt) swapped arcs unmatched as they must be"
+
+# ============================================================================
+# Port budget reference in the timer and in sign-off's engine
+# ============================================================================
+# The budgets refer to the register nearest the mean clock arrival. The
+# timing trace's timer reads the netlist, sign-off reads the database in
+# OpenROAD, and at the slow corner the two pick registers 1.8 ps apart, so
+# that every budgeted port path of the trace moves by that much.
+RECOVERY_BUDGET_REFERENCE := $(RECOVERY_COMPARE)/budget_reference
+BUDGET_REFERENCE_ENV = LIBERTY_FILES="$(TRACE_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(RECOVERY_TIMING_VIEWS)_slow.lib" \
+                       NETLIST_FILE=$(RECOVERY_FINAL_fayette_core) DESIGN=fayette_core \
+                       SPEF_FILE=$(RECOVERY_SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef \
+                       SDC_FILE=constraints/fayette_core.func.sdc \
+                       PROBE_THROUGH=u_group2/scan_out[2] PROBE_PORT=scan_out[10]
+
+.PHONY: recovery-budget-reference
+recovery-budget-reference:
+	@$(call recovery_runs,$(RECOVERY_SIGNOFF_TOP))
+	@mkdir -p $(RECOVERY_BUDGET_REFERENCE)
+	@$(BUDGET_REFERENCE_ENV) $(TIMING_TOOL) -exit eco/recovery/budget_reference.tcl \
+	    > $(RECOVERY_BUDGET_REFERENCE)/timer.log 2>&1 || { echo "$@: FAIL, the timer stopped"; exit 1; }
+	@$(BUDGET_REFERENCE_ENV) LAYOUT_DB=$(RECOVERY_SIGNOFF_TOP)/layout/final.odb openroad -no_splash -no_init -exit \
+	    eco/recovery/budget_reference.tcl > $(RECOVERY_BUDGET_REFERENCE)/database.log 2>&1 \
+	    || { echo "$@: FAIL, the database session stopped"; exit 1; }
+	@for session in timer database; do \
+	    log=$(RECOVERY_BUDGET_REFERENCE)/$$session.log; \
+	    grep -q '^REFERENCE clk_core' $$log && grep -q 'slack (' $$log || { echo "$@: FAIL, $$log is incomplete"; exit 1; }; \
+	    printf '%-9s %s  scan_out[10] setup slack %s ns\n' $$session "$$(grep '^REFERENCE clk_core' $$log | cut -d' ' -f3)" \
+	        "$$(grep 'slack (' $$log | awk '{print $$1}')"; \
+	done | tee $(RECOVERY_BUDGET_REFERENCE)/reference.txt
