@@ -135,8 +135,10 @@ $(RECOVERY_DIR)/compare/spare_flop_clocks.csv: $(RECOVERY_PARTITION)/final/14_fi
 .PHONY: signoff-recovery-beacon_group signoff-recovery-fayette_core
 ifndef RECOVERY_INNER
 # The layout's files come from the layout's own make, so the spare-flop
-# table is made once that has run
-signoff-recovery-beacon_group: recovery-rtl
+# table is made once that has run. That make reads release 1.2's partition,
+# which this make builds first: made by both at once beside release 1.2's
+# own sign-off run, its stages raced.
+signoff-recovery-beacon_group: recovery-rtl | $(ECO_PARTITION_FILES)
 	@$(MAKE) --no-print-directory recovery-layout
 	@$(MAKE) --no-print-directory $(RECOVERY_DIR)/compare/spare_flop_clocks.csv
 	signoff run signoff/beacon_group_recovery.toml --out $(SIGNOFF_OUT)/beacon_group_recovery
