@@ -243,6 +243,7 @@ proc set_net_activity {path} {
         }
         lassign $line name rate duty
         set density [expr {$rate * 1e-9}]
+        dict set ::net_activity [string map {\\ {}} $name] [list $density $duty]
 
         set port [find_object ports $name]
         if {$port ne "" && [get_property $port direction] eq "input"} {
@@ -268,10 +269,35 @@ proc set_net_activity {path} {
     if {[dict get $counts pin] == 0} {
         stop "$path sets no pin"
     }
+
+    # An inverted output left without a net (Q_N of a flop) would take the
+    # timer's own propagation, which counts more toggles than the simulation
+    # saw. With NET_COMPLEMENTS set it takes its partner's rate and the
+    # complement of its duty.
+    set complements 0
+    if {[info exists ::env(NET_COMPLEMENTS)] && $::env(NET_COMPLEMENTS) ne ""} {
+        foreach pin $::leaf_pins {
+            set pin_name [get_property $pin lib_pin_name]
+            if {[get_property $pin direction] ne "output" || ![string match *_N $pin_name]
+                    || [get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set partner [get_pins -quiet -of_objects $cell -filter "lib_pin_name == [string range $pin_name 0 end-2]"]
+            set net [expr {$partner eq "" ? "" : [get_nets -quiet -of_objects $partner]}]
+            if {$net in {"" NULL} || ![dict exists $::net_activity [string map {\\ {}} [get_full_name $net]]]} {
+                continue
+            }
+            lassign [dict get $::net_activity [string map {\\ {}} [get_full_name $net]]] density duty
+            set_power_activity -pins $pin -density $density -duty [expr {1.0 - $duty}]
+            incr complements
+        }
+    }
     figure nets $path $lines [dict get $counts net] [dict get $counts pin] [dict get $counts port] \
-        [dict get $counts unmatched]
+        [dict get $counts unmatched] $complements
 }
 
+set ::net_activity {}
 if {[info exists ::env(NET_TABLE)] && $::env(NET_TABLE) ne ""} {
     if {![file isfile $::env(NET_TABLE)]} {
         stop "net table $::env(NET_TABLE) is missing"
