@@ -494,6 +494,31 @@ def worst_drop(path, net, supply, ground):
 # ============================================================================
 # Judgement of one level
 # ============================================================================
+def segment_limit(net, segment, layout, technology, source):
+    """Layer name, width or cut count and limit in mA before derating of one
+    segment or via of a solve."""
+    layer0, x0, y0, layer1, x1, y1, _ = segment
+    where = f"({x0:.3f}, {y0:.3f})"
+    if layer0 == layer1:
+        width = layout.wire_width(net, layer0, x0, y0, x1, y1)
+        layer = layer0
+        if width is None and layer0 == technology.lowest_metal():
+            # The solver joins each cell's own supply pin to the rail
+            # below it. Such a stub is judged at the layer's minimum
+            # width, since the cell views are not read.
+            width = technology.width[layer0]
+            layer = f"{layer0}:cell"
+        if width is None:
+            raise InputError(f"{source}: {net} segment on {layer0} {where} -> ({x1:.3f}, {y1:.3f}) "
+                             f"lies on no shape of {layout.path}")
+        return layer, width, technology.wire_limit_ma(layer0, width)
+    layer = technology.cut_between(layer0, layer1)
+    found = layout.via_cuts(net, layer, [(x1, y1), (x0, y0)])
+    if found is None:
+        raise InputError(f"{source}: {net} via {layer0}-{layer1} {where} matches no via of {layout.path}")
+    return layer, found[0], technology.cut_limit_ma(layer, found[0])
+
+
 def judge_level(name, solve, layout, technology, factor):
     """Rows of the worst segment of each net and layer, and the segments over
     their limits."""
@@ -503,33 +528,12 @@ def judge_level(name, solve, layout, technology, factor):
     for net, (current_path, _) in sorted(solve.solved.items()):
         if net not in layout.found:
             raise InputError(f"{layout.path}: no special net {net}")
-        for layer0, x0, y0, layer1, x1, y1, amperes in read_segments(current_path):
-            milliamperes = amperes * 1e3
-            where = f"({x0:.3f}, {y0:.3f})"
-            if layer0 == layer1:
-                width = layout.wire_width(net, layer0, x0, y0, x1, y1)
-                layer = layer0
-                if width is None and layer0 == technology.lowest_metal():
-                    # The solver joins each cell's own supply pin to the rail
-                    # below it. Such a stub is judged at the layer's minimum
-                    # width, since the cell views are not read.
-                    width = technology.width[layer0]
-                    layer = f"{layer0}:cell"
-                if width is None:
-                    raise InputError(f"{current_path}: {net} segment on {layer0} {where} -> ({x1:.3f}, {y1:.3f}) "
-                                     f"lies on no shape of {layout.path}")
-                size = width
-                limit = technology.wire_limit_ma(layer0, width) * factor
-                density = milliamperes / width
-            else:
-                layer = technology.cut_between(layer0, layer1)
-                found = layout.via_cuts(net, layer, [(x1, y1), (x0, y0)])
-                if found is None:
-                    raise InputError(f"{current_path}: {net} via {layer0}-{layer1} {where} matches no via of "
-                                     f"{layout.path}")
-                size = found[0]
-                limit = technology.cut_limit_ma(layer, size) * factor
-                density = milliamperes / size
+        for segment in read_segments(current_path):
+            layer, size, limit = segment_limit(net, segment, layout, technology, current_path)
+            limit *= factor
+            milliamperes = segment[6] * 1e3
+            density = milliamperes / size
+            where = f"({segment[1]:.3f}, {segment[2]:.3f})"
             counted += 1
             ratio = milliamperes / limit
             key = (net, layer)

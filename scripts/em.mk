@@ -121,7 +121,8 @@ EM_VIEW_fast      := fast
 em_libs = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(EM_CORNER_$(1)).lib \
           $(foreach memory,$(EM_MEMORIES),$(KIT_DIR)/sg13g2_sram/lib/$(memory)_$(EM_MEMORY_$(1)).lib)
 EM_LIBS_beacon_group = $(call em_libs,$(1))
-EM_LIBS_fayette_core = $(call em_libs,$(1)) $(BUILD)/beacon_group/views/beacon_group_$(EM_VIEW_$(1)).lib
+EM_VIEW_DIR ?= $(BUILD)/beacon_group/views
+EM_LIBS_fayette_core = $(call em_libs,$(1)) $(EM_VIEW_DIR)/beacon_group_$(EM_VIEW_$(1)).lib
 
 EM_CLOCK_FIGURES := $(foreach level,$(EM_LEVELS),$(foreach corner,$(EM_CORNERS),\
                         $(EM_DIR)/clock/$(level)_$(corner).fig))

@@ -114,8 +114,9 @@ if {$clock_mode} {
 # ----------------------------------------------------------------------------
 # Instance powers
 # ----------------------------------------------------------------------------
-# A hardened block draws the whole power of its own power file. Sign-off's
-# table has six columns and the project's power sessions write two.
+# A hardened block draws the whole power of its own power file, keyed by
+# the block's instance name or else by its cell. Sign-off's table has six
+# columns and the project's power sessions write two.
 proc file_power {path} {
     set stream [open $path]
     set header [gets $stream]
@@ -155,7 +156,9 @@ set unknown 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     set cell [[$inst getMaster] getName]
-    if {[dict exists $block_watts $cell]} {
+    if {[dict exists $block_watts $name]} {
+        set watts [dict get $block_watts $name]
+    } elseif {[dict exists $block_watts $cell]} {
         set watts [dict get $block_watts $cell]
     } elseif {[dict exists $powers $name]} {
         set watts [dict get $powers $name]
