@@ -36,6 +36,9 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include scripts/checks.mk
 -include scripts/power.mk
 -include scripts/em.mk
+-include scripts/service.mk
+-include scripts/service_power.mk
+-include scripts/service_em.mk
 -include flow/handoff.mk
 -include flow/fill_selftest.mk
 -include eco/eco.mk
@@ -135,7 +138,11 @@ tables-check:
 # equivalence with their RTL and with the release before, the memory enables
 # in a gate-level shift run, the bench of release 1.3 on RTL and routed
 # netlists, the held layers and the GDS against release 1.2, and power and
-# timing against the release before. Every step runs, and the count of
+# timing against the release before. Release 1.5's service analysis ends the
+# run on release 1.4's layouts: the service-load cases and their gate-level
+# activity, the window check, power with the macros priced per access, and
+# current density and drop of supply, clock and signal nets (scripts/service*.mk).
+# Every step runs, and the count of
 # failed steps ends the run.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_PARTITIONS := signoff-beacon_group signoff-eco-beacon_group signoff-recovery-beacon_group
@@ -164,7 +171,12 @@ SIGNOFF_STEPS := signoff-partitions signoff-tops eco-spares-picture \
                  recovery-eq recovery-eq-release recovery-eq-selftest \
                  recovery-memory-idle recovery-scan-shift recovery-checks \
                  recovery-power recovery-power-compare recovery-current-density \
-                 recovery-timing-compare recovery-timing-selftest recovery-handoff
+                 recovery-timing-compare recovery-timing-selftest recovery-handoff \
+                 recovery-clock-pin-trace recovery-clock-pin-selftest recovery-budget-reference \
+                 service-cases service-bench service-selftest service-activity service-window \
+                 service-window-selftest service-calibration service-calibration-selftest \
+                 service-power service-pricing-selftest service-grid-current service-clock-current \
+                 service-signal-current service-em-selftest
 
 signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)
