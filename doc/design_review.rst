@@ -581,7 +581,85 @@ power rises slightly while the memories stay idle; the skip rules change
 only power, so mutants that stop a skip survive sign-off's bench, which
 sees the ports alone, and are caught by the bound checkers.
 
-8 Points the reviews could not show
+8 Review of the service-load grade of release 1.5
+=================================================
+
+The plan of release 1.5 (plan, section 14) measures power, current density
+and drop at the service load. It was worked through against the
+requirements, the integration notes' sections on drop, current density and
+power, runs 017, 023 and 024, and the project's current-density, power and
+case-generation scripts as landed. The following table keeps each fault
+that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 22 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R33
+     - A partition fix held to release 1.2's interface would inherit
+       release 1.4's misses, and release 1.2's abstract forbids a
+       TopMetal1 strap.
+     - serious
+     - A changed partition is held to release 1.4's own views and
+       abstract, with flat hold between the levels, and its supply fixes
+       stay below TopMetal1.
+     - The interface comparison against release 1.4, where a partition
+       changes
+     - Run 028: no check failed, so no layout changed and the rule was
+       not exercised.
+   * - R34
+     - One worst load judged by block total misses local worst cases,
+       since loads differ by a few percent in total while margins are
+       local, and every partition instance took ``u_group0``'s activity.
+     - serious
+     - Current density and drop on every load, each partition instance
+       with its own activity, each segment at its worst.
+     - ``make service-grid-current service-signal-current``
+     - Run 028: 28 partition solves and 7 top solves; the worst segments
+       come from four different loads and three instances.
+   * - R35
+     - A drawn-width rule would loosen the tightest margin, a Metal1 cell
+       stub, as the load rises.
+     - serious
+     - Stubs stay judged at 0.16 um, with the drawn width beside the
+       judgement only.
+     - ``make service-grid-current``
+     - Run 028: worst stub 0.049 mA against 0.069 mA (29.2%) at 0.16 um,
+       56.4% at the drawn 0.26 um.
+   * - R36
+     - A calibration on the timer's own macro model passes trivially, and
+       a window inside the load or toggles divided by the run's length
+       would pass it.
+     - serious
+     - The whole chain is calibrated on the sustained workload with
+       counted duties, and the window check demands 128 reads and 128
+       write-backs in every frame.
+     - ``make service-calibration service-calibration-selftest
+       service-window service-window-selftest``
+     - Run 028: +0.31% and +0.33% against sign-off, duties within
+       0.084%; every frame of every load passes; the bad windows fail.
+   * - R37
+     - The drop limit divided by the solve's 1.32 V (39.6 mV for 36 mV)
+       and held only the sum, so a partition over its share could pass.
+     - moderate
+     - Each level is held to its share in millivolts of 1.2 V (24 and
+       12 mV) and the sum to 36 mV.
+     - ``make service-grid-current``, ``make service-em-selftest``
+     - Run 028: worst 0.886 mV (partition) and 0.634 mV (top); a
+       partition case at 25 mV fails.
+
+Also noted: a segment of 1,536 path-state writes takes 384 frames of host
+windows, so no swap falls in a 68-frame window, and the clock-net check
+takes every clock net as toggling each cycle, so its figures do not depend
+on the load and are conservative for gated leaves.
+
+9 Points the reviews could not show
 ===================================
 
 The following table settles the points that the review suspected but
@@ -621,8 +699,8 @@ could not show.
      - They get one: biphase-L bursts are a phase modulation of
        +/- 1.107 rad with a residual carrier (section 7.2).
 
-9 Proposals not taken
-=====================
+10 Proposals not taken
+======================
 
 A derate of 10% at the slow corner only and 5% elsewhere was proposed.
 The sign-off command holds one derate figure for every corner, so 10%

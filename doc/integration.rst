@@ -222,6 +222,12 @@ the project's current-density check solves both grids again and gives
 0.035% + 0.048% = 0.082% on ``VDD`` and 0.045% + 0.048% = 0.093% on
 ``VSS`` (run 017).
 
+At the six service loads, with frames back to back and each partition
+instance at its own activity, the worst drop is 0.774 + 0.631 = 1.405 mV
+(0.117% of 1.2 V) on ``VDD`` and 0.886 + 0.634 = 1.520 mV (0.127%) on
+``VSS``, and each level is also held to its own share in millivolts of the
+1.2 V supply (section 13.5, run 028).
+
 3.4 Current density
 -------------------
 
@@ -259,6 +265,10 @@ The TopMetal1 pins of the partition and the TopMetal2 straps of the top
 are the levels' supply pins, held ideal as sign-off holds them, so the
 current in them is the chip's to check. Metal1 pin stubs are judged at the
 0.16 um minimum width, since the cells' own wiring is not read.
+
+At the service loads the smallest margin is 29.2% at a partition cell stub
+(0.049 mA), the macro supply pins keep 90.1% and every signal net at least
+56.7% (section 13.5, run 028).
 
 3.5 Power by mode
 -----------------
@@ -320,6 +330,13 @@ the memories' enables follow the scan data in release 1.1, so the
 memories draw about a fifth of the block's shift power. Release 1.2 holds
 them idle (section 10). Glitch power is left out, and the
 memories' share rests on their Liberty views, so these are estimates.
+
+These figures rest on the sustained workload, in which frames run in 29%
+of the cycles, and on the timer's model of the macros, which prices them
+below their Liberty energy (section 13.3). At the service load, frames
+back to back with the macros priced per access, the block draws 192.3 mW
+in func at the typical corner and 243.8 mW at the fast corner (section
+13.4, run 028).
 
 4 Clocks
 ========
@@ -874,7 +891,7 @@ the only exception. ``make handoff`` of the ECO's layouts writes its views
 to ``build/eco/handoff``.
 
 11 Release 1.3: STATUS.REVISION by a metal-only change
-=====================================================
+======================================================
 
 11.1 The field
 --------------
@@ -1250,7 +1267,239 @@ sequencer 0.26 mW and the rotator 0.05 mW at func typical in that
 convention, against 0.03 mW more in the chip generator and 0.01 mW more in
 the clock gates.
 
-13 What was not checked
+13 Release 1.5: the grade at the service load
+==============================================
+
+In service the block runs frames back to back. Release 1.5 measures power,
+current density and drop at that load on release 1.4's layouts, which it
+keeps. Every check passes, so no layout changed. The figures below come from
+run 028 (``make service-*`` in the working build) unless named otherwise.
+
+13.1 Service loads
+------------------
+
+The model writes six case sets (``model/service_cases.py``, built by
+``make service-cases``), each replayed by the testbench's ``workload`` run
+with ``+cases``. After the load of 512 paths and the first epoch, frames run
+back to back for 69 frames with all 512 paths active, and the host stream
+writes the next trajectory segment at four path-state writes a frame, one a
+partition, which is the highest rate that the host windows allow. The
+segment never completes inside the run, so no swap falls in it; in service
+the swap comes once in 512,000 frames and its cycles are left out. The APB
+writes the crosspoints during the load and reads STATUS before the first
+epoch, and makes no transfer in the window. The following table gives the
+loads and why each was run.
+
+============ ============================================ =================================
+Load         Contents                                     Reason
+============ ============================================ =================================
+typical      half OQPSK, half biphase-L by beacon, the    the mix of the workload case; the
+             workload case's gains and Doppler            specification gives no typical mix
+oqpsk        every beacon OQPSK                           longest code words, most chip
+                                                          generator and schedule activity
+biphase      every beacon biphase-L                       the partition's other mode
+unequal      groups 0 to 3 at 100, 75, 25 and 0% OQPSK    the partitions' rails differ
+spread       half OQPSK, gains and Doppler spread high    most carrier and interpolator
+                                                          toggling
+crosspoint   every crosspoint on, gains 5 and 6           the top's east strip, with the
+                                                          model showing no channel saturated
+============ ============================================ =================================
+
+Every load passes the bench on the RTL (``make service-bench``: 68 samples
+checked, 0 mismatches, ``BENCH PASS``). The gate-level runs take release
+1.4's routed top with four copies of its routed partition and release 1.4's
+bench (the testbench with release 1.4's patch for REVISION 0x14, as its
+sign-off runs it), with access counters bound to the five macros of each
+partition. The activity window covers frames 1 to 68 of the first epoch
+(17,680 cycles), from the first full frame after the load. The simulator
+counts activity from a given time to the end of a run, so the window is the
+difference of two runs of the same simulation, one counting from each end;
+``clk_core`` toggles exactly 35,360 times in every window. The window check
+(``make service-window``) holds every frame of every load to 128 reads and
+128 write-backs in each path-state macro of every partition instance, and
+fails on a window that starts inside the load (``make
+service-window-selftest``). About 20,000 top nets, mostly in the crossbar,
+are unknown for the first 17 to 23 cycles of each window while its pipeline
+fills, and their transitions to and from unknown are not counted.
+
+13.2 Calibration
+----------------
+
+On the sustained workload, with the window set to the whole run, every
+partition instance at ``u_group0``'s activity and the static timer's own
+macro model, the project's chain gives 12.234 mW for the partition and
+54.621 mW for the block (top 5.685 mW plus four partitions), against
+sign-off's 12.196 and 54.442 mW (+0.31% and +0.33%, bound 0.5%). The
+counted ``A_MEN`` and ``A_REN`` of every macro give sign-off's duties
+within 0.084% (bound 0.2%). The rest of the offset comes from the kit's cell
+Liberty, which the project's sessions read, where sign-off reads the flow
+platform's. The check fails on a window that covers only the steady frames
+and on toggle counts divided by the wrong time (``make
+service-calibration-selftest``).
+
+13.3 Macro power per access
+---------------------------
+
+The macros' Liberty gives the clock pin's energy under ``when`` states of
+``A_MEN``, ``A_WEN`` and ``A_REN``. The static timer, in sign-off and in
+the flow, evaluates each state as the product of the three pins' duties as
+if they were independent. On the sustained workload a path-state macro is
+enabled in 30% of cycles, reads in 14% and writes in 16%, so the timer puts
+3.7% of cycles in the read state and 4.0% in the write state where the
+counts give 14.5% and 15.6%, and prices the macro at 0.74 mW against
+2.36 mW at typical. Sign-off's ``power_mw`` therefore prices the macros at
+about a third of their Liberty energy on that workload. In service the
+enable is high in nearly every cycle, reads and writes each take 49%, and
+the timer puts 24% in the simultaneous read-and-write state and 25% in the
+enabled idle state, so it gives 6.30 mW against 7.42 mW. The project prices
+each macro per counted access (read, write, enabled without access,
+disabled) at each corner's energy (``make service-power``), and the check
+fails on a Liberty without a read state and on counts that exceed the
+cycles (``make service-pricing-selftest``).
+
+13.4 Power
+----------
+
+The following table gives the block's power in func (top and four
+partitions, each at its own activity, macros per access) and its density
+over the block's outline of 5.866 mm2, at the sustained workload and at the
+worst load, which is ``oqpsk`` at every corner. The timer's own figure
+stands beside each.
+
+======= ============ ============ ============ ============ ==============
+Corner  Sustained    Sustained,   Worst load   Worst load,  Density at the
+        (mW)         timer (mW)   (mW)         timer (mW)   worst (mW/mm2)
+======= ============ ============ ============ ============ ==============
+slow    63.09        44.47        159.26       139.00       27.15
+typical 76.57        54.48        192.27       169.57       32.78
+fast    95.98        67.81        243.84       213.72       41.57
+======= ============ ============ ============ ============ ==============
+
+A partition draws 46.1 to 47.3 mW at typical on the service loads, of which
+the five macros take 25.7 mW, registers 12.1 to 12.5 mW and the clock tree
+2.9 mW; the four instances of one load lie within 1.7%. The top's own
+cells draw 3.46 mW at typical in service, against 5.69 mW on the sustained
+workload, whose host load is not in the service window. The layout tool's
+own figure lies 5.5 to 5.9% below the timer's in service and 15% below on
+the sustained workload. The die temperature follows from these figures and
+the chip's package, and is the chip's.
+
+13.5 Current density and drop
+-----------------------------
+
+The grade (section 3.4) is checked at the fast corner on every load and on
+release 1.4's sustained inputs, the partition solved once for each
+instance's own power table and the top with each instance's own total at
+its pins, and each segment is judged at its worst over loads and instances
+(``make service-grid-current``). Each macro's current reaches its own
+supply pins within 0.02% of its row of the power table. Every signal net of
+both levels is checked at every corner (``make service-signal-current``),
+each resistor of its extracted network carrying the switched charge of the
+capacitance beyond it at the net's largest toggle rate over loads and
+instances, by its rectified average against the DC figure and by its RMS
+current against 5 K of heating. The following table gives the smallest
+margin of each kind.
+
+=================== ============================== ============ ============ ============ =================
+Segment             Place                          Sustained    Service      Limit        Set by
+=================== ============================== ============ ============ ============ =================
+Metal1 cell stub    partition ``VDD``, 0.16 um     0.031 mA     0.049 mA     0.069 mA     biphase,
+                                                   (54.1%)      (29.2%)                   ``u_group0``
+Metal1 cell stub    top ``VDD``, 0.16 um           0.041 mA     0.041 mA     0.069 mA     unequal
+                                                   (40.7%)      (40.4%)
+Metal1 rail         partition ``VDD``, 0.44 um     0.055 mA     0.078 mA     0.188 mA     oqpsk,
+                                                   (71.0%)      (58.8%)                   ``u_group2``
+Via1 to Via4        partition ``VDD``, 10 cuts     0.055 mA     0.080 mA     1.712 mA     oqpsk
+                                                   (96.8%)      (95.4%)
+Macro supply pin    ``g_state[1]`` ``VSS!``,       0.024 mA     0.238 mA     2.405 mA     unequal,
+                    Metal4 2.81 um                 (99.0%)      (90.1%)                   ``u_group3``
+TopVia1             partition ``VDD``, 4 cuts      0.055 mA     0.183 mA     2.397 mA     unequal
+                                                   (97.7%)      (92.4%)
+Partition pin       top, ``u_group2`` ``VDD``,     0.609 mA     2.392 mA     25.68 mA     oqpsk
+                    TopMetal1 4 um                 (97.6%)      (90.7%)
+TopMetal1 strap     top ``VSS``, 4 um              0.412 mA     1.617 mA     25.68 mA     oqpsk
+                                                   (98.4%)      (93.7%)
+Signal net          partition ``_00535_``          -            0.030 mA     0.069 mA     biphase,
+                    (0.19 pF, a toggle a cycle)                 (56.7%)                   ``u_group0``
+Signal net, RMS     same net, fast corner          -            0.320 mA     2.645 mA     biphase
+                                                                (87.9%)
+Signal net, top     ``net24623``                   0.007 mA     -            0.069 mA     sustained
+                                                   (89.3%)
+Clock net, RMS      partition                      0.910 mA     same         3.048 mA     load-free
+                    ``clknet_5_3__f_clock_tap``,   (70.1%)
+                    Metal5, fast
+=================== ============================== ============ ============ ============ =================
+
+The cell stub nearest its limit at 0.16 um stands at 56.4% against the
+0.26 um of the cells' drawn fingers, shown beside the judgement only. The
+signal check takes each resistor at the narrowest limit among the layers
+that its net uses, since the extraction gives no layer for a resistor, so
+every net is judged as Metal1 of 0.16 um. The clock check takes each clock
+net's average in one direction (C V f), where the signal check counts both
+halves (C V times the toggle rate); on the signal check's convention the
+clock nets' average margin would fall from about 82% to about 65%.
+
+Each level is held to its share of the drop in millivolts of the 1.2 V
+nominal supply, and the levels' sum to 3% (36 mV), at the fast corner's
+1.32 V solve. The following table gives the worst over the loads and
+instances.
+
+====== ================= ================= ================= ================= ===========
+Rail   Partition,        Top, sustained    Partition,        Top, service      Sum,
+       sustained                           service                             service
+====== ================= ================= ================= ================= ===========
+VDD    0.495 mV          0.628 mV          0.774 mV (oqpsk)  0.631 mV (oqpsk)  1.405 mV
+VSS    0.590 mV          0.634 mV          0.886 mV (spread) 0.634 mV          1.520 mV
+====== ================= ================= ================= ================= ===========
+
+Both levels stay far within their shares of 24 and 12 mV. The partitions'
+current enters the top at their TopMetal1 pins, under the TopMetal2
+straps, so the top's own drop hardly moves with the load. Each new check
+fails on its bad cases (``make service-em-selftest``: a segment and a
+macro pin over their limits, a level over its share, a macro whose pins
+miss its row, a signal net over its average and its RMS limit, and a net
+without activity).
+
+13.6 The partition view's clock pin
+-----------------------------------
+
+The view of release 1.4's partition asks more of the top at its clock pin
+than release 1.2's at the slow corner (run 024). Each arc is traced to the
+path or sink that sets it in the view's own session (``make
+recovery-clock-pin-trace``), and the trace fails on release 1.2's views
+(``make recovery-clock-pin-selftest``). The following table gives them at
+the slow corner.
+
+================ ============ ============ ====================================================
+Arc              Release 1.2  Release 1.4  Set by in release 1.4
+================ ============ ============ ====================================================
+minimum_period   6.846 ns     7.129 ns     ``u_rotator.u_phase_late.q[8]`` to
+                                           ``u_rotator.u_sine_cosine.q[17]``, whose capture
+                                           clock arrives 318 ps before its launch clock
+min_pulse_width  0.684 ns     0.730 ns     ``u_sequencer.g_stage[14].g_last.last``, behind the
+                                           even and odd age gates: the branch takes 432 ps of
+                                           the high pulse without reconvergence credit,
+                                           against 341 ps at release 1.2's worst sink
+================ ============ ============ ====================================================
+
+The period arc is the worst path between the block's own registers with the
+mode ports free, and stands 2.4 to 3.2 ps above the timer's own minimum
+period of the same session at every corner of release 1.4, a residue that
+the trace does not explain. Release 1.2's arcs come from
+``g_state[1].u_port.mem_address[5]`` and the chip generator's fetch
+register. At the top these arcs leave slack of +0.383 ns and +2.988 ns.
+
+The timing trace against release 1.3 (``make recovery-timing-compare``)
+disagreed with sign-off by 1.4 to 1.7 ps on the port paths through the
+partition at the slow corner. The port budgets refer to the register
+nearest the mean clock arrival, and the trace's timer, which reads the
+netlist, and sign-off's session, which reads the database, pick registers
+1.8 ps apart at that corner (``make recovery-budget-reference``:
+``u_crossbar.g_slice[2].u_slice.setting_in_use[24]`` against
+``u_crossbar.g_slice[1].u_slice.g_crosspoint[1].setting[14]``), which moves
+every budgeted port path by that amount. The check stays failing, as listed.
+
+14 What was not checked
 =======================
 
 The following table lists what the checks left out, or cover only
@@ -1268,19 +1517,26 @@ Memories                       Timing and power through the memories rest on the
                                reason. DRC and LVS see them as black boxes. A figure
                                through a memory is an estimate in that sense.
 Power                          Every corner in func, shift and capture, without glitch
-                               power. Shift activity covers 1,000 cycles of random scan
+                               power, and func at the six service loads (section 13.4). Shift activity covers 1,000 cycles of random scan
                                data; capture keeps the workload's toggles per cycle and
                                was not simulated.
-Static drop                    At the typical workload (sign-off) and the worst power case
-                               (current-density check), with each supply pin shape held
+Static drop                    At the typical workload (sign-off), the worst power case
+                               (current-density check) and the six service loads at the
+                               fast corner (section 13.5), with each supply pin shape held
                                ideal over its length. The drop along the TopMetal2 straps
                                (section 3.2) is the chip's. No dynamic drop was run.
 Current density                Every supply segment, via and macro pin at the worst power
-                               case, and clock segments at every corner, against the kit's
-                               figures carried to 15 years at 125 C by an assumed exponent
-                               (2) and activation energy (0.9 eV). Cell-internal wiring and
-                               signal nets other than clocks were not checked; Metal1 pin
-                               stubs are judged at the 0.16 um minimum width.
+                               case and at the six service loads with each partition
+                               instance's own activity, clock segments at every corner and
+                               every signal net at every corner (section 13.5), against
+                               the kit's figures carried to 15 years at 125 C by an
+                               assumed exponent (2) and activation energy (0.9 eV).
+                               Cell-internal wiring was not checked; Metal1 pin stubs are
+                               judged at the 0.16 um minimum width. A signal net's
+                               resistors are all judged at the narrowest layer the net
+                               uses, since the extraction gives no layer per resistor. The
+                               clock check counts one direction of each net's average
+                               current, the signal check both.
 Clock, other corners           Flat insertion delay and skew were measured at the slow
                                corner only. Clock pin transition was checked at the typical
                                corner only.
@@ -1344,6 +1600,24 @@ Release 1.4 bench checkers     The assertions of every skip and stopped register
 Release 1.4 workload           The sustained workload runs frames in 29% of its cycles, the
                                rest host loading, so gates that close when no slot is in
                                flight save more in it than in continuous running (run 023).
-                               Sign-off's memory power counts each access scaled by the
-                               enable's duty, about a third of the macro Liberty's energy.
+                               Sign-off's memory power evaluates the macros' ``when``
+                               states as independent duties, about a third of the macro
+                               Liberty's energy on that workload (section 13.3).
+Service loads                  Six loads of 68 steady frames each, all at one seed and
+                               from one model; no second-order step, message or schedule
+                               write, segment swap or APB transfer falls in the window, and
+                               the host writes one path-state word a partition a frame.
+                               Crossbar nets that are unknown for the window's first 17 to
+                               23 cycles lose those transitions. The gate-level runs use
+                               release 1.4's bench patch, not the unpatched testbench,
+                               which fails on REVISION 0x14. The macros' pins other than
+                               the clock keep the timer's figure, and their clock-pin
+                               energy is a scalar in the Liberty, so slew and load do not
+                               enter it. Shift and capture were not priced at the service
+                               load.
+Release 1.5 traces             The partition view's minimum_period stands 2.4 to 3.2 ps
+                               above the timer's own minimum period of the same session,
+                               unexplained (section 13.6). The timing trace's 1.4 to 1.7 ps
+                               against sign-off is explained by the budget reference, and
+                               ``make recovery-timing-compare`` still fails on it.
 ============================== ==============================================================

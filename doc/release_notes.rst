@@ -10,9 +10,68 @@ Each release is named by its commit, since a checkout holds no tags. The
 RTL is the same in every release; release 1.2 changes the partition by a
 patch applied as a logic ECO, release 1.3 the top by a patch applied as a
 metal-only change, and release 1.4 the partition by a patch laid out anew
-and the top by a second metal-only change.
+and the top by a second metal-only change. Release 1.5 keeps release 1.4's
+layouts and adds the grade at the service load.
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 of the Fayette-BSG core is commit ``18f78df``. It keeps
+release 1.4's RTL, layouts and configurations and measures the fifteen-year
+grade at the service load, where frames run back to back, in place of the
+testbench's sustained workload, in which frames run in 29% of the cycles.
+No check failed, so no layout changed. Against release 1.4 it adds the
+following.
+
+* Six service loads written by the model and replayed by the testbench
+  (typical mix, all OQPSK, all biphase-L, unequal mixes between the
+  partitions, high gain and Doppler spread, every crosspoint on), with
+  their gate-level activity on release 1.4's routed netlists over 68
+  steady frames and a check that every frame holds 128 reads and 128
+  write-backs in each path-state macro.
+* Power of both levels at every corner in func on every load, each
+  partition instance with its own activity and the macros priced per
+  counted access at their Liberty energy, after a calibration of the whole
+  chain against sign-off's ``power_mw`` of release 1.4.
+* Current density of every supply segment, via, macro pin and cell stub
+  and of every signal net, and the drop held per level in millivolts of
+  the 1.2 V supply, on every load and partition instance.
+* The trace of the partition view's clock-pin arcs to the paths and sinks
+  that set them, and the cause of the timing trace's disagreement with
+  sign-off at the slow corner.
+* These steps at the end of ``make signoff``, and a rule that makes the
+  clean parallel make of release 1.4's partition wait for release 1.2's
+  layout, which a clean run of release 1.4's commit had raced on.
+
+1.1 Figures
+-----------
+
+The following table gives the figures of release 1.5 in run 028, at the
+worst load beside the sustained workload. Power is func with the macros
+priced per access; margins are to the grade's limits at the fast corner.
+
+==================================== =============================================
+Figure                               Service, worst load (sustained in brackets)
+==================================== =============================================
+Power, block, typical / fast         192.3 / 243.8 mW (76.6 / 96.0)
+Power, block, sign-off's convention  169.6 / 213.7 mW (54.5 / 67.8)
+Power density, block, fast           41.6 mW/mm2 (16.4)
+Smallest supply margin               29.2%, partition cell stub (40.7%, top)
+Macro supply pin margin              90.1% (99.0%)
+Signal net margin                    56.7%, partition ``_00535_``
+Drop, VDD / VSS, both levels         1.405 / 1.520 mV (1.123 / 1.224)
+==================================== =============================================
+
+1.2 Known weaknesses
+--------------------
+
+The service loads come from one model at one seed and leave second-order
+steps, message and schedule writes, swaps and APB transfers out of the
+window. The signal-net check judges every resistor at the narrowest layer
+of its net, and the clock-net check counts one direction of each net's
+average current. The README lists the other open points, each with its run.
+
+2 Release 1.4
 =============
 
 Release 1.4 of the Fayette-BSG core is commit ``6cae57b``. It draws less
@@ -42,7 +101,7 @@ STATUS.REVISION reads 0x14. Against release 1.3 it adds the following.
   bench checkers of every skipped read and stopped register, and a bench
   patch that expects 0x14 and fails on release 1.3's routed top.
 
-1.1 Figures
+2.1 Figures
 -----------
 
 The following table gives the figures of release 1.4 in run 024. Slack and
@@ -63,14 +122,14 @@ Partition spares                     132
 DRC markers, density, LVS            0, pass, pass (both levels)
 ==================================== =============================================
 
-1.2 Known weaknesses
+2.2 Known weaknesses
 --------------------
 
 The partition's interface is within tens of picoseconds of release 1.2's
 views but misses the 10 ps bounds of the plan (integration notes, section
 12.3). The README lists the other open points, each with its run.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 of the Fayette-BSG core is commit ``a77f47f``. It makes the
@@ -108,7 +167,7 @@ the following.
 * Timing against release 1.2 at every mode, corner and check, each slack
   fall over 10 ps traced to the nets on its path whose extraction changed.
 
-2.1 Figures
+3.1 Figures
 -----------
 
 The following table gives the figures of release 1.3's top in run 021
@@ -135,12 +194,12 @@ Flat timing gives setup +0.793 ns (func, slow) and +2.598 ns (shift,
 slow), hold +0.037 ns (fast), +0.052 ns between the levels, and removal
 from the reset ports +0.047 ns.
 
-2.2 Known weaknesses
+3.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.3, each with its run.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 of the Fayette-BSG core is commit ``11d0f85``. It holds the
@@ -171,7 +230,7 @@ layouts. Against release 1.1 it adds the following.
 * A sixth bad input for the fill stage's checks, its read of the slew
   report.
 
-3.1 Figures
+4.1 Figures
 -----------
 
 The following table gives the figures of run 019 (working build), which
@@ -198,12 +257,12 @@ Shift power in brackets is release 1.1's. Func power moves by at most
 +0.037 ns (fast), +0.054 ns between the levels, and removal from the
 reset ports +0.047 ns.
 
-3.2 Known weaknesses
+4.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.2, each with its run.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 of the Fayette-BSG core is commit ``336e721``. It readies the
@@ -236,7 +295,7 @@ Against release 1.0 it adds the following.
   the fill stage's and GDS streamers' checks seen failing on a bad input
   (``make fill-selftest``).
 
-4.1 Figures
+5.1 Figures
 -----------
 
 The following table gives the figures of run 017, which run 018 gave
@@ -264,12 +323,12 @@ corner, +0.0552 ns on the paths between the levels, and removal from the
 reset ports +0.0469 ns (``rst_apb_n``, fast). The flat clock check gives
 1.828 ns of insertion delay and 0.369 ns of skew.
 
-4.2 Known weaknesses
+5.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.1, each with its run.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 
@@ -281,7 +340,7 @@ run. Nothing built is committed. From a clean checkout, ``make signoff``
 builds both levels from the RTL to GDS, runs the whole sign-off of each and
 the project's checks, and ``make handoff`` writes the hand-off views.
 
-5.1 Delivered
+6.1 Delivered
 -------------
 
 The following table lists what chip integration takes from the release,
@@ -314,7 +373,7 @@ Run 016 rebuilt that commit from a clean checkout. ``make signoff``
 handoff`` and the release runs of the sign-off command passed at both
 levels, and every sign-off figure equalled that of run 015.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The following table gives the figures of the release's layouts (run 015).
@@ -348,7 +407,7 @@ gives 1.756 ns of insertion delay and 0.249 ns of skew over 10,750
 ``clk_core`` sinks. The sustained run carries 512 paths at 512 kS/s per
 channel, with an epoch-to-output latency of 287 cycles and no spread.
 
-5.3 Known weaknesses
+6.3 Known weaknesses
 --------------------
 
 The following points are open or weak in this release.
@@ -372,7 +431,7 @@ The following points are open or weak in this release.
 * Some mutants survive that no input allowed by the specification can show
   (Fayette-BSG testbench, section 5).
 
-5.4 Listed misses
+6.4 Listed misses
 -----------------
 
 The sign-off command's pending list is empty at both levels. The project's

@@ -15,8 +15,29 @@ hardened once and placed four times.
 Releases are named by their commit, since a fresh checkout holds no tags.
 Release 1.0 is commit `91a888a` (run 016), release 1.1 is commit
 `336e721` (run 018), release 1.2 is commit `11d0f85` (runs 019 and 020),
-release 1.3 is commit `a77f47f` (runs 021 and 022), and release 1.4 is
-commit `6cae57b` (runs 023 to 025).
+release 1.3 is commit `a77f47f` (runs 021 and 022), release 1.4 is
+commit `6cae57b` (runs 023 to 027), and release 1.5 is commit `18f78df`
+(runs 028 and 029).
+
+Release 1.5 measures the fifteen-year grade at the service load. The block
+runs frames back to back for years, but release 1.4's drop and
+current-density margins rested on the testbench's sustained workload, in
+which frames run in 29% of the cycles, and on sign-off's power model of the
+macros. Sign-off's `power_mw` prices the macros below their Liberty
+energy, because its static timer evaluates each macro's `when` states
+(enable, read, write) as independent pin duties: on the sustained workload
+it puts 3.7% of a path-state macro's cycles in the read state where the
+counts give 14.5%, about a third of the energy per counted access. Six
+service loads written by the model run through the testbench and through
+release 1.4's routed netlists, with each partition instance's activity
+counted over 68 steady frames, and the macros are priced per counted
+access. At the worst load the block draws 192.3 mW at typical and
+243.8 mW at the fast corner (76.6 and 96.0 mW on the sustained workload in
+the same pricing, 54.4 mW in sign-off's). Every supply segment, via, macro
+pin, cell stub, clock net and, newly, every signal net keeps its limit on
+every load and instance, and the drop stays within each level's share, so
+release 1.5 keeps release 1.4's layouts and configurations and adds the
+analysis to `make signoff` (integration notes, section 13).
 
 Release 1.4 draws less power in the partition, where it did work whose
 result was never used, and reads REVISION 0x14. The block runs for fifteen
@@ -59,17 +80,20 @@ layouts, which also sows about 1% spare cells at both levels. The RTL in
 `rtl/` stays frozen (commit `cb2ff55`).
 
 `make signoff` builds release 1.1 as before, releases 1.2, 1.3 and 1.4
-in folders of their own, and runs the whole sign-off of all seven
-configurations: release 1.1's (`signoff/beacon_group.toml`,
+in folders of their own, runs the whole sign-off of all seven
+configurations and the project's checks, and ends with release 1.5's
+service analysis. The configurations are release 1.1's (`signoff/beacon_group.toml`,
 `signoff/fayette_core.toml`), release 1.2's (`signoff/beacon_group_eco.toml`,
 `signoff/fayette_core_eco.toml`), release 1.3's
 (`signoff/fayette_core_metal.toml`, whose frozen table keeps the base
 layers and every layer from Via3 up) and release 1.4's
 (`signoff/beacon_group_recovery.toml`, frozen to release 1.2's ports, pins
 and outline, and `signoff/fayette_core_recovery.toml`, frozen as release
-1.3's to release 1.3's top). All seven give SIGNOFF PASS in func, shift
+1.3's to release 1.3's top). Each gives SIGNOFF PASS in func, shift
 and capture with fill and density, the kit's main, extra and density
-rules, the aging derate and the transition limits of the specification.
+rules, the aging derate and the transition limits of the specification
+(runs 024 to 027); run 027 gives the whole `make signoff` of release 1.4
+from a clean checkout.
 The pending list `signoff/pending` is empty. `runs/README.rst` lists every
 run, `doc/release_notes.rst` gives each release, and the tool-specific
 notes are in `tools/README.rst`.
@@ -125,6 +149,26 @@ sustained workload).
 | Top's change | metal only, Via3 up held | - | 0 cells; 2 spares; GDS differs on Metal2, Metal3, Via1, Via2 | frozen check, `make recovery-top-gds-compare`, run 024 |
 | STATUS.REVISION | 0x14 | 0x13 | 0x14; the bench fails on release 1.3 at the first STATUS read | `make recovery-bench-release13`, run 024 |
 
+The following table gives release 1.5's grade at the service loads on
+release 1.4's layouts (run 028), beside the sustained workload on the same
+chain. Power is func with the macros priced per counted access, and the
+grade is judged at the fast corner against the kit's figures carried to
+15 years at 125 C.
+
+| Item | Limit | Sustained workload | Service, worst over loads and instances | Source |
+|---|---|---|---|---|
+| Calibration against sign-off | within 0.5%, duties within 0.2% | partition +0.31%, block +0.33%, duties within 0.084% | - | `make service-calibration`, run 028 |
+| Window | 64 frames or more, 128 reads and 128 write-backs a frame | - | 68 frames, every frame of every load and macro | `make service-window`, run 028 |
+| Block power, typical / fast | - | 76.6 / 96.0 mW (sign-off's convention 54.5 / 67.8) | 192.3 / 243.8 mW, oqpsk (169.6 / 213.7) | `make service-power`, run 028 |
+| Block power density, fast | - | 16.4 mW/mm2 | 41.6 mW/mm2 | run 028 |
+| Metal1 cell stub, 0.16 um | 0.069 mA | 40.7% margin (top) | 29.2% (partition, biphase, `u_group0`) | `make service-grid-current`, run 028 |
+| Macro supply pins | 2.405 mA on Metal4 | 99.0% | 90.1% (`g_state[1]` `VSS!`, unequal) | run 028 |
+| Other supply segments and vias | per layer | 63.6% (partition Metal1 rail) | 58.8% (partition Metal1 rail, oqpsk) | run 028 |
+| Signal nets, average and RMS | 0.069 mA on Metal1, 5 K | 89.3% (top) | 56.7% (partition `_00535_`) | `make service-signal-current`, run 028 |
+| Clock nets | as release 1.1 | 70.1% (RMS, partition, fast) | independent of the load | `make service-clock-current`, run 028 |
+| Drop, partition / top | 24 / 12 mV of 1.2 V | 0.59 / 0.63 mV | 0.89 / 0.63 mV | run 028 |
+| Drop, both levels | 36 mV per rail | VDD 1.12, VSS 1.22 mV | VDD 1.41, VSS 1.52 mV | run 028 |
+
 ## Closed and open
 
 Closed in release 1.3: STATUS.REVISION (0x13) by a metal-only change,
@@ -149,7 +193,36 @@ RTL, the bench assertions of every skipped read and stopped register, and
 the timing trace that now reads sign-off's cell Liberty and agrees with
 sign-off within 0.002 ps (run 024).
 
+Closed in release 1.5: the grade at the service load, with the calibration
+of the power chain against sign-off, the window check, power of both levels
+at every corner with each partition instance's own activity and the macros
+priced per access, current density of supply, clock and signal nets and
+the drop per level on every load (run 028); the trace of release 1.4's
+partition-view clock-pin arcs to the paths and sinks that set them
+(integration notes, section 13.6); and the clean-checkout run of release
+1.4's `make signoff` and hand-off views (run 027).
+
 Open or weak, each listed with its run:
+
+- The timing trace of release 1.4 against release 1.3 (`make
+  recovery-timing-compare`) still fails: its timer and sign-off's session
+  pick different budget reference registers, 1.8 ps apart at the slow
+  corner, so the budgeted port paths through the partition disagree by 1.4
+  to 1.7 ps against a 1 ps bound (`make recovery-budget-reference`,
+  integration notes, section 13.6).
+- The partition view's minimum_period stands 2.4 to 3.2 ps above the
+  timer's own minimum period of the same session; the trace names the
+  path but does not explain the residue.
+- The service loads come from one model at one seed, with no second-order
+  step, swap, message or schedule write or APB transfer in the window, and
+  the gate-level runs use release 1.4's bench patch. Crossbar nets that
+  are unknown for the window's first cycles lose those transitions. Shift
+  and capture were not priced at the service load (run 028).
+- The signal-net check judges every resistor at the narrowest layer of its
+  net, since the extraction gives no layer per resistor, and the clock-net
+  check counts one direction of each net's average current, where the
+  signal check counts both; on that convention the clock nets' average
+  margin would be about 65% (run 028).
 
 - Release 1.4's partition interface misses the plan's 10 ps bounds against
   release 1.2's views: port registers up to 42 ps from release 1.2's (204 to 210 of 241 outside 10 ps), tree-path arcs up to 173 ps, input capacitance up to 1.6 fF higher and input hold arcs up to 318 ps larger. Three attempts were made (the tree
@@ -170,7 +243,9 @@ Open or weak, each listed with its run:
 - The sustained workload runs frames in 29% of its cycles, so the saving of
   gates that close between frames is larger in it than in continuous
   running, and sign-off's memory power is about a third of the macros'
-  Liberty energy per access (run 023).
+  Liberty energy per access on it (runs 023 and 028). Sign-off's
+  `power_mw` stays the figure of the configurations' goals; release 1.5's
+  service figures stand beside it.
 
 - Release 1.3's new wires run up to 260 um from the three flops, since the
   spare column beside the register bank holds only inverters and buffers
@@ -228,7 +303,7 @@ Open or weak, each listed with its run:
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, floorplan, constraints and design review |
 | `runs/` | runs table, run records, recorded sign-off figures and layout pictures |
-| `scripts/` | table generator, floorplan, trunk, flat and hand-off constraint checks, hand-off reports, CI step runner |
+| `scripts/` | table generator, floorplan, trunk, flat and hand-off constraint checks, hand-off reports, power and current-density checks, the service analysis, CI step runner |
 
 ## Building and checking
 
@@ -244,10 +319,14 @@ judges every level.
 | `make bench` | every bench run in the simulator |
 | `make synth` | synthesis of both levels |
 | `make layout-beacon_group`, `make layout-fayette_core` | floorplan to GDS of each level |
-| `make signoff` | every level from a clean checkout to GDS, release 1.1, the logic ECO of release 1.2, the metal-only change of release 1.3 and the power recovery of release 1.4, the whole sign-off run of all seven configurations (side by side), and the project's own checks on every release's layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, power and timing of each change against the release before, release 1.3's bench on RTL and routed netlists, its held layers and its GDS against release 1.2, and release 1.4's proofs, bench, abstract and interface against release 1.2 and held layers, GDS, power and timing against release 1.3 |
+| `make signoff` | every level from a clean checkout to GDS, release 1.1, the logic ECO of release 1.2, the metal-only change of release 1.3 and the power recovery of release 1.4, the whole sign-off run of all seven configurations (side by side), and the project's own checks on every release's layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, power and timing of each change against the release before, release 1.3's bench on RTL and routed netlists, its held layers and its GDS against release 1.2, release 1.4's proofs, bench, abstract and interface against release 1.2 and held layers, GDS, power and timing against release 1.3, and release 1.5's service analysis |
 | `make recovery-layout`, `make recovery-top-layout` | release 1.4's partition, laid out again, and its top by a metal-only change on release 1.3's final top, to GDS, in `build/recovery` |
 | `make recovery-proof`, `make recovery-bench` | release 1.4's proof from reset against release 1.3's partition RTL, and its bench with the checkers of every skipped read and stopped register |
 | `make recovery-handoff` | the hand-off views of release 1.4 in `build/recovery/handoff` |
+| `make service-cases`, `make service-bench` | release 1.5's service loads from the model, and their runs in the testbench on the RTL |
+| `make service-activity`, `make service-window` | gate-level activity of each load on release 1.4's routed netlists over 68 steady frames, and the window check |
+| `make service-calibration`, `make service-power` | the power chain against sign-off on the sustained workload, and power of both levels at every corner on every load with the macros priced per access, in `build/service/power` |
+| `make service-em` | current density of supply, clock and signal nets and the drop per level on every load, in `build/service/em` |
 | `make metal-layout` | release 1.3's metal-only change on release 1.2's final top, to GDS, in `build/metal` |
 | `make metal-handoff` | the hand-off views of release 1.3 in `build/metal/handoff` |
 | `make eco` | release 1.2's logic ECO on release 1.1's final layouts, to GDS, views and pictures of the spare cells in `build/eco` |
