@@ -952,50 +952,50 @@ written by ``eco/spare_flop_clocks.py`` from the routed netlists
 gate. 34 of the 40 are behind a gate; six hang on ungated leaves of
 ``clk_core``.
 
-============== ============= ============================================================== ==================================
-Level          Spare flop    Clock gate of its leaf (RTL instance)                          Gate enable, routed netlist
-============== ============= ============================================================== ==================================
-beacon_group   sdfrbp_1_0    ``u_stepper.u_line.u_gate``                                    ``net4028``
-beacon_group   sdfrbp_1_1    ``u_schedule_port.u_data.u_gate``                              ``net2334``
-beacon_group   sdfrbp_1_2    ``u_schedule_port.u_data.u_gate``                              ``net2334``
-beacon_group   sdfrbp_1_3    none: ``clk_core`` ungated                                     none
-beacon_group   sdfrbp_1_4    none: ``clk_core`` ungated                                     none
-beacon_group   sdfrbp_1_5    ``u_rotator.u_held.u_gate``                                    ``u_sequencer.slot_valid[12]``
-beacon_group   sdfrbp_1_6    ``u_schedule_port.u_data.u_gate``                              ``net2334``
-beacon_group   sdfrbp_1_7    ``u_chip_generator.u_high.u_gate``                             ``net3933``
-beacon_group   sdfrbp_1_8    ``u_chip_generator.u_low.u_gate``                              ``net3932``
-beacon_group   sdfrbp_1_9    none: ``clk_core`` ungated                                     none
-beacon_group   sdfrbp_1_10   ``u_stepper.u_line.u_gate``                                    ``net4028``
-beacon_group   sdfrbp_1_11   ``u_chip_generator.u_low.u_gate``                              ``net3932``
-beacon_group   sdfrbp_1_12   ``u_chip_generator.u_fetch.u_gate``                            ``net3931``
-fayette_core   sdfrbp_1_0    ``u_host_ingress.u_fifo_write.g_entry[11].u_entry_gate``       ``net24518``
-fayette_core   sdfrbp_1_1    ``u_crossbar.g_slice[0].u_slice.u_local_gate``                 ``u_crossbar.g_slice[0].u_slice._0009_``
-fayette_core   sdfrbp_1_2    ``u_crossbar.g_slice[0].u_slice.u_local_gate``                 ``u_crossbar.g_slice[0].u_slice._0009_``
-fayette_core   sdfrbp_1_3    ``u_crossbar.g_slice[0].u_slice.g_crosspoint[0].u_crosspoint_gate`` ``u_crossbar.g_slice[0].u_slice._0016_``
-fayette_core   sdfrbp_1_4    ``u_crossbar.g_slice[0].u_slice.g_crosspoint[0].u_crosspoint_gate`` ``u_crossbar.g_slice[0].u_slice._0016_``
-fayette_core   sdfrbp_1_5    ``u_crossbar.g_slice[0].u_slice.u_sum_gate``                   ``u_crossbar.g_slice[0].u_slice._0008_``
-fayette_core   sdfrbp_1_6    ``u_crossbar.g_slice[1].u_slice.u_sum_gate``                   ``u_crossbar.g_slice[1].u_slice._00017_``
-fayette_core   sdfrbp_1_7    ``u_crossbar.g_slice[1].u_slice.u_local_gate``                 ``u_crossbar.g_slice[1].u_slice._00018_``
-fayette_core   sdfrbp_1_8    ``u_crossbar.g_slice[1].u_slice.u_sum_gate``                   ``u_crossbar.g_slice[1].u_slice._00017_``
-fayette_core   sdfrbp_1_9    none: ``clk_core`` ungated                                     none
-fayette_core   sdfrbp_1_10   ``u_host_ingress.u_scheduler.g_port[1].u_port_gate``           ``net23480``
-fayette_core   sdfrbp_1_11   ``u_host_ingress.u_fifo_write.g_entry[1].u_entry_gate``        ``net24510``
-fayette_core   sdfrbp_1_12   ``u_host_ingress.u_fifo_write.g_entry[13].u_entry_gate``       ``net24370``
-fayette_core   sdfrbp_1_13   ``u_host_ingress.u_assembler.u_command_gate``                  ``net24623``
-fayette_core   sdfrbp_1_14   none: ``clk_core`` ungated                                     none
-fayette_core   sdfrbp_1_15   ``u_crossbar.g_slice[2].u_slice.u_local_gate``                 ``u_crossbar.g_slice[2].u_slice._00009_``
-fayette_core   sdfrbp_1_16   ``u_crossbar.g_slice[2].u_slice.u_local_gate``                 ``u_crossbar.g_slice[2].u_slice._00009_``
-fayette_core   sdfrbp_1_17   ``u_crossbar.g_slice[2].u_slice.u_local_gate``                 ``u_crossbar.g_slice[2].u_slice._00009_``
-fayette_core   sdfrbp_1_18   ``u_crossbar.g_slice[2].u_slice.u_sum_gate``                   ``u_crossbar.g_slice[2].u_slice._00008_``
-fayette_core   sdfrbp_1_19   ``u_crossbar.g_slice[3].u_slice.g_crosspoint[3].u_crosspoint_gate`` ``net23581``
-fayette_core   sdfrbp_1_20   ``u_crossbar.g_slice[3].u_slice.u_local_gate``                 ``u_crossbar.g_slice[3].u_slice._00009_``
-fayette_core   sdfrbp_1_21   none: ``clk_core`` ungated                                     none
-fayette_core   sdfrbp_1_22   ``u_crossbar.g_slice[3].u_slice.u_local_gate``                 ``u_crossbar.g_slice[3].u_slice._00009_``
-fayette_core   sdfrbp_1_23   ``u_host_ingress.u_assembler.u_dropped_gate``                  ``net23588``
-fayette_core   sdfrbp_1_24   ``u_host_ingress.u_scheduler.g_port[3].u_port_gate``           ``net24613``
-fayette_core   sdfrbp_1_25   ``u_host_ingress.u_scheduler.g_port[3].u_port_gate``           ``net24613``
-fayette_core   sdfrbp_1_26   ``u_host_ingress.u_scheduler.g_port[2].u_port_gate``           ``net23481``
-============== ============= ============================================================== ==================================
+============== ============= ====================================================================== ====================================
+Level          Spare flop    Clock gate of its leaf (RTL instance)                                  Gate enable, routed netlist
+============== ============= ====================================================================== ====================================
+beacon_group   sdfrbp_1_0    ``u_stepper.u_line.u_gate``                                            ``net4028``
+beacon_group   sdfrbp_1_1    ``u_schedule_port.u_data.u_gate``                                      ``net2334``
+beacon_group   sdfrbp_1_2    ``u_schedule_port.u_data.u_gate``                                      ``net2334``
+beacon_group   sdfrbp_1_3    none: ``clk_core`` ungated                                             none
+beacon_group   sdfrbp_1_4    none: ``clk_core`` ungated                                             none
+beacon_group   sdfrbp_1_5    ``u_rotator.u_held.u_gate``                                            ``u_sequencer.slot_valid[12]``
+beacon_group   sdfrbp_1_6    ``u_schedule_port.u_data.u_gate``                                      ``net2334``
+beacon_group   sdfrbp_1_7    ``u_chip_generator.u_high.u_gate``                                     ``net3933``
+beacon_group   sdfrbp_1_8    ``u_chip_generator.u_low.u_gate``                                      ``net3932``
+beacon_group   sdfrbp_1_9    none: ``clk_core`` ungated                                             none
+beacon_group   sdfrbp_1_10   ``u_stepper.u_line.u_gate``                                            ``net4028``
+beacon_group   sdfrbp_1_11   ``u_chip_generator.u_low.u_gate``                                      ``net3932``
+beacon_group   sdfrbp_1_12   ``u_chip_generator.u_fetch.u_gate``                                    ``net3931``
+fayette_core   sdfrbp_1_0    ``u_host_ingress.u_fifo_write.g_entry[11].u_entry_gate``               ``net24518``
+fayette_core   sdfrbp_1_1    ``u_crossbar.g_slice[0].u_slice.u_local_gate``                         ``u_crossbar.g_slice[0].u_slice._0009_``
+fayette_core   sdfrbp_1_2    ``u_crossbar.g_slice[0].u_slice.u_local_gate``                         ``u_crossbar.g_slice[0].u_slice._0009_``
+fayette_core   sdfrbp_1_3    ``u_crossbar.g_slice[0].u_slice.g_crosspoint[0].u_crosspoint_gate``    ``u_crossbar.g_slice[0].u_slice._0016_``
+fayette_core   sdfrbp_1_4    ``u_crossbar.g_slice[0].u_slice.g_crosspoint[0].u_crosspoint_gate``    ``u_crossbar.g_slice[0].u_slice._0016_``
+fayette_core   sdfrbp_1_5    ``u_crossbar.g_slice[0].u_slice.u_sum_gate``                           ``u_crossbar.g_slice[0].u_slice._0008_``
+fayette_core   sdfrbp_1_6    ``u_crossbar.g_slice[1].u_slice.u_sum_gate``                           ``u_crossbar.g_slice[1].u_slice._00017_``
+fayette_core   sdfrbp_1_7    ``u_crossbar.g_slice[1].u_slice.u_local_gate``                         ``u_crossbar.g_slice[1].u_slice._00018_``
+fayette_core   sdfrbp_1_8    ``u_crossbar.g_slice[1].u_slice.u_sum_gate``                           ``u_crossbar.g_slice[1].u_slice._00017_``
+fayette_core   sdfrbp_1_9    none: ``clk_core`` ungated                                             none
+fayette_core   sdfrbp_1_10   ``u_host_ingress.u_scheduler.g_port[1].u_port_gate``                   ``net23480``
+fayette_core   sdfrbp_1_11   ``u_host_ingress.u_fifo_write.g_entry[1].u_entry_gate``                ``net24510``
+fayette_core   sdfrbp_1_12   ``u_host_ingress.u_fifo_write.g_entry[13].u_entry_gate``               ``net24370``
+fayette_core   sdfrbp_1_13   ``u_host_ingress.u_assembler.u_command_gate``                          ``net24623``
+fayette_core   sdfrbp_1_14   none: ``clk_core`` ungated                                             none
+fayette_core   sdfrbp_1_15   ``u_crossbar.g_slice[2].u_slice.u_local_gate``                         ``u_crossbar.g_slice[2].u_slice._00009_``
+fayette_core   sdfrbp_1_16   ``u_crossbar.g_slice[2].u_slice.u_local_gate``                         ``u_crossbar.g_slice[2].u_slice._00009_``
+fayette_core   sdfrbp_1_17   ``u_crossbar.g_slice[2].u_slice.u_local_gate``                         ``u_crossbar.g_slice[2].u_slice._00009_``
+fayette_core   sdfrbp_1_18   ``u_crossbar.g_slice[2].u_slice.u_sum_gate``                           ``u_crossbar.g_slice[2].u_slice._00008_``
+fayette_core   sdfrbp_1_19   ``u_crossbar.g_slice[3].u_slice.g_crosspoint[3].u_crosspoint_gate``    ``net23581``
+fayette_core   sdfrbp_1_20   ``u_crossbar.g_slice[3].u_slice.u_local_gate``                         ``u_crossbar.g_slice[3].u_slice._00009_``
+fayette_core   sdfrbp_1_21   none: ``clk_core`` ungated                                             none
+fayette_core   sdfrbp_1_22   ``u_crossbar.g_slice[3].u_slice.u_local_gate``                         ``u_crossbar.g_slice[3].u_slice._00009_``
+fayette_core   sdfrbp_1_23   ``u_host_ingress.u_assembler.u_dropped_gate``                          ``net23588``
+fayette_core   sdfrbp_1_24   ``u_host_ingress.u_scheduler.g_port[3].u_port_gate``                   ``net24613``
+fayette_core   sdfrbp_1_25   ``u_host_ingress.u_scheduler.g_port[3].u_port_gate``                   ``net24613``
+fayette_core   sdfrbp_1_26   ``u_host_ingress.u_scheduler.g_port[2].u_port_gate``                   ``net23481``
+============== ============= ====================================================================== ====================================
 
 11.4 A later revision value
 ---------------------------
