@@ -85,4 +85,21 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     clean checkout,  +1.626                 +0.068                  527,390
                     both 1.4 runs
                     and release runs
+026   both          release 1.4,     -          -           -      -          -     -            027_release_1_4_make_signoff.rst
+                    clean make
+                    signoff, stopped
+                    at the
+                    partitions (a
+                    race of two
+                    makes)
+027   both          release 1.4,     +0.685,    0           +0.047 -          0     262,000,     027_release_1_4_make_signoff.rst
+                    clean make       +1.626                 +0.068                  527,390
+                    signoff, seven
+                    SIGNOFF PASS, 4
+                    listed misses
+028   both          release 1.5      -          -           -      -          -     -            028_release_1_5_service_grade.rst
+                    service grade
+                    on release
+                    1.4's layouts,
+                    all pass
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

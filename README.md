@@ -92,8 +92,11 @@ and outline, and `signoff/fayette_core_recovery.toml`, frozen as release
 1.3's to release 1.3's top). Each gives SIGNOFF PASS in func, shift
 and capture with fill and density, the kit's main, extra and density
 rules, the aging derate and the transition limits of the specification
-(runs 024 to 027); run 027 gives the whole `make signoff` of release 1.4
-from a clean checkout.
+(runs 024 to 027). In run 027 all seven gave SIGNOFF PASS in one
+`make signoff` from a clean checkout of release 1.4 with the rule fix of
+commit `0c05609`, and the project's own checks passed but for the four
+misses listed below; run 026, on `6cae57b` itself, stopped on a race of two
+makes over release 1.2's partition, which that commit fixes.
 The pending list `signoff/pending` is empty. `runs/README.rst` lists every
 run, `doc/release_notes.rst` gives each release, and the tool-specific
 notes are in `tools/README.rst`.
