@@ -173,10 +173,16 @@ SIGNOFF_STEPS := signoff-partitions signoff-tops eco-spares-picture \
                  recovery-power recovery-power-compare recovery-current-density \
                  recovery-timing-compare recovery-timing-selftest recovery-handoff \
                  recovery-clock-pin-trace recovery-clock-pin-selftest recovery-budget-reference \
-                 service-cases service-bench service-selftest service-activity service-window \
+                 service-cases service-bench service-selftest parallel-service-activity service-window \
                  service-window-selftest service-calibration service-calibration-selftest \
-                 service-power service-pricing-selftest service-grid-current service-clock-current \
-                 service-signal-current service-em-selftest
+                 parallel-service-power service-pricing-selftest parallel-service-grid-current \
+                 parallel-service-clock-current parallel-service-signal-current service-em-selftest
+
+# The service steps hold 19 simulations and over 200 sessions of one thread
+# each, which take about two hours one at a time
+SERVICE_JOBS ?= 8
+parallel-service-%:
+	@$(MAKE) --no-print-directory -j$(SERVICE_JOBS) service-$*
 
 signoff:
 	CI_LOG_DIR=$(BUILD)/signoff_logs scripts/ci_steps.sh $(SIGNOFF_STEPS)
