@@ -39,14 +39,16 @@ following.
 * The trace of the partition view's clock-pin arcs to the paths and sinks
   that set them, and the cause of the timing trace's disagreement with
   sign-off at the slow corner.
-* These steps at the end of ``make signoff``, and a rule that makes the
-  clean parallel make of release 1.4's partition wait for release 1.2's
-  layout, which a clean run of release 1.4's commit had raced on.
+* These steps at the end of ``make signoff`` (eight at a time since commit
+  ``69e926f``), and a rule that makes the clean parallel make of release
+  1.4's partition wait for release 1.2's layout, which a clean run of
+  release 1.4's commit had raced on.
 
 1.1 Figures
 -----------
 
-The following table gives the figures of release 1.5 in run 028, at the
+The following table gives the figures of release 1.5 in run 028 (equal in
+the clean run 029), at the
 worst load beside the sustained workload. Power is func with the macros
 priced per access; margins are to the grade's limits at the fast corner.
 

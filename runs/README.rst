@@ -102,4 +102,11 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     on release
                     1.4's layouts,
                     all pass
+029   both          release 1.5,     +0.685,    0           +0.047 -          0     262,000,     029_release_1_5_clean.rst
+                    clean make       +1.626                 +0.068                  527,390
+                    signoff, seven
+                    SIGNOFF PASS,
+                    service steps
+                    pass, 4 listed
+                    misses
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

@@ -96,7 +96,12 @@ rules, the aging derate and the transition limits of the specification
 `make signoff` from a clean checkout of release 1.4 with the rule fix of
 commit `0c05609`, and the project's own checks passed but for the four
 misses listed below; run 026, on `6cae57b` itself, stopped on a race of two
-makes over release 1.2's partition, which that commit fixes.
+makes over release 1.2's partition, which that commit fixes. Run 029 is
+release 1.5's `make signoff` from a clean checkout of `18f78df`: all seven
+SIGNOFF PASS, release 1.5's service steps pass with figures equal to run
+028's, and the same four misses fail. Its service steps ran eight at a
+time by hand after `make signoff` had reached them one at a time; commit
+`69e926f` makes `make signoff` run them so.
 The pending list `signoff/pending` is empty. `runs/README.rst` lists every
 run, `doc/release_notes.rst` gives each release, and the tool-specific
 notes are in `tools/README.rst`.
