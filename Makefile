@@ -53,6 +53,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include eco/recovery_top.mk
 -include eco/recovery_bench.mk
 -include eco/recovery_checks.mk
+-include dft/dft.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 
@@ -105,7 +106,8 @@ CI_STEPS := model tables-check \
             synth-fayette_core place-fayette_core check-floorplan-fayette_core \
             early-beacon_group early-fayette_core xcheck \
             scan-shift-beacon_group scan-shift-fayette_core scan-shift-selftest \
-            check-handoff-selftest current-density-selftest
+            check-handoff-selftest current-density-selftest \
+            dft-sat-selftest dft-generate-selftest dft-scan-timing-selftest
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
