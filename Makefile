@@ -144,7 +144,11 @@ tables-check:
 # run on release 1.4's layouts: the service-load cases and their gate-level
 # activity, the window check, power with the macros priced per access, and
 # current density and drop of supply, clock and signal nets (scripts/service*.mk).
-# Every step runs, and the count of
+# Release 1.6's production test follows on the same layouts (dft/*.mk): the
+# memory test and its fault simulation, the stuck-at patterns generated twice
+# to the same digests, both in STIL and simulated on the routed netlists,
+# the planted faults and macro models that must fail them, and the timing of
+# the scan_en and test_mode trees. Every step runs, and the count of
 # failed steps ends the run.
 SIGNOFF_OUT   ?= $(BUILD)/signoff
 SIGNOFF_PARTITIONS := signoff-beacon_group signoff-eco-beacon_group signoff-recovery-beacon_group
@@ -178,7 +182,10 @@ SIGNOFF_STEPS := signoff-partitions signoff-tops eco-spares-picture \
                  service-cases service-bench service-selftest parallel-service-activity service-window \
                  service-window-selftest service-calibration service-calibration-selftest \
                  parallel-service-power service-pricing-selftest parallel-service-grid-current \
-                 parallel-service-clock-current parallel-service-signal-current service-em-selftest
+                 parallel-service-clock-current parallel-service-signal-current service-em-selftest \
+                 dft-sat-selftest dft-memory-selftest dft-memory-models dft-generate-repeat \
+                 dft-generate-selftest dft-validate dft-validate-selftest dft-scan-timing \
+                 dft-scan-timing-selftest
 
 # The service steps hold 19 simulations and over 200 sessions of one thread
 # each, which take about two hours one at a time

@@ -23,6 +23,9 @@ $(DFT_MEMORY_FAULTS):
 
 dft-generate dft-generate-repeat: $(DFT_MEMORY_FAULTS)
 
+# The failing cases swap in the planted macro models
+dft-validate-selftest: dft-memory-models
+
 # ----------------------------------------------------------------------------
 # Solver self-test
 # ----------------------------------------------------------------------------
