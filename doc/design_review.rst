@@ -659,8 +659,97 @@ windows, so no swap falls in a 68-frame window, and the clock-net check
 takes every clock net as toggling each cycle, so its figures do not depend
 on the load and are conservative for gated leaves.
 
-9 Points the reviews could not show
-===================================
+9 Review of the production test of release 1.6
+==============================================
+
+The plan of release 1.6 (plan, section 15) generates and validates the
+block's stuck-at patterns and a memory test on release 1.4's routed
+netlists. It was worked through against the requirements, the integration
+notes' sections on clocks, resets, scan and the memories in shift, the
+routed netlists and run 028's gate-level run times. The following table
+keeps each fault that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 22 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R38
+     - The trajectory stepper registers ``word1_in[61:0]`` only, so
+       ``A_DOUT[63:62]`` of every word-1 macro reaches no flop, March C-
+       through the chains cannot read those 2,048 cells, and a stuck
+       output bit there would pass.
+     - serious
+     - The reach is stated in bits of every macro, each unreached column
+       is listed with the observation point that would reach it, and a
+       stuck output bit planted there must pass and be reported as
+       untested.
+     - ``make dft-memory`` (reach table), ``make dft-validate-selftest``
+       (planted unreached column)
+     - Run 030: 260,096 of 262,144 cells reached, eight columns listed;
+       the planted bit at ``A_DOUT[63]`` passes and is reported untested.
+   * - R39
+     - With the reset ports inactive, ``test_mode`` at 1 and ``scan_en``
+       at 0, a solver finds a register's reset pin stuck inactive
+       untestable, and counted as redundant such faults would leave the
+       denominator.
+     - serious
+     - Each reset port has patterns of its own within the timed recovery
+       and removal, redundancy is proved with ``test_mode``, ``scan_en``
+       and the reset ports free, and faults untestable only under the
+       protocol form a class that stays in the denominator.
+     - The class table of ``make dft-generate``; the reset patterns in
+       the serial run of ``make dft-validate``
+     - Run 030: three reset patterns, run serially; 259 faults untestable
+       under the test constraints, 349 redundant.
+   * - R40
+     - March C- is 5,120 loads of 742 shifts, which serially would take
+       one to two hours of simulation and repeat for every planted macro
+       fault.
+     - serious
+     - The memory patterns and their planted runs load in parallel, which
+       the chain test justifies; the chain test, one March element over
+       four addresses, the reset patterns and a sample of the stuck-at
+       patterns shift serially.
+     - ``make dft-validate``, run times in the run record
+     - Run 030: the whole memory test in one parallel run of 307 s and the validation in 337 s at eight simulations side by side; 12 memory operations and 24 patterns of the stuck-at file shift serially.
+   * - R41
+     - With one solid data background every write sets all bits of a word
+       alike, so coupling between bits of one word is never excited
+       against the victim's state.
+     - serious
+     - A second background of alternate bits and its complement, and
+       planted coupling faults inside a word and between words.
+     - ``make dft-memory-selftest``, ``make dft-validate-selftest``
+     - Run 030: the coupling inside a word is first seen in the second
+       background (pattern 3,508); both coupling classes fail the
+       gate-level run.
+   * - R42
+     - Patterns that drive or compare the host stream, APB,
+       ``epoch_strobe`` and output-channel ports cannot be applied in the
+       chip, where those ports face the host-interface and DAC interface
+       blocks, and faults seen only there would count as detected.
+     - serious
+     - Functional inputs held at 0, functional outputs masked, boundary
+       faults in their own class, and the chip's registers that must be
+       on its chains named in the integration notes.
+     - The class table of ``make dft-generate``; the STIL's signal
+       groups
+     - Run 030: 542 faults in the class, all at the top; the STIL holds
+       the functional inputs at 0 and never compares the outputs.
+
+Also noted: R40's estimate rests on the bench's run times. The pattern
+bench shifts at about 0.2 ms a cycle on the routed block, so a whole serial
+pass of the memory test would take about 13 minutes. The parallel loads
+are kept, since every planted macro model repeats the whole test.
+
+10 Points the reviews could not show
+====================================
 
 The following table settles the points that the review suspected but
 could not show.
@@ -699,7 +788,7 @@ could not show.
      - They get one: biphase-L bursts are a phase modulation of
        +/- 1.107 rad with a residual carrier (section 7.2).
 
-10 Proposals not taken
+11 Proposals not taken
 ======================
 
 A derate of 10% at the slow corner only and 5% elsewhere was proposed.

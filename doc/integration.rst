@@ -1499,7 +1499,377 @@ netlist, and sign-off's session, which reads the database, pick registers
 ``u_crossbar.g_slice[1].u_slice.g_crosspoint[1].setting[14]``), which moves
 every budgeted port path by that amount. The check stays failing, as listed.
 
-14 What was not checked
+14 Release 1.6: production test
+===============================
+
+Release 1.6 hands off the block's production test: stuck-at patterns with
+their coverage, a March C- test of the 20 macros, and their timing, all on
+release 1.4's routed netlists, which release 1.5 keeps. No layout,
+configuration or limit changes. The patterns are written in STIL, and a
+reader that takes only the STIL drives the simulator on the routed
+netlists with the kit's cell and macro models. The figures below come from
+run 030 (``make dft-*`` in the working build) unless named otherwise.
+
+14.1 Protocol
+-------------
+
+``test_mode`` is 1 in every vector. A load shifts all 22 chains together
+for 742 cycles with ``scan_en`` at 1 and every clock pulsed, the shorter
+chains padded at their scan input, and the unload of a pattern overlaps
+the load of the next. A capture sets ``scan_en`` to 0 and pulses one
+clock. Sign-off's capture mode times no path between the clocks, so a
+stuck-at pattern pulses a single domain and the flops of the other domains
+hold. The following table gives the port values of each step.
+
+=================================== ====== ======= ======= ====================
+Ports                               Load   Capture Reset   Unload
+=================================== ====== ======= ======= ====================
+``test_mode``                       1      1       1       1
+``scan_en``                         1      0       0       1
+``clk_core``, ``clk_host``,         pulsed one     none    pulsed
+``clk_apb``                                pulsed
+``rst_core_n``, ``rst_host_n``,     1      1       0, then 1
+``rst_apb_n``                                      1
+``scan_in[21:0]``                   data   0       0       data
+host stream, APB inputs,            0      0       0       0
+``epoch_strobe``
+``scan_out[21:0]``                  -      -       -       compared
+functional outputs                  masked masked  masked  masked
+=================================== ====== ======= ======= ====================
+
+In the chip the host stream, APB and ``epoch_strobe`` inputs and the output
+channels, ``host_ready`` and the APB outputs face the host-interface and
+DAC interface blocks, not tester pins, so the patterns hold those inputs at
+0 and never compare those outputs (section 14.8). Each reset port has a
+pattern of its own: a load, a cycle with the port at 0 and no clock, a
+cycle with it back at 1, and the unload. Only such a pattern shows a
+register's reset pin stuck inactive. Outside the memory test every macro's
+enable register is loaded with 0, since the macro's output is masked
+there, and the generator checks by simulation that every ``A_MEN`` is 0
+in every loaded state.
+
+Every vector lasts 40 ns (25 MHz). Inputs change at 0 ns, the clock pulse
+rises at 30 ns and falls at 38 ns, and outputs are strobed at 24 ns. An
+input therefore changes 10 ns after the previous rising edge at the port,
+which is within the 12 ns budget and after the 0 ns minimum from the
+clock's mean arrival that sign-off timed for the test-mode inputs, the
+reset ports' recovery and removal included (section 5). A scan output is
+valid 28 ns after the mean arrival of the edge that launched it, which at
+an insertion delay of at most 5.1 ns falls before the strobe.
+
+14.2 Patterns and files
+-----------------------
+
+The project's own generator (``dft/generate.py``) fills patterns at
+random, targets the faults left with a SAT solver (python-sat, from
+PyPI, which publishes development versions only), merges compatible
+solutions of one domain into a pattern, and drops patterns that detect
+nothing new in reverse order. It runs at a fixed seed and thread count and
+merges its workers' results in a fixed order, and two runs give the same
+digests (``make dft-generate-repeat``). The memory test is written by
+``dft/march.py``. The following table gives the patterns.
+
+======================== ======= ================================ ==========
+Set                      Loads   Captures                         Run
+======================== ======= ================================ ==========
+Chain test               1       none (load and unload only)      run 030
+Reset                    3       one reset port each              run 030
+Stuck-at, ``clk_core``   1,553   one pulse                        run 030
+Stuck-at, ``clk_host``   111     one pulse                        run 030
+Stuck-at, ``clk_apb``    18      one pulse                        run 030
+March C- (two            5,120   writes one pulse, reads two      run 030
+backgrounds)                     pulses of ``clk_core``
+======================== ======= ================================ ==========
+
+The following table gives the files that ``make dft-generate dft-memory
+dft-stil`` builds from the committed sources. They are hand-off views, and
+their digests stand in the run records.
+
+======================================== ==========================================
+File                                     Contents
+======================================== ==========================================
+``build/dft/validate/stuck.stil``        chain test, reset and stuck-at patterns,
+                                         with signals, signal groups, timing, the
+                                         22 scan chains with every scan cell, and
+                                         the load, capture and reset procedures
+``build/dft/validate/memory.stil``       the memory test in the same frame
+``build/dft/generate/chains.txt``        the chains in scan order
+``build/dft/generate/faults.txt``        every collapsed fault with its class,
+                                         class size and first detecting pattern
+``build/dft/memory/memory_contents.txt`` every macro's contents at the end of the
+                                         memory test
+======================================== ==========================================
+
+14.3 Stuck-at coverage
+----------------------
+
+Single stuck-at faults sit on every connected pin of every logic cell of
+the top and of each partition instance, which carries its own faults.
+Fill, tap, decap and antenna cells and the macros carry none. Faults are
+collapsed by equivalence only, inside a cell where the faulty functions
+are equal and along nets with one load. A fault is redundant only where
+the solver proves it untestable with the functional ports, ``test_mode``,
+``scan_en`` and the reset ports free and the macros open; a fault that is
+untestable only because the protocol fixes those ports stays in the
+denominator. The chain test classes are structural: every net of a scan
+path, the clock network up to the flops' clock pins, the scan-enable tree
+stuck at 0 and the reset tree stuck active, where they reach a chain flop.
+The following table gives the classes of the block (collapsed faults).
+
+====================================== ========= ========= ==========
+Class                                  Collapsed All       Run
+====================================== ========= ========= ==========
+Detected by a pattern                  263,658   430,817   run 030
+Detected by the chain test: scan path  46,270    53,076    run 030
+Detected by the chain test: clock tree 27,783    33,392    run 030
+Detected by the chain test: scan       13,682    15,964    run 030
+enable
+Detected by the chain test: reset      13,744    16,171    run 030
+Detected by the memory test            6,776     19,220    run 030
+Tied (constant inputs)                 8,646     9,181     run 030
+Unused (spare cells, open outputs)     2,105     2,636     run 030
+Redundant                              349       390       run 030
+Untestable under the test constraints  259       301       run 030
+Blocked by a macro                     2,516     2,820     run 030
+Untested at the functional ports       542       1,668     run 030
+Aborted, undetected                    0         0         run 030
+Total                                  386,330   585,636   run 030
+====================================== ========= ========= ==========
+
+Test coverage is the detected faults over all but the tied, unused and
+redundant ones, and fault coverage the detected over all. The following
+table gives both by level (collapsed faults). The target is 98% test
+coverage for the block and for each level's own faults.
+
+============== ========= ============= ============== ==========
+Level          Faults    Test coverage Fault coverage Run
+============== ========= ============= ============== ==========
+Block          386,330   99.12%        96.27%         run 030
+Top's cells    139,270   99.53%        96.08%         run 030
+One partition  61,758    98.89%        96.37%         run 030
+instance
+============== ========= ============= ============== ==========
+
+The four partition instances differ by up to 76 collapsed faults, since
+collapsing along the nets that cross a partition's pins depends on the
+top's cells there, and each gives 98.89%. ``build/dft/generate/
+coverage.rpt`` gives the classes and both coverages by unit. Every group of
+more than 100 faults that no pattern detects has a cause, as the following
+table gives for the block.
+
+================================= ======= =============================================
+Group                             Faults  Cause and the change that would mend it
+================================= ======= =============================================
+Tie cells at the macros' BIST     2,316   The wrappers tie ``A_BIST_EN`` low, and the
+inputs and ``A_DLY`` (blocked by          macro model reads its BIST pins and
+a macro)                                  ``A_DLY`` never in that state, so no access
+                                          shows a fault there. Mending it takes a BIST
+                                          controller at the macros, not a test point.
+Functional outputs only           334     Hold cells and buffers between the output
+(functional ports)                        registers and the ``dacN_*`` ports (264 in
+                                          the crossbar's output stage). The chip's
+                                          DAC interface registers test them
+                                          (section 14.8).
+``scan_en`` at 1 needed           222     The ``SCE`` pins of 202 clock gates stuck
+(test constraints)                        at 0, which only shift could show while a
+                                          gate's functional enable is 0, and the reset
+                                          pins of the 20 macro enable registers stuck
+                                          inactive, which are loaded with 0 in every
+                                          reset pattern. An observation flop on each
+                                          gate's latched enable would mend the first.
+Functional inputs or outputs      208     The host stream's input stage (120 in the
+(functional ports)                        host ingress) and the APB slave's inputs and
+                                          response outputs (section 14.8).
+================================= ======= =============================================
+
+The rest of the untested faults fall in groups of at most 100: 200 blocked
+by a macro (96 observed only at a macro input, 64 sensitized only by a
+known macro output, 40 on clock buffers that reach only the macros' clock
+pins), 37 that need ``test_mode`` at 0, and 349 redundant.
+
+14.4 Memory test
+----------------
+
+March C- runs over all 256 addresses of all 20 macros at once, as
+{⇕(w0); ⇑(r0, w1); ⇑(r1, w0); ⇓(r0, w1); ⇓(r1, w0); ⇕(r0)}, twice: with
+the solid background (0 is the all-zero word) and with the alternate one
+(0 is 0101...01, 1 its complement), so that coupling between bits of one
+word is excited against the victim's state. Each operation is one load of
+the registers that drive the macro's pins. A write captures once on
+``clk_core``. A read captures twice: at the first edge the macro reads, at
+the second the registers behind ``A_DOUT`` take the word, and the unload
+compares it. Between the two edges the port registers take their
+functional next state, so the generator evaluates every read's next state
+with the kit's cell functions and shows that no macro writes at the second
+edge and that the output registers are clocked there. For 20 output clock
+gates, whose enables come from the sequencer's next state, the fill sets one
+register at 1 in each partition (``slot_valid[0]``, ``slot_valid[3]``,
+``slot_valid[4]``, ``word0_pending[0]`` and ``word1_pending[0]``). The
+following table gives the test.
+
+================================= =============================== ==========
+Measured figure                   Value                           Run
+================================= =============================== ==========
+Loads                             5,120 (2,560 writes, 2,560      run 030
+                                  reads)
+Test time at 25 MHz               152.3 ms (3,806,720 cycles)     run 030
+Compared and masked bits          2,734,080 and 55,951,360        run 030
+Reads with no write at the second 2,560 of 2,560                  run 030
+edge
+Cells reached                     260,096 of 262,144              run 030
+================================= =============================== ==========
+
+The trajectory stepper registers ``word1_in[61:0]`` only, so bits 63 and 62
+of path-state word 1 reach no register. The test cannot read those columns,
+and their faults stay untested. The following table lists them with the
+observation point that would reach them, a change for a later release.
+
+====================================== =================== ======= =============================
+Macro                                  Columns             Cells   Observation point
+====================================== =================== ======= =============================
+``u_groupN/g_state[1].u_sram.u_macro`` ``A_DOUT[63]`` and  512     a scan flop on each column's
+(N = 0 to 3)                           ``A_DOUT[62]``      each    ``A_DOUT``
+====================================== =================== ======= =============================
+
+A fault at a macro pin, or on a net between a macro and its registers,
+counts as detected only where the memory test's simulation through a model
+of the macro shows a compared bit differ (``dft/macro_faults.py``). Of
+24,684 such faults 22,044 are detected. Those left are the ``scan_en``
+inputs of the ``A_MEN`` gates stuck at 0 (20), faults that hold ``A_MEN``
+or ``A_REN`` at 1, which no capture of the test shows (224), ``A_DIN[63:62]``
+of word 1 (80), and the tie cells above (2,316).
+
+14.5 Timing of the scan_en and test_mode trees
+----------------------------------------------
+
+Case analysis fixes ``scan_en`` and ``test_mode`` in every mode of
+sign-off, so their own trees are timed by the project (``make
+dft-scan-timing``): flat across both levels on the layouts' parasitics,
+from the ports with the 12 ns budget and 0 ns minimum on each test clock,
+setup at the slow corner with the aging derate against the 40 ns period,
+hold at the fast corner. The partitions' ``test_mode`` pins reach only an
+input antenna diode, so the check times them to the pin with a bound of
+one period. The following table gives the worst pin of each group.
+
+=================================== ========= ================== ================ ==========
+Endpoints                           Count     Setup, slow        Hold, fast       Run
+=================================== ========= ================== ================ ==========
+Flop ``SCE``                        11,462    +16.468 ns         +0.042 ns        run 030
+Clock gate ``SCE``                  203       +17.155 ns         +0.887 ns        run 030
+Macro ``A_MEN`` through its gate    20        +17.470 ns         +0.648 ns        run 030
+Flop ``RESET_B`` from ``test_mode`` 8,546     +20.026 ns         +0.319 ns        run 030
+Clock gate ``GATE`` from            21        +20.341 ns         +0.528 ns        run 030
+``test_mode``
+Partition ``test_mode`` pins        4         +25.163 ns         +0.515 ns        run 030
+=================================== ========= ================== ================ ==========
+
+The worst hold, +0.042 ns, is at
+``u_host_ingress.u_scheduler.g_port[1].data[49]``.
+
+14.6 Validation
+---------------
+
+The STIL reader (``dft/stil_read.py``) takes only the STIL files and
+writes the vectors, scan cells and expected values that the testbench
+(``tb/dft/``) applies to release 1.4's routed top with four copies of its
+routed partition, the kit's cell models and the macros' behavioural
+models. A serial run shifts every cycle through the scan ports with the
+STIL timing. A parallel run sets every flop's state directly: a driver
+bound into each scan flop's internal data net is enabled for one shift
+pulse, and the unload reads every flop's output. Parallel loads bypass the
+scan paths, which the serial chain test covers. The serial runs take the
+chain test, the three reset patterns, the first four stuck-at patterns and
+every pattern whose number is a multiple of 100, and the memory test's
+elements M0 and M1 of the solid background over addresses 0 to 3. The
+other stuck-at patterns and the whole memory test load in parallel, and
+the memory run ends by comparing every macro's contents with the expected
+ones. Every expected bit is compared, and masked bits are counted. The
+following table gives the runs of ``make dft-validate`` at eight
+simulations side by side.
+
+================ ======== ======== ========== ========== ========== ========
+Run              Mode     Patterns Compared   Masked     Mismatches Time
+================ ======== ======== ========== ========== ========== ========
+Stuck-at, serial serial   24       267,957    7,131      0          11 s
+Stuck-at, half a parallel 831      9,175,945  348,977    0          90 s
+Stuck-at, half b parallel 831      9,146,294  378,628    0          99 s
+Memory, serial   serial   12       4,272      133,272    0          4 s
+Memory, whole    parallel 5,120    2,734,080  55,951,360 0          307 s
+================ ======== ======== ========== ========== ========== ========
+
+The memory run finds the contents of all 20 macros equal to the expected
+ones. Each check is seen to fail (``make dft-validate-selftest``). The
+reader refuses four broken STIL files and the writer a short load, and one
+inverted expected bit fails both a serial and a parallel run at its
+pattern, chain and cell. The following table gives the failing cases, each in a
+copy of the netlist or of the kit's macro model, run with the same reader
+and bench.
+
+=========================================== ======= ===================================
+Case                                        Runs    Result
+=========================================== ======= ===================================
+Stuck-at faults the generator calls         70      every run fails, at the generator's
+detected by a pattern                               first detecting pattern
+Faults detected by a reset pattern          10      every run fails
+Faults of the chain test classes (scan      24      every run fails in the serial
+path, clock tree, scan enable, reset)               chain test or the patterns
+Faults detected by the memory test          8       every run fails; the two ``A_BM``
+                                                    ties fail at pattern 256, where the
+                                                    bench reads the never-written bit
+                                                    as unknown
+A redundant fault                           1       passes, and the judge fails it
+Macro model: stuck cell, transition,        6       every class fails (first at
+coupling inside a word, coupling between            patterns 330, 1,168, 3,508, 802,
+words, two addresses joined, stuck                  522 and 768); coupling inside a
+output bit                                          word only in the alternate
+                                                    background
+Macro model: stuck output bit at            1       passes, reported as an untested
+``A_DOUT[63]`` of ``u_group3/g_state[1]``           column
+The kit's macro model                       1       passes, contents equal
+=========================================== ======= ===================================
+
+The 112 planted stuck-at faults cover all five levels and 58 units. Each
+run stops at its first mismatch and takes 2 to 55 s, 404 s in all at eight
+runs side by side.
+
+14.7 Test time
+--------------
+
+At 25 MHz the stuck-at set (1,686 loads) takes 50.1 ms (1,253,442 cycles)
+and the memory test 152.3 ms, 202.4 ms in all.
+
+14.8 Registers of the chip for the boundary
+-------------------------------------------
+
+The faults that only the functional ports could show form their own class
+(542 collapsed faults at the top, none in the partitions). The chip tests
+them from its own chains, so the following registers of the neighbouring
+blocks must be scan flops on the chip's chains, clocked as the table gives.
+
+=============================== ========= =============================================
+Registers of the chip           Clock     Faults they cover
+=============================== ========= =============================================
+Host-interface registers that   clk_host  the host stream's input stage
+drive ``host_valid`` and
+``host_data``, and the one that
+takes ``host_ready``
+APB master registers that drive clk_apb   the APB slave's inputs and its response
+``apb_psel``, ``apb_penable``,            outputs
+``apb_pwrite``, ``apb_paddr``,
+``apb_pwdata``, and those that
+take ``apb_prdata``,
+``apb_pready``, ``apb_pslverr``
+The register that drives        clk_core  the epoch input register's D path
+``epoch_strobe``
+DAC interface registers that    clk_core  the hold cells and buffers before the
+take ``dacN_i``, ``dacN_q``,              output ports
+``dacN_frame``
+=============================== ========= =============================================
+
+The capture runs at 25 MHz, so the patterns test stuck-at faults only. A
+transition-delay test is not offered.
+
+15 What was not checked
 =======================
 
 The following table lists what the checks left out, or cover only
@@ -1551,7 +1921,12 @@ Liberty views                  Compared per boundary pin with flat timing on sig
                                the top reads the flow's partition views, which are up to
                                32 ps optimistic against that reference; the flat check covers
                                those paths.
-Test patterns                  No test patterns and no fault coverage were produced.
+Test patterns                  Stuck-at patterns only, on release 1.4's routed netlists with
+                               zero-delay cell models; the chain test classes are
+                               structural, and faults that hold ``A_MEN`` at 1 are not
+                               simulated through shift (section 14). The 2,048 cells of
+                               ``A_DOUT[63:62]`` of word 1 and the macros' BIST inputs are
+                               untested. No transition-delay test.
 Scan order                     The shift simulation does not detect two flops that trade
                                places in a chain. Equivalence was proved with ``scan_en``
                                at 0 only.

@@ -11,9 +11,74 @@ RTL is the same in every release; release 1.2 changes the partition by a
 patch applied as a logic ECO, release 1.3 the top by a patch applied as a
 metal-only change, and release 1.4 the partition by a patch laid out anew
 and the top by a second metal-only change. Release 1.5 keeps release 1.4's
-layouts and adds the grade at the service load.
+layouts and adds the grade at the service load, and release 1.6 adds the
+production test on the same layouts.
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 of the Fayette-BSG core is commit ``0b79a7c``. It keeps
+release 1.4's RTL, layouts and configurations, as release 1.5 does, and
+adds the block's production test, generated and validated on release 1.4's
+routed netlists. Against release 1.5 it adds the following.
+
+* The project's own stuck-at generator (``dft/generate.py`` with its SAT
+  part ``dft/sat.py``): a fault list on every pin of every logic cell of
+  the top and of each partition instance, collapsed by equivalence, with
+  the chain test, tied, unused, redundant, constrained, macro-blocked and
+  boundary classes, random and SAT patterns with compaction at a fixed
+  seed and thread count, and coverage by level and unit.
+* A chain test, a pattern for each reset port, and stuck-at patterns that
+  each pulse one clock domain, with the functional inputs held at 0, the
+  functional outputs masked and every macro enable loaded at 0.
+* March C- over all 256 addresses of all 20 macros through the chains with
+  a solid and an alternate background, its reach in bits of every macro,
+  and a fault simulation through a model of the macro for the faults at
+  the macros' pins.
+* Both sets in STIL, a reader that drives the simulator on the routed
+  netlists from the STIL alone, serial and parallel loads, the macros'
+  contents checked at the end, and the failing cases: planted stuck-at
+  faults in netlist copies and planted classes of macro fault in copies of
+  the kit's model.
+* The timing of the ``scan_en`` and ``test_mode`` trees, which sign-off's
+  case analysis hides.
+* These steps at the end of ``make signoff``, and the small cases of the
+  generator, its solver and the tree timing in ``make ci``.
+
+1.1 Figures
+-----------
+
+The following table gives the figures of release 1.6 in run 030
+(collapsed faults).
+
+==================================== =============================================
+Figure                               Value
+==================================== =============================================
+Test coverage, block                 99.12% (fault coverage 96.27%)
+Test coverage, top's own cells       99.53% (96.08%)
+Test coverage, one partition         98.89% (96.37%)
+Faults, collapsed and all            386,330 and 585,636
+Stuck-at patterns                    1,686 (1 chain test, 3 reset, 1,682 stuck-at)
+Memory test                          5,120 loads, 260,096 of 262,144 cells reached
+Test time at 25 MHz                  50.1 ms stuck-at, 152.3 ms memory, 202.4 ms
+Validation                           0 mismatches, 20 of 20 macro contents equal
+Failing cases                        112 planted faults and 6 macro-fault classes fail
+``scan_en`` and ``test_mode`` trees  setup +16.468 ns (slow), hold +0.042 ns (fast)
+==================================== =============================================
+
+1.2 Known weaknesses
+--------------------
+
+* The clean-checkout ``make signoff`` of release 1.6 has not run.
+* The chain test classes are structural, 2,316 tie faults at the macros'
+  BIST inputs and ``A_DLY`` stay blocked, and 542 faults at the top are
+  seen only at the functional ports (integration notes, section 14.3).
+* Bits 63 and 62 of path-state word 1 reach no register, so 2,048 cells
+  of the block are untested by the memory test (integration notes,
+  section 14.4).
+* No transition-delay test is offered.
+
+2 Release 1.5
 =============
 
 Release 1.5 of the Fayette-BSG core is commit ``18f78df``. It keeps
@@ -44,7 +109,7 @@ following.
   1.4's partition wait for release 1.2's layout, which a clean run of
   release 1.4's commit had raced on.
 
-1.1 Figures
+2.1 Figures
 -----------
 
 The following table gives the figures of release 1.5 in run 028 (equal in
@@ -64,7 +129,7 @@ Signal net margin                    56.7%, partition ``_00535_``
 Drop, VDD / VSS, both levels         1.405 / 1.520 mV (1.123 / 1.224)
 ==================================== =============================================
 
-1.2 Known weaknesses
+2.2 Known weaknesses
 --------------------
 
 The service loads come from one model at one seed and leave second-order
@@ -73,7 +138,7 @@ window. The signal-net check judges every resistor at the narrowest layer
 of its net, and the clock-net check counts one direction of each net's
 average current. The README lists the other open points, each with its run.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 of the Fayette-BSG core is commit ``6cae57b``. It draws less
@@ -103,7 +168,7 @@ STATUS.REVISION reads 0x14. Against release 1.3 it adds the following.
   bench checkers of every skipped read and stopped register, and a bench
   patch that expects 0x14 and fails on release 1.3's routed top.
 
-2.1 Figures
+3.1 Figures
 -----------
 
 The following table gives the figures of release 1.4 in run 024. Slack and
@@ -124,14 +189,14 @@ Partition spares                     132
 DRC markers, density, LVS            0, pass, pass (both levels)
 ==================================== =============================================
 
-2.2 Known weaknesses
+3.2 Known weaknesses
 --------------------
 
 The partition's interface is within tens of picoseconds of release 1.2's
 views but misses the 10 ps bounds of the plan (integration notes, section
 12.3). The README lists the other open points, each with its run.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 of the Fayette-BSG core is commit ``a77f47f``. It makes the
@@ -169,7 +234,7 @@ the following.
 * Timing against release 1.2 at every mode, corner and check, each slack
   fall over 10 ps traced to the nets on its path whose extraction changed.
 
-3.1 Figures
+4.1 Figures
 -----------
 
 The following table gives the figures of release 1.3's top in run 021
@@ -196,12 +261,12 @@ Flat timing gives setup +0.793 ns (func, slow) and +2.598 ns (shift,
 slow), hold +0.037 ns (fast), +0.052 ns between the levels, and removal
 from the reset ports +0.047 ns.
 
-3.2 Known weaknesses
+4.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.3, each with its run.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 of the Fayette-BSG core is commit ``11d0f85``. It holds the
@@ -232,7 +297,7 @@ layouts. Against release 1.1 it adds the following.
 * A sixth bad input for the fill stage's checks, its read of the slew
   report.
 
-4.1 Figures
+5.1 Figures
 -----------
 
 The following table gives the figures of run 019 (working build), which
@@ -259,12 +324,12 @@ Shift power in brackets is release 1.1's. Func power moves by at most
 +0.037 ns (fast), +0.054 ns between the levels, and removal from the
 reset ports +0.047 ns.
 
-4.2 Known weaknesses
+5.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.2, each with its run.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 of the Fayette-BSG core is commit ``336e721``. It readies the
@@ -297,7 +362,7 @@ Against release 1.0 it adds the following.
   the fill stage's and GDS streamers' checks seen failing on a bad input
   (``make fill-selftest``).
 
-5.1 Figures
+6.1 Figures
 -----------
 
 The following table gives the figures of run 017, which run 018 gave
@@ -325,12 +390,12 @@ corner, +0.0552 ns on the paths between the levels, and removal from the
 reset ports +0.0469 ns (``rst_apb_n``, fast). The flat clock check gives
 1.828 ns of insertion delay and 0.369 ns of skew.
 
-5.2 Known weaknesses
+6.2 Known weaknesses
 --------------------
 
 The README lists the open points of release 1.1, each with its run.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 
@@ -342,7 +407,7 @@ run. Nothing built is committed. From a clean checkout, ``make signoff``
 builds both levels from the RTL to GDS, runs the whole sign-off of each and
 the project's checks, and ``make handoff`` writes the hand-off views.
 
-6.1 Delivered
+7.1 Delivered
 -------------
 
 The following table lists what chip integration takes from the release,
@@ -375,7 +440,7 @@ Run 016 rebuilt that commit from a clean checkout. ``make signoff``
 handoff`` and the release runs of the sign-off command passed at both
 levels, and every sign-off figure equalled that of run 015.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The following table gives the figures of the release's layouts (run 015).
@@ -409,7 +474,7 @@ gives 1.756 ns of insertion delay and 0.249 ns of skew over 10,750
 ``clk_core`` sinks. The sustained run carries 512 paths at 512 kS/s per
 channel, with an epoch-to-output latency of 287 cycles and no spread.
 
-6.3 Known weaknesses
+7.3 Known weaknesses
 --------------------
 
 The following points are open or weak in this release.
@@ -433,7 +498,7 @@ The following points are open or weak in this release.
 * Some mutants survive that no input allowed by the specification can show
   (Fayette-BSG testbench, section 5).
 
-6.4 Listed misses
+7.4 Listed misses
 -----------------
 
 The sign-off command's pending list is empty at both levels. The project's

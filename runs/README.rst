@@ -109,4 +109,9 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     service steps
                     pass, 4 listed
                     misses
+030   both          release 1.6      -          -           -      -          -     -            030_release_1_6_production_test.rst
+                    production test
+                    on release
+                    1.4's layouts,
+                    all pass
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

@@ -16,8 +16,29 @@ Releases are named by their commit, since a fresh checkout holds no tags.
 Release 1.0 is commit `91a888a` (run 016), release 1.1 is commit
 `336e721` (run 018), release 1.2 is commit `11d0f85` (runs 019 and 020),
 release 1.3 is commit `a77f47f` (runs 021 and 022), release 1.4 is
-commit `6cae57b` (runs 023 to 027), and release 1.5 is commit `18f78df`
-(runs 028 and 029).
+commit `6cae57b` (runs 023 to 027), release 1.5 is commit `18f78df`
+(runs 028 and 029), and release 1.6 is commit `0b79a7c` (run 030).
+
+Release 1.6 adds the block's production test on release 1.4's routed
+netlists, which it keeps with every layout and configuration. Release
+1.5's block had 22 scan chains but no pattern and no memory test, so "full
+scan" rested on the chains shifting, and the 20 macros, about a quarter of
+the area, had no test at all. The project's own generator (`dft/`) writes
+1,686 stuck-at patterns (a chain test, a pattern for each reset port and
+1,682 patterns that each pulse one clock domain) with the functional ports
+held and masked as the chip will see them, and a March C- test of all 20
+macros through the chains with two data backgrounds (5,120 loads). Test
+coverage is 99.12% for the block, 99.53% for the top's own cells and
+98.89% for each partition instance (fault coverage 96.27%, 96.08% and
+96.37%), against the 98% target. The memory test reaches 260,096 of the
+262,144 macro cells; bits 63 and 62 of path-state word 1 reach no
+register and are listed with the observation point that would reach them.
+Both sets are written in STIL and simulated on the routed netlists from the
+STIL alone, 202.4 ms of test at 25 MHz. Every pattern passes, and 112
+planted stuck-at faults and six planted classes of macro fault each fail
+it (integration notes, section 14). The clean-checkout `make signoff` of
+release 1.6 has not run yet; run 030 ran its production-test steps in the
+working build.
 
 Release 1.5 measures the fifteen-year grade at the service load. The block
 runs frames back to back for years, but release 1.4's drop and
@@ -177,6 +198,22 @@ grade is judged at the fast corner against the kit's figures carried to
 | Drop, partition / top | 24 / 12 mV of 1.2 V | 0.59 / 0.63 mV | 0.89 / 0.63 mV | run 028 |
 | Drop, both levels | 36 mV per rail | VDD 1.12, VSS 1.22 mV | VDD 1.41, VSS 1.52 mV | run 028 |
 
+The following table gives release 1.6's production test on release 1.4's
+routed netlists (run 030). Coverages are on collapsed faults.
+
+| Item | Target | Result | Source |
+|---|---|---|---|
+| Test coverage, block | at least 98% | 99.12% (fault coverage 96.27%, 386,330 faults) | `make dft-generate`, run 030 |
+| Test coverage, top's own cells | at least 98% | 99.53% (96.08%) | run 030 |
+| Test coverage, each partition instance | at least 98% | 98.89% (96.37%) | run 030 |
+| Aborted or undetected faults | each group over 100 traced | 0 aborted, 0 undetected; every untested group over 100 traced (integration notes, section 14.3) | run 030 |
+| Stuck-at patterns | two runs, same digests | 1,686 patterns, 742-cycle loads, 50.1 ms at 25 MHz; equal digests | `make dft-generate-repeat`, run 030 |
+| Memory test | March C-, all addresses, two backgrounds | 5,120 loads, 152.3 ms; 260,096 of 262,144 cells reached, 8 columns listed | `make dft-memory`, run 030 |
+| Validation from the STIL | every bit compared | 0 mismatches in 1,686 stuck-at and 5,120 memory patterns, contents of all 20 macros checked | `make dft-validate`, run 030 |
+| Failing cases | at least 100 planted faults, each macro-fault class | 112 of 112 fail, 6 of 6 classes fail, the unreached column passes as untested | `make dft-validate-selftest`, run 030 |
+| Generation and validation time | at most 1 h at 8 threads | memory test with its self-test 53 s (one thread), stuck-at generation 92 s, STIL and validation 337 s, 8 min in all; failing cases 404 s; at 8 threads | run 030 |
+| `scan_en`, `test_mode` trees | no negative slack | setup +16.468 ns (slow), hold +0.042 ns (fast) | `make dft-scan-timing`, run 030 |
+
 ## Closed and open
 
 Closed in release 1.3: STATUS.REVISION (0x13) by a metal-only change,
@@ -210,7 +247,42 @@ partition-view clock-pin arcs to the paths and sinks that set them
 (integration notes, section 13.6); and the clean-checkout run of release
 1.4's `make signoff` and hand-off views (run 027).
 
+Closed in release 1.6: stuck-at patterns with coverage by class, level
+and unit, reset patterns, a March C- test of every macro with its reach,
+both in STIL and validated on the routed netlists from the STIL alone,
+planted faults and macro models that fail them, and the timing of the
+`scan_en` and `test_mode` trees (run 030).
+
 Open or weak, each listed with its run:
+
+- Release 1.6's clean-checkout `make signoff` has not run. Its
+  production-test steps ran in the working build on release 1.4's layouts
+  (run 030), and every other step is release 1.5's.
+- The chain test classes are structural (scan paths, the clock network,
+  the scan-enable tree stuck at 0 and the reset tree stuck active, where
+  they reach a chain flop). The serial chain test and 24 planted faults of
+  those classes fail as they must, but the classes are not fault-simulated
+  fault by fault (run 030).
+- 2,316 faults on the tie cells of the macros' BIST inputs and `A_DLY`
+  stay blocked by a macro, since the macro model never reads those pins
+  while `A_BIST_EN` is 0; 202 clock gates' `SCE` stuck at 0 need shift to
+  show; 542 faults at the top are seen only at the functional ports, which
+  the chip's registers must test (integration notes, sections 14.3 and
+  14.8). A fault that holds `A_MEN` at 1 would let a macro take accesses
+  from the shifting chains, which the memory test's model does not
+  simulate, so it is counted undetected.
+- X from unwritten macro cells and from the macros' outputs in the
+  stuck-at patterns is handled gate by gate, which is pessimistic where an
+  X reconverges. Tie faults on `A_BM` fail the gate-level run at pattern
+  256, earlier than the memory test's own simulation, which counts a
+  never-written bit as a fixed unknown value (run 030).
+- The parallel loads drive each flop's internal data net of the kit's
+  flop model for one clock, so they bypass the scan paths, which the
+  serial chain test covers; the chain test, the reset patterns, 20
+  stuck-at patterns and 12 memory operations shift serially (run 030).
+- python-sat is published on PyPI with development version numbers only;
+  the generator pins 1.9.dev27.
+- A transition-delay test is not offered, since capture runs at 25 MHz.
 
 - The timing trace of release 1.4 against release 1.3 (`make
   recovery-timing-compare`) still fails: its timer and sign-off's session
@@ -301,7 +373,8 @@ Open or weak, each listed with its run:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench of the top level, and the scan shift bench |
+| `tb/` | self-checking testbench of the top level, the scan shift bench, and the test-pattern bench of the routed netlists (`tb/dft/`) |
+| `dft/` | release 1.6's production test: the stuck-at generator and its solver, the memory test and its macro models, the STIL writer and reader, the planted faults, and the scan-tree timing check |
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/cases/` | generated test cases (model output) and the bad inputs of the project's own checks |
 | `constraints/` | SDC of both levels, by mode |
@@ -316,18 +389,18 @@ Open or weak, each listed with its run:
 ## Building and checking
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD and its flow
-scripts (`$FLOW_HOME`), KLayout, Verilator, Python 3, the tools listed in
+scripts (`$FLOW_HOME`), KLayout, Verilator, Python 3 with the PyPI package python-sat (which `make` installs into `build/dft/venv`), the tools listed in
 `tools/README.rst`, and the installed sign-off command `signoff`, which
 judges every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, table check, lock, design, bench, coverage and mutants of both levels through the sign-off command, synthesis and placement with the floorplan and scan check, equivalence of the placed partition with its RTL, the early constraint checks, the four-state check of the control outputs, the scan shift check and the cases of the hand-off checks |
+| `make ci` | the test command: model checks, table check, lock, design, bench, coverage and mutants of both levels through the sign-off command, synthesis and placement with the floorplan and scan check, equivalence of the placed partition with its RTL, the early constraint checks, the four-state check of the control outputs, the scan shift check, the cases of the hand-off checks, and the small cases of the test generator, its solver and the scan-tree timing |
 | `make model` | the reference model's own checks |
 | `make bench` | every bench run in the simulator |
 | `make synth` | synthesis of both levels |
 | `make layout-beacon_group`, `make layout-fayette_core` | floorplan to GDS of each level |
-| `make signoff` | every level from a clean checkout to GDS, release 1.1, the logic ECO of release 1.2, the metal-only change of release 1.3 and the power recovery of release 1.4, the whole sign-off run of all seven configurations (side by side), and the project's own checks on every release's layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, power and timing of each change against the release before, release 1.3's bench on RTL and routed netlists, its held layers and its GDS against release 1.2, release 1.4's proofs, bench, abstract and interface against release 1.2 and held layers, GDS, power and timing against release 1.3, and release 1.5's service analysis |
+| `make signoff` | every level from a clean checkout to GDS, release 1.1, the logic ECO of release 1.2, the metal-only change of release 1.3 and the power recovery of release 1.4, the whole sign-off run of all seven configurations (side by side), and the project's own checks on every release's layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, power and timing of each change against the release before, release 1.3's bench on RTL and routed netlists, its held layers and its GDS against release 1.2, release 1.4's proofs, bench, abstract and interface against release 1.2 and held layers, GDS, power and timing against release 1.3, release 1.5's service analysis, and release 1.6's production test |
 | `make recovery-layout`, `make recovery-top-layout` | release 1.4's partition, laid out again, and its top by a metal-only change on release 1.3's final top, to GDS, in `build/recovery` |
 | `make recovery-proof`, `make recovery-bench` | release 1.4's proof from reset against release 1.3's partition RTL, and its bench with the checkers of every skipped read and stopped register |
 | `make recovery-handoff` | the hand-off views of release 1.4 in `build/recovery/handoff` |
@@ -339,6 +412,7 @@ judges every level.
 | `make metal-handoff` | the hand-off views of release 1.3 in `build/metal/handoff` |
 | `make eco` | release 1.2's logic ECO on release 1.1's final layouts, to GDS, views and pictures of the spare cells in `build/eco` |
 | `make eco-handoff` | the hand-off views of release 1.2 in `build/eco/handoff` |
+| `make dft` | release 1.6's production test on release 1.4's routed netlists in `build/dft`: memory test, stuck-at patterns, STIL, validation and the scan-tree timing (`make dft-selftest` runs the failing cases) |
 | `make handoff` | GDS, abstract, netlist, Liberty and SPEF of each corner and stand-alone SDC of each mode for both levels in `build/handoff`, checked against the netlists, with the accuracy of both levels' views against flat timing in every mode, corner and check, and a manifest |
 
 Build output goes to `build/`, which is never committed.
