@@ -1519,7 +1519,8 @@ chains padded at their scan input, and the unload of a pattern overlaps
 the load of the next. A capture sets ``scan_en`` to 0 and pulses one
 clock. Sign-off's capture mode times no path between the clocks, so a
 stuck-at pattern pulses a single domain and the flops of the other domains
-hold. The following table gives the port values of each step.
+hold. The following table gives the port values of each step, where a
+reset pattern drives its port 0 for one cycle and 1 for the next.
 
 =================================== ====== ======= ======= ====================
 Ports                               Load   Capture Reset   Unload
@@ -1528,8 +1529,8 @@ Ports                               Load   Capture Reset   Unload
 ``scan_en``                         1      0       0       1
 ``clk_core``, ``clk_host``,         pulsed one     none    pulsed
 ``clk_apb``                                pulsed
-``rst_core_n``, ``rst_host_n``,     1      1       0, then 1
-``rst_apb_n``                                      1
+``rst_core_n``, ``rst_host_n``,     1      1       0, 1    1
+``rst_apb_n``
 ``scan_in[21:0]``                   data   0       0       data
 host stream, APB inputs,            0      0       0       0
 ``epoch_strobe``
