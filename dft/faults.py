@@ -411,9 +411,30 @@ def scan_path_pins(flat, model):
     return pins
 
 
+def _source(flat, net):
+    """The net behind a chain of non-inverting buffers."""
+    while net is not None:
+        driver = flat.driver[net]
+        if driver is None or driver[0] == "port":
+            return net
+        cell = flat.cells[driver[0]]
+        if netlist._is_buffer(flat.libcells, cell) != 0:
+            return net
+        net = cell.pins[flat.libcells[cell.type].inputs[0]]
+    return net
+
+
 def scan_enable_faults(flat, model):
     """(cell, pin, value) of the scan-enable tree that stop the shift."""
     libcells = flat.libcells
+
+    # A flop whose D and SCD carry the same signal shifts with either value
+    # of its scan enable, so a scan enable stuck at 0 there is not seen.
+    def shifts_by_enable(index):
+        cell = flat.cells[index]
+        return index in model.chain_position and \
+            _source(flat, cell.pins.get("D")) != _source(flat, cell.pins.get("SCD"))
+
     parity = {flat.ports["scan_en"]: 0} if "scan_en" in flat.ports else {}
     order = list(parity)
     position = 0
@@ -437,7 +458,7 @@ def scan_enable_faults(flat, model):
     # Tree nets that reach a chain flop's scan enable through the tree
     reaches = {}
     for net in reversed(order):
-        found = any(load[0] != "port" and load[0] in model.chain_position and load[1] == "SCE"
+        found = any(load[0] != "port" and shifts_by_enable(load[0]) and load[1] == "SCE"
                     for load in flat.loads[net])
         for load in flat.loads[net]:
             if load[0] == "port":
@@ -452,7 +473,7 @@ def scan_enable_faults(flat, model):
         if not reaches[net]:
             continue
         for load in flat.loads[net]:
-            if load[0] != "port" and load[0] in model.chain_position and load[1] == "SCE":
+            if load[0] != "port" and shifts_by_enable(load[0]) and load[1] == "SCE":
                 if parity[net]:
                     raise ValueError("scan enable of %s is inverted" % flat.cells[load[0]].name)
                 result.add((load[0], "SCE", 0))
