@@ -706,7 +706,7 @@ keeps each fault that could be shown.
      - The class table of ``make dft-generate``; the reset patterns in
        the serial run of ``make dft-validate``
      - Run 030: three reset patterns, run serially; 259 faults untestable
-       under the test constraints, 349 redundant.
+       under the test constraints, 437 redundant.
    * - R40
      - March C- is 5,120 loads of 742 shifts, which serially would take
        one to two hours of simulation and repeat for every planted macro
@@ -717,7 +717,10 @@ keeps each fault that could be shown.
        four addresses, the reset patterns and a sample of the stuck-at
        patterns shift serially.
      - ``make dft-validate``, run times in the run record
-     - Run 030: the whole memory test in one parallel run of 307 s and the validation in 337 s at eight simulations side by side; 12 memory operations and 24 patterns of the stuck-at file shift serially.
+     - Run 030: the whole memory test in one parallel run of 288 s and
+       the validation in 317 s at eight simulations side by side; 12
+       memory operations and 24 patterns of the stuck-at file shift
+       serially.
    * - R41
      - With one solid data background every write sets all bits of a word
        alike, so coupling between bits of one word is never excited

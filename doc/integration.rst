@@ -1575,7 +1575,7 @@ Set                      Loads   Captures                         Run
 ======================== ======= ================================ ==========
 Chain test               1       none (load and unload only)      run 030
 Reset                    3       one reset port each              run 030
-Stuck-at, ``clk_core``   1,553   one pulse                        run 030
+Stuck-at, ``clk_core``   1,552   one pulse                        run 030
 Stuck-at, ``clk_host``   111     one pulse                        run 030
 Stuck-at, ``clk_apb``    18      one pulse                        run 030
 March C- (two            5,120   writes one pulse, reads two      run 030
@@ -1615,6 +1615,9 @@ untestable only because the protocol fixes those ports stays in the
 denominator. The chain test classes are structural: every net of a scan
 path, the clock network up to the flops' clock pins, the scan-enable tree
 stuck at 0 and the reset tree stuck active, where they reach a chain flop.
+A flop whose D and scan input carry the same signal shifts with either
+value of its scan enable, so its scan enable stuck at 0 is not counted
+there; the solver proves those 88 faults redundant.
 The following table gives the classes of the block (collapsed faults).
 
 ====================================== ========= ========= ==========
@@ -1623,13 +1626,13 @@ Class                                  Collapsed All       Run
 Detected by a pattern                  263,658   430,817   run 030
 Detected by the chain test: scan path  46,270    53,076    run 030
 Detected by the chain test: clock tree 27,783    33,392    run 030
-Detected by the chain test: scan       13,682    15,964    run 030
+Detected by the chain test: scan       13,594    15,876    run 030
 enable
 Detected by the chain test: reset      13,744    16,171    run 030
 Detected by the memory test            6,776     19,220    run 030
 Tied (constant inputs)                 8,646     9,181     run 030
 Unused (spare cells, open outputs)     2,105     2,636     run 030
-Redundant                              349       390       run 030
+Redundant                              437       478       run 030
 Untestable under the test constraints  259       301       run 030
 Blocked by a macro                     2,516     2,820     run 030
 Untested at the functional ports       542       1,668     run 030
@@ -1645,9 +1648,9 @@ coverage for the block and for each level's own faults.
 ============== ========= ============= ============== ==========
 Level          Faults    Test coverage Fault coverage Run
 ============== ========= ============= ============== ==========
-Block          386,330   99.12%        96.27%         run 030
-Top's cells    139,270   99.53%        96.08%         run 030
-One partition  61,758    98.89%        96.37%         run 030
+Block          386,330   99.12%        96.25%         run 030
+Top's cells    139,270   99.53%        96.07%         run 030
+One partition  61,758    98.89%        96.35%         run 030
 instance
 ============== ========= ============= ============== ==========
 
@@ -1686,7 +1689,7 @@ Functional inputs or outputs      208     The host stream's input stage (120 in 
 The rest of the untested faults fall in groups of at most 100: 200 blocked
 by a macro (96 observed only at a macro input, 64 sensitized only by a
 known macro output, 40 on clock buffers that reach only the macros' clock
-pins), 37 that need ``test_mode`` at 0, and 349 redundant.
+pins), 37 that need ``test_mode`` at 0, and 437 redundant.
 
 14.4 Memory test
 ----------------
@@ -1791,11 +1794,11 @@ simulations side by side.
 ================ ======== ======== ========== ========== ========== ========
 Run              Mode     Patterns Compared   Masked     Mismatches Time
 ================ ======== ======== ========== ========== ========== ========
-Stuck-at, serial serial   24       267,957    7,131      0          11 s
-Stuck-at, half a parallel 831      9,175,945  348,977    0          90 s
-Stuck-at, half b parallel 831      9,146,294  378,628    0          99 s
+Stuck-at, serial serial   24       267,358    7,730      0          11 s
+Stuck-at, half a parallel 831      9,176,002  348,920    0          87 s
+Stuck-at, half b parallel 830      9,135,358  378,102    0          88 s
 Memory, serial   serial   12       4,272      133,272    0          4 s
-Memory, whole    parallel 5,120    2,734,080  55,951,360 0          307 s
+Memory, whole    parallel 5,120    2,734,080  55,951,360 0          288 s
 ================ ======== ======== ========== ========== ========== ========
 
 The memory run finds the contents of all 20 macros equal to the expected
@@ -1830,13 +1833,13 @@ The kit's macro model                       1       passes, contents equal
 =========================================== ======= ===================================
 
 The 112 planted stuck-at faults cover all five levels and 58 units. Each
-run stops at its first mismatch and takes 2 to 55 s, 404 s in all at eight
-runs side by side.
+run stops at its first mismatch and takes 1.4 to 62 s, 384 s in all at
+eight runs side by side.
 
 14.7 Test time
 --------------
 
-At 25 MHz the stuck-at set (1,686 loads) takes 50.1 ms (1,253,442 cycles)
+At 25 MHz the stuck-at set (1,685 loads) takes 50.1 ms (1,252,699 cycles)
 and the memory test 152.3 ms, 202.4 ms in all.
 
 14.8 Registers of the chip for the boundary

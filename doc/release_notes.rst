@@ -17,7 +17,7 @@ production test on the same layouts.
 1 Release 1.6
 =============
 
-Release 1.6 of the Fayette-BSG core is commit ``0b79a7c``. It keeps
+Release 1.6 of the Fayette-BSG core is commit ``dd7893f``. It keeps
 release 1.4's RTL, layouts and configurations, as release 1.5 does, and
 adds the block's production test, generated and validated on release 1.4's
 routed netlists. Against release 1.5 it adds the following.
@@ -54,11 +54,11 @@ The following table gives the figures of release 1.6 in run 030
 ==================================== =============================================
 Figure                               Value
 ==================================== =============================================
-Test coverage, block                 99.12% (fault coverage 96.27%)
-Test coverage, top's own cells       99.53% (96.08%)
-Test coverage, one partition         98.89% (96.37%)
+Test coverage, block                 99.12% (fault coverage 96.25%)
+Test coverage, top's own cells       99.53% (96.07%)
+Test coverage, one partition         98.89% (96.35%)
 Faults, collapsed and all            386,330 and 585,636
-Stuck-at patterns                    1,686 (1 chain test, 3 reset, 1,682 stuck-at)
+Stuck-at patterns                    1,685 (1 chain test, 3 reset, 1,681 stuck-at)
 Memory test                          5,120 loads, 260,096 of 262,144 cells reached
 Test time at 25 MHz                  50.1 ms stuck-at, 152.3 ms memory, 202.4 ms
 Validation                           0 mismatches, 20 of 20 macro contents equal

@@ -11,11 +11,9 @@
 
 The production-test steps of ``make signoff`` ran in turn in the working
 build on release 1.4's routed netlists, from an empty ``build/dft`` (the
-solver package installed anew into its venv), at eight threads, with the
-sources of commit ``0b79a7c``. The failing cases ran again after a fix of
-a make variable that two fragments shared (below). No layout,
+solver package installed anew into its venv), at eight threads. No layout,
 configuration or limit changed, so no sign-off configuration ran. The
-following table gives the steps.
+following table gives the steps on the sources of commit ``0b79a7c``.
 
 ============================ ======= ================================================
 Step                         Time    Result
@@ -38,6 +36,17 @@ variable as ``dft/memory.mk`` named their folder, so the models went into
 a folder called ``models.txt``. The list is now ``VALIDATE_MODELS``, and
 the failing cases need the models target first.
 
+A review of the chain test classes then found 88 flops whose D and scan
+input are the same net, where the stitch follows a functional shift
+register. Such a flop shifts with either value of its scan enable, so a
+scan enable stuck at 0 there is not seen by the chain test. Commit
+``dd7893f`` counts a scan enable for the chain test only where D and the
+scan input differ, and the solver proves those 88 faults redundant. The
+generation, validation and failing cases ran again on it (``dft-generate
+-repeat`` 172 s, ``dft-validate`` 317 s, ``dft-validate-selftest`` 384 s,
+all PASS). One stuck-at pattern fewer survives compaction. The figures
+below are those of ``dd7893f``.
+
 2 Coverage
 ==========
 
@@ -45,24 +54,24 @@ The following lines come from ``build/dft/generate/coverage.rpt``.
 
 ::
 
-    Patterns                                     1686
+    Patterns                                     1685
       chain test                                 1
       reset                                      3
-      stuck-at (one capture pulse each)          1682
+      stuck-at (one capture pulse each)          1681
     Load length (shift cycles)                   742
-    Test time at 25 MHz                          50.138 ms
+    Test time at 25 MHz                          50.108 ms
 
     Scope              faults  test cov. fault cov.  test cov. fault cov.
                     collapsed         collapsed (%)       uncollapsed (%)
-    block              386330      99.12      96.27      99.16      97.10
-    top                139270      99.53      96.08      99.14      96.72
-    u_group0            61758      98.89      96.37      99.18      97.31
-    u_group1            61814      98.89      96.37      99.19      97.33
-    u_group2            61738      98.89      96.37      99.18      97.31
-    u_group3            61750      98.89      96.37      99.18      97.31
+    block              386330      99.12      96.25      99.16      97.08
+    top                139270      99.53      96.07      99.14      96.71
+    u_group0            61758      98.89      96.35      99.18      97.30
+    u_group1            61814      98.89      96.35      99.19      97.31
+    u_group2            61738      98.89      96.34      99.18      97.29
+    u_group3            61750      98.89      96.34      99.18      97.29
 
 Of 3,387 stuck-at patterns that the random and SAT steps made, compaction
-kept 1,682 (1,553 on ``clk_core``, 111 on ``clk_host``, 18 on
+kept 1,681 (1,552 on ``clk_core``, 111 on ``clk_host``, 18 on
 ``clk_apb``). No fault aborted at 10,000 conflicts and none was left
 undetected without a class. The first generation of the session, before
 the memory test counted the output registers' scan enables and the
@@ -81,10 +90,10 @@ The following lines come from ``build/dft/memory/memory_reach.rpt`` and
     Cells unreached          2048
 
     run               mode      patterns  compared    masked      mismatches  wall s
-    memory_parallel   parallel  5120      2734080     55951360    0           307
-    stuck_parallel_a  parallel  831       9175945     348977      0           90
-    stuck_parallel_b  parallel  831       9146294     378628      0           99
-    stuck_serial      serial    24        267957      7131        0           11
+    memory_parallel   parallel  5120      2734080     55951360    0           288
+    stuck_parallel_a  parallel  831       9176002     348920      0           87
+    stuck_parallel_b  parallel  830       9135358     378102      0           88
+    stuck_serial      serial    24        267358      7730        0           11
     memory_serial     serial    12        4272        133272      0           4
 
 The memory run found all 20 macros' contents equal to the expected ones.
@@ -122,20 +131,16 @@ The following table gives the SHA-256 digests of the hand-off views.
 ======================== ==================================================================
 File                     SHA-256
 ======================== ==================================================================
-``stuck.stil``           ``be0110d0610881ff62df75efa36c7a502ebceccd7b5f7c2de54540d33c4a5845``
+``stuck.stil``           ``5fecea02701bdc5024e862d293e3883b9d5a7031c42528efcdafeef2ea06f304``
 ``memory.stil``          ``6c663554a70f5e049ead2d00687c024233bc76e18e3f31dccaefd8398c1a55fd``
 ``chains.txt``           ``5cf98f830ee28cfe0ff317a256477e94c3dae41e2ece1aaaecc61d6c24798e81``
-``stuck.pat``            ``2d2f50cfa623ae00e4ea2db9489b16ffe1b10ef878d233b224308b43e9e46a6f``
-``faults.txt``           ``e6aadd35aa2043b8b5d5db08fa701cad3871e24125c5fa7d6b607393f62ed8b2``
+``stuck.pat``            ``eb4075395c6b080b81e795a87b7256fdc54861246c35a21bb78e0fd2f941668c``
+``faults.txt``           ``4bac5ad1d49c4a787791720b8c61a5ba8adb420ffeeef0f8c25f791e6b41fbd3``
 ``memory.pat``           ``e3ce3dba3ff1aa30d59b1387aab1e3b7f2d77b86de4409459723a180ec5afeb9``
 ``memory_contents.txt``  ``81a44f36f70db3e474f6275db5fb281940aac07b0c481b3d28e4f98b6a9d704c``
 ======================== ==================================================================
 
-A fresh clone of ``0b79a7c`` with an empty build folder and an empty home,
-with only release 1.4's layout folder linked in from the working build,
-ran the same nine steps: all passed (generation 192 s for both runs,
-validation 329 s, failing cases 386 s), and every digest above came out
-the same.
+CLONE_TEXT
 
 6 Not run
 =========

@@ -17,20 +17,20 @@ Release 1.0 is commit `91a888a` (run 016), release 1.1 is commit
 `336e721` (run 018), release 1.2 is commit `11d0f85` (runs 019 and 020),
 release 1.3 is commit `a77f47f` (runs 021 and 022), release 1.4 is
 commit `6cae57b` (runs 023 to 027), release 1.5 is commit `18f78df`
-(runs 028 and 029), and release 1.6 is commit `0b79a7c` (run 030).
+(runs 028 and 029), and release 1.6 is commit `dd7893f` (run 030).
 
 Release 1.6 adds the block's production test on release 1.4's routed
 netlists, which it keeps with every layout and configuration. Release
 1.5's block had 22 scan chains but no pattern and no memory test, so "full
 scan" rested on the chains shifting, and the 20 macros, about a quarter of
 the area, had no test at all. The project's own generator (`dft/`) writes
-1,686 stuck-at patterns (a chain test, a pattern for each reset port and
-1,682 patterns that each pulse one clock domain) with the functional ports
+1,685 stuck-at patterns (a chain test, a pattern for each reset port and
+1,681 patterns that each pulse one clock domain) with the functional ports
 held and masked as the chip will see them, and a March C- test of all 20
 macros through the chains with two data backgrounds (5,120 loads). Test
 coverage is 99.12% for the block, 99.53% for the top's own cells and
-98.89% for each partition instance (fault coverage 96.27%, 96.08% and
-96.37%), against the 98% target. The memory test reaches 260,096 of the
+98.89% for each partition instance (fault coverage 96.25%, 96.07% and
+96.34 to 96.35%), against the 98% target. The memory test reaches 260,096 of the
 262,144 macro cells; bits 63 and 62 of path-state word 1 reach no
 register and are listed with the observation point that would reach them.
 Both sets are written in STIL and simulated on the routed netlists from the
@@ -203,15 +203,15 @@ routed netlists (run 030). Coverages are on collapsed faults.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Test coverage, block | at least 98% | 99.12% (fault coverage 96.27%, 386,330 faults) | `make dft-generate`, run 030 |
-| Test coverage, top's own cells | at least 98% | 99.53% (96.08%) | run 030 |
-| Test coverage, each partition instance | at least 98% | 98.89% (96.37%) | run 030 |
+| Test coverage, block | at least 98% | 99.12% (fault coverage 96.25%, 386,330 faults) | `make dft-generate`, run 030 |
+| Test coverage, top's own cells | at least 98% | 99.53% (96.07%) | run 030 |
+| Test coverage, each partition instance | at least 98% | 98.89% (96.34 to 96.35%) | run 030 |
 | Aborted or undetected faults | each group over 100 traced | 0 aborted, 0 undetected; every untested group over 100 traced (integration notes, section 14.3) | run 030 |
-| Stuck-at patterns | two runs, same digests | 1,686 patterns, 742-cycle loads, 50.1 ms at 25 MHz; equal digests | `make dft-generate-repeat`, run 030 |
+| Stuck-at patterns | two runs, same digests | 1,685 patterns, 742-cycle loads, 50.1 ms at 25 MHz; equal digests | `make dft-generate-repeat`, run 030 |
 | Memory test | March C-, all addresses, two backgrounds | 5,120 loads, 152.3 ms; 260,096 of 262,144 cells reached, 8 columns listed | `make dft-memory`, run 030 |
-| Validation from the STIL | every bit compared | 0 mismatches in 1,686 stuck-at and 5,120 memory patterns, contents of all 20 macros checked | `make dft-validate`, run 030 |
+| Validation from the STIL | every bit compared | 0 mismatches in 1,685 stuck-at and 5,120 memory patterns, contents of all 20 macros checked | `make dft-validate`, run 030 |
 | Failing cases | at least 100 planted faults, each macro-fault class | 112 of 112 fail, 6 of 6 classes fail, the unreached column passes as untested | `make dft-validate-selftest`, run 030 |
-| Generation and validation time | at most 1 h at 8 threads | memory test with its self-test 53 s (one thread), stuck-at generation 92 s, STIL and validation 337 s, 8 min in all; failing cases 404 s; at 8 threads | run 030 |
+| Generation and validation time | at most 1 h at 8 threads | memory test with its self-test 53 s (one thread), stuck-at generation 86 s, STIL and validation 317 s, 7.6 min in all; failing cases 384 s; at 8 threads | run 030 |
 | `scan_en`, `test_mode` trees | no negative slack | setup +16.468 ns (slow), hold +0.042 ns (fast) | `make dft-scan-timing`, run 030 |
 
 ## Closed and open
