@@ -140,7 +140,11 @@ File                     SHA-256
 ``memory_contents.txt``  ``81a44f36f70db3e474f6275db5fb281940aac07b0c481b3d28e4f98b6a9d704c``
 ======================== ==================================================================
 
-CLONE_TEXT
+A fresh clone of ``dd7893f`` with an empty build folder and an empty home,
+with only release 1.4's layout folder linked in from the working build,
+ran the same nine steps: all passed (generation 167 s for both runs,
+validation 304 s, failing cases 357 s), and every digest above came out
+the same.
 
 6 Not run
 =========
