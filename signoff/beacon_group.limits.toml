@@ -32,6 +32,15 @@ modes = ["func"]
 period_ns = 7.512
 uncertainty_ns = [0.05, 0.2254]
 
+# At-speed capture of transition patterns: the functional period and uncertainty.
+# Optional, because only the configurations with an atspeed mode have one.
+[[timing.clock]]
+name = "clk_core"
+modes = ["atspeed"]
+period_ns = 7.512
+uncertainty_ns = [0.05, 0.2254]
+optional = true
+
 [decks]
 # Metal fill is part of the block's GDS, and the kit's density rules hold after fill
 density = true

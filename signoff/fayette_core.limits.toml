@@ -46,6 +46,30 @@ modes = ["func"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.60]
 
+# At-speed capture of transition patterns: each clock at its functional period
+# and uncertainty. Optional, because only the configurations with an atspeed
+# mode have one.
+[[timing.clock]]
+name = "clk_core"
+modes = ["atspeed"]
+period_ns = 7.512
+uncertainty_ns = [0.05, 0.2254]
+optional = true
+
+[[timing.clock]]
+name = "clk_host"
+modes = ["atspeed"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+optional = true
+
+[[timing.clock]]
+name = "clk_apb"
+modes = ["atspeed"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.60]
+optional = true
+
 # Scan shift and scan capture: every port at 30% of the 40 ns test period
 [[timing.port]]
 name = "*"
@@ -85,6 +109,41 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# At-speed capture: the neighbouring blocks' registers move at the launch pulse,
+# so every functional and scan port keeps its functional budget
+[[timing.port]]
+name = "epoch_strobe"
+modes = ["atspeed"]
+input_ns = [0.0, 3.0]
+optional = true
+
+[[timing.port]]
+name = "host_*"
+modes = ["atspeed"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+optional = true
+
+[[timing.port]]
+name = "apb_*"
+modes = ["atspeed"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+optional = true
+
+[[timing.port]]
+name = "dac*"
+modes = ["atspeed"]
+output_ns = [0.0, 3.4]
+optional = true
+
+[[timing.port]]
+name = "scan_*"
+modes = ["atspeed"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+optional = true
 
 # Neighbouring blocks drive every input, clocks included, and load every output
 [[timing.port]]
