@@ -1,6 +1,6 @@
 --- a/rtl/beacon_group.sv
 +++ b/rtl/beacon_group.sv
-@@ -139,7 +139,7 @@
+@@ -140,7 +140,7 @@
  
          sram_256x64 u_sram (
              .clk      (clk_core),
@@ -9,7 +9,7 @@
              .write    (mem_write),
              .read     (mem_read),
              .address  (mem_address),
-@@ -185,7 +185,7 @@
+@@ -187,7 +187,7 @@
  
      sram_256x32 u_message_sram (
          .clk      (clk_core),
@@ -18,7 +18,7 @@
          .write    (message_write),
          .read     (message_mem_read),
          .address  (message_address),
-@@ -227,7 +227,7 @@
+@@ -230,7 +230,7 @@
  
      sram_256x32 u_schedule_sram (
          .clk      (clk_core),

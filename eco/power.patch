@@ -19,15 +19,15 @@
      );
  
      // ------------------------------------------------------------------------
-@@ -123,6 +126,7 @@
-             .scan_en       (scan_en),
+@@ -124,6 +127,7 @@
+             .test_mode     (test_mode),
              .read_request  (state_read),
              .read_address  (state_read_address),
 +            .read_skip     (1'b0),
              .write_request (state_write),
              .write_address (state_write_address),
              .write_data    (state_write_data[word]),
-@@ -154,6 +158,7 @@
+@@ -155,6 +159,7 @@
  
      logic        message_read;
      logic [7:0]  message_read_address;
@@ -35,15 +35,15 @@
      logic [31:0] message_dout;
      logic        message_enable;
      logic        message_write;
-@@ -169,6 +174,7 @@
-         .scan_en       (scan_en),
+@@ -171,6 +176,7 @@
+         .test_mode     (test_mode),
          .read_request  (message_read),
          .read_address  (message_read_address),
 +        .read_skip     (message_skip),
          .write_request (1'b0),
          .write_address (8'd0),
          .write_data    (32'd0),
-@@ -202,6 +208,7 @@
+@@ -204,6 +210,7 @@
      logic [7:0]  schedule_address;
      logic [31:0] schedule_data;
      logic        schedule_accept;
@@ -51,15 +51,15 @@
  
      memory_port #(
          .WIDTH (32)
-@@ -211,6 +218,7 @@
-         .scan_en       (scan_en),
+@@ -214,6 +221,7 @@
+         .test_mode     (test_mode),
          .read_request  (schedule_read),
          .read_address  (schedule_read_address),
 +        .read_skip     (schedule_skip),
          .write_request (1'b0),
          .write_address (8'd0),
          .write_data    (32'd0),
-@@ -295,10 +303,14 @@
+@@ -298,10 +306,14 @@
          .step_oqpsk            (step_oqpsk),
          .message_read          (message_read),
          .message_read_address  (message_read_address),
@@ -76,7 +76,7 @@
          .phase_q               (phase_q),
 --- a/rtl/memory_port.sv
 +++ b/rtl/memory_port.sv
-@@ -12,6 +12,7 @@
+@@ -13,6 +13,7 @@
      // Slot accesses
      input  logic             read_request,
      input  logic [7:0]       read_address,
@@ -84,7 +84,7 @@
      input  logic             write_request,
      input  logic [7:0]       write_address,
      input  logic [WIDTH-1:0] write_data,
-@@ -31,12 +32,16 @@
+@@ -32,12 +33,16 @@
  );
  
      logic             slot_access;
@@ -102,7 +102,7 @@
      assign host_accept  = host_request & ~slot_access;
      assign write_now    = (write_request & ~read_request) | host_accept;
      assign address_next = read_request ? read_address : (write_request ? write_address : host_address);
-@@ -50,9 +55,9 @@
+@@ -51,9 +56,9 @@
              mem_read    <= 1'b0;
              mem_address <= '0;
          end else begin

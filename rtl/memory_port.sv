@@ -8,6 +8,7 @@ module memory_port #(
     input  logic             clk,
     input  logic             rst_n,
     input  logic             scan_en,
+    input  logic             test_mode,
 
     // Slot accesses
     input  logic             read_request,
@@ -69,9 +70,11 @@ module memory_port #(
         .q       (mem_data)
     );
 
-    // Access checks
+    // Access checks, in func only: in shift and capture the requests come
+    // from the scan chains, and the macro enables are held at 0 in shift and
+    // the host write is dropped for the slot access in capture
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !scan_en && !test_mode) begin
             assert (!(read_request && write_request));
             assert (!(host_request && slot_access));
         end
