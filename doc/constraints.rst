@@ -114,16 +114,16 @@ rst_apb_n                                     clk_apb     none       12.0 ns
 In ``func`` the reset ports are asynchronous and carry no input delay
 (section 5). In the test modes the tester drives them like any other
 input.
-Scan ports are timed on the clock of their chain. The top has 20 chains, as
+Scan ports are timed on the clock of their chain. The top has 22 chains, as
 the following table shows.
 
 =============== =========== ===================================================
 Chains          Clock       Flops
 =============== =========== ===================================================
 0 to 15         clk_core    chain 4g + c is chain c of partition u_group<g>
-16, 17          clk_core    the top's own clk_core flops
-18              clk_host    the top's clk_host flops
-19              clk_apb     the top's clk_apb flops
+16 to 19        clk_core    the top's own clk_core flops
+20              clk_host    the top's clk_host flops
+21              clk_apb     the top's clk_apb flops
 =============== =========== ===================================================
 
 4 Partition port budgets

@@ -550,8 +550,9 @@ ports. The following table gives each reset.
 Reset        Domain    Minimum   Seen at the ports
 ============ ========= ========= ===================================================
 rst_core_n   clk_core  200 ns    ``host_ready`` falls within three clk_host cycles.
-                                 An APB access completes with ``apb_pslverr`` after
-                                 at most one wait state and writes nothing.
+                                 An APB access completes with ``apb_pslverr`` and
+                                 writes nothing, after the wait states of the
+                                 Fayette-BSG interface, section 2.1.
                                  ``dacN_*`` are 0. After the reset the memories of
                                  the partitions are undefined, and the partitions
                                  stay idle until an epoch that carries a bank swap.
@@ -567,9 +568,12 @@ synchronizer stages in the slowest domain that the reset reaches
 the APB handshake, with margin. The lengths therefore hold only while all
 three clocks run at their functional rates. After power-up each reset is
 asserted once for its minimum length, with the clocks running, before its
-port is used. After a reset ends, ``host_ready`` and ``apb_pready`` stay 0
-for at least two edges of their clock. An ``epoch_strobe`` that is held
-high through a core reset is not an epoch when the reset ends.
+port is used. ``host_ready`` stays 0 for at least two clk_host edges after
+``rst_host_n`` or ``rst_core_n`` ends, and ``apb_pready`` for at least two
+clk_apb edges after ``rst_apb_n`` ends. An APB access in progress when
+``rst_core_n`` rises completes either with ``apb_pslverr``, writing
+nothing, or normally. An ``epoch_strobe`` that is 1 at any of the first
+three clk_core edges after ``rst_core_n`` rises is not an epoch.
 
 In ``func`` the reset ports carry no input delay. Each is bounded to
 7.512 ns from the port, ignoring clock latency, and has no hold check

@@ -57,12 +57,20 @@ rst_apb_n    200 ns     The APB slave and its side of the handshake are reset. A
 
 Resets may be applied alone, together, or in any order and overlap.
 Every port that accepts transfers (the host stream and APB) accepts none
-while the logic behind it is in reset. ``host_ready`` and ``apb_pready``
-stay 0 for at least two edges of their clock after a reset ends, because
-the release passes a two-stage synchronizer. An APB access during a core
-reset completes with ``apb_pslverr`` after at most one wait state. An
-access that is already in its setup or access phase when a reset ends
-completes normally.
+while the logic behind it is in reset. Because the release passes a
+two-stage synchronizer, ``host_ready`` stays 0 for at least two clk_host
+edges after ``rst_host_n`` or ``rst_core_n`` ends, and ``apb_pready`` for at
+least two clk_apb edges after ``rst_apb_n`` ends.
+
+An APB access during a core reset completes with ``apb_pslverr`` set and
+writes nothing. One that starts three or more clk_apb cycles after both
+``rst_core_n`` falls and ``rst_apb_n`` rises completes after at most one
+wait state. An access that is waiting when ``rst_core_n`` falls gets
+``apb_pready`` at the third clk_apb edge after the fall, and one set up in
+the first cycle after ``rst_apb_n`` rises, with the core in reset, at the
+fifth clk_apb edge after that release (four wait states). An access in
+progress when ``rst_core_n`` rises completes either with ``apb_pslverr``,
+writing nothing, or normally.
 
 2.2 Reset of the shared logic
 -----------------------------
@@ -153,8 +161,11 @@ scan_en, test_mode, scan_in[3:0]                in   west  scan
 scan_out[3:0]                                   out  east  scan
 =============================================== ==== ===== ==========================================
 
-The partition needs no static control from the register file, so it has
-no ``ctl_*`` port.
+For targets 0 to 2 the write goes to the bank that is inactive when it
+lands, and ``hw_addr[7]`` is ignored. Targets 3 and 4 take
+``hw_data[31:0]``. ``frame_swap`` is ignored without ``frame_start``. The
+partition needs no static control from the register file, so it has no
+``ctl_*`` port.
 
 3.3 Memories in the test modes
 ------------------------------
@@ -203,6 +214,8 @@ Bits    Field      Meaning
 A path-state WRITE always goes to the bank that is inactive when it
 lands, so the host never writes the bank that is playing. An ARM's data
 words are ignored. An ARM ignores its group, target and address fields too.
+A dropped command is counted once every earlier command has been issued,
+or has taken effect for an ARM.
 
 4.3 Command scheduler
 ---------------------
@@ -222,9 +235,10 @@ path-state words (target 0 to 2) 254, 256, 257, 259      256, 258, 259, 1
 message, schedule (target 3, 4)  257, 258, 259, 0        259, 0, 1, 2
 ================================ ======================= ======================
 
-The scheduler issues nothing from the cycle that samples an epoch until
-the new frame has begun, so no host write lands in a cycle of the new
-frame that holds a read. A message or schedule write therefore lands
+For an epoch sampled at edge E, the scheduler issues nothing in the cycles
+that begin at edges E + 1 and E + 2. A write issued earlier lands in a
+free cycle of the frame that the epoch ends, so no host write lands in a
+cycle of the new frame that holds a read. A message or schedule write therefore lands
 between two frames, and every frame sees either the old or the new word
 for all its slots. A partition takes at most four writes a frame, and a
 segment of 1,536 path-state writes loads in about 384 frames (0.75 ms).
@@ -237,7 +251,7 @@ and an inactive bank, which host writes fill. The active bank is 0 after
 reset. The host loads the next segment into the inactive bank and then
 sends an ARM in the same stream. The ARM takes effect, and STATUS.armed
 is set, only once every earlier write has landed. The scheduler then
-holds every later command, of any target, until the swap has taken place,
+holds every later WRITE and ARM until the swap has taken place,
 so the stream stalls and ``host_ready`` falls once the FIFO is full.
 
 The swap takes place at the next epoch. The epoch's frame start carries
@@ -267,7 +281,8 @@ two epochs closer than a frame            each restarts the frame; the rules of 
 epoch while a swap is armed               the swap takes place at this epoch
 APB write and frame, one crosspoint       the new value applies from the next partial sum
                                           that the crossbar registers
-APB access during core reset              completes at once with pslverr, writes nothing
+APB access during core reset              completes with pslverr after the wait states
+                                          of section 2.1, writes nothing
 host word during any reset of the FIFO    not accepted (host_ready is 0)
 ========================================= ================================================
 
@@ -285,8 +300,10 @@ If the epoch is sampled at edge E, every partition begins cycle 0 of its
 new frame at edge E + 3, and ``frame_start`` (with ``frame_swap`` when a
 swap is armed) reaches every partition in the same cycle. EPOCH_COUNT
 counts every epoch. OFFGRID_COUNT counts every epoch, while the partitions
-run, that cuts a frame short. A strobe that is held high through a core
-reset is not an epoch when the reset ends. STATUS.armed clears and
+run, that cuts a frame short, including an epoch sampled two cycles after
+the epoch that starts the partitions, which cuts their first frame after
+its cycle 1. A strobe that is 1 at any of the first three clk_core edges
+after ``rst_core_n`` rises is not an epoch. STATUS.armed clears and
 STATUS bit 2 (active bank) toggles at edge E + 1, when ``frame_swap`` is
 sent.
 
@@ -329,8 +346,9 @@ Address                Name           Access Contents
 ====================== ============== ====== ==================================================
 0x000                  ID             RO     0x4642_5347
 0x004                  STATUS         RO     bit 0 running, bit 1 armed, bit 2 active bank,
-                                             bit 3 holding commands behind an ARM, bits
-                                             15:8 REVISION
+                                             bit 3 holding (1 while a swap is armed and a
+                                             later WRITE or ARM waits for it), bits 15:8
+                                             REVISION
 0x008                  EPOCH_COUNT    RO     epochs since core reset, wraps
 0x00C                  OFFGRID_COUNT  RO     epochs off the grid while running, saturates
 0x010                  DROPPED_COUNT  RO     commands dropped for their opcode or target,
@@ -346,6 +364,7 @@ at the moment the core takes the request. Each access spends three
 clk_core cycles in the core, the time that a crosspoint read needs to
 return from the east strip. The crosspoint registers hold 16 bits, so bits
 31:16 of XP_g_n read 0 and ignore writes. STATUS bits 31:16 and 7:4 read 0.
+``apb_prdata`` is 0 in every response with ``apb_pslverr`` set.
 
 STATUS.REVISION (bits 15:8) gives the release as two BCD digits, the major
 number in bits 15:12 and the minor in bits 11:8: 0x13 in release 1.3.

@@ -48,10 +48,11 @@ clk_host     100 MHz     10 ns     rst_host_n   host stream port, FIFO write sid
 clk_apb      50 MHz      20 ns     rst_apb_n    APB slave and its side of the handshake
 ============ =========== ========= ============ ============================================
 
-Two modes are timed. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
-``shift``, both are 1 and every clock port runs at 25 MHz. The partition
-has only ``clk_core``, and receives ``rst_core_n`` already synchronized by
-the top.
+Three modes are timed. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift``, both are 1 and every clock port runs at 25 MHz. In ``capture``,
+``scan_en`` is 0, ``test_mode`` is 1 and every clock port runs at 25 MHz.
+The partition has only ``clk_core``, and receives ``rst_core_n`` already
+synchronized by the top.
 
 2.2 Resets
 ----------
@@ -115,8 +116,11 @@ in any cycle.
 ``frame_start`` and ``frame_swap`` are sampled at the rising edge that
 ends cycle c. Cycle 0 of the new frame is then the cycle after c + 1.
 ``frame_start`` sampled in cycle 258 is on the grid, because the frame
-would have restarted at the same edge anyway. A frame start in any other
-cycle cuts the running frame short, and cycle c + 1 is its last cycle.
+would have restarted at the same edge anyway. Sampled in cycle 259, a
+frame start completes the running frame and cuts the next one after its
+cycle 0. A frame start in any other cycle cuts the running frame short,
+and cycle c + 1 is its last cycle. ``frame_start`` is never 1 in two
+consecutive cycles.
 
 4.3 Cut frames and replay
 -------------------------
