@@ -485,6 +485,11 @@ Release 1.3 also leaves ``rtl/`` as frozen. Its change is a second patch in
 patch, and release 1.2's routed top takes it as a metal-only change with
 release 1.2's spare cells (section 12). The partition is release 1.2's.
 
+The one later change in ``rtl/`` itself is in the access checks of
+``memory_port`` (commit ``fb5066f``), which reach no logic. Synthesis gives
+every release's netlists unchanged from it, and the patches of releases
+1.2 and 1.4 carry the same changes at the new lines (section 12).
+
 12 Record of changes
 ====================
 
@@ -508,5 +513,12 @@ Release Change                             Reason
         still completes with               the field is itself the first metal-only change.
         ``apb_pslverr``, reads 0 and
         writes nothing.
+-       The access checks of               In shift and capture every partition input comes
+        ``memory_port`` judge ``func``     from a scan flop, and the host-request check fired
+        alone (``scan_en`` and             on random write-port inputs, in capture too once
+        ``test_mode`` 0), for which        shift was exempted, although no macro gets two
+        ``memory_port`` takes the          accesses in a cycle in either mode (Fayette-BSG
+        partition's ``test_mode``. Commit  interface, section 3.3). Synthesis gives the same
+        ``fb5066f``, in ``rtl/`` itself.   netlists, so every layout stays as released.
 ======= ================================== =====================================================
 
