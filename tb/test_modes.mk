@@ -8,6 +8,7 @@ TEST_MODES_OUT     ?= $(BUILD)/test_modes
 TEST_MODES_SEED    ?= 1
 TEST_MODES_SECONDS ?= 60
 TEST_MODES_JOBS    ?= 4
+TEST_MODES_FOUR_STATE ?= tools/test_modes_sim.sh
 
 TEST_MODES_BENCH   := tb/test_modes/beacon_group_test_modes_tb.sv
 TEST_MODES_MODELS  := $(addprefix $(KIT_DIR)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -46,13 +47,17 @@ endef
 # $(1): folder. A time-out ends the run with exit code 124.
 test_modes_run = timeout $(TEST_MODES_SECONDS) $(1)/obj/bench +seed=$(TEST_MODES_SEED) > $(1)/run.log 2>&1
 
-# $(1): folder, $(2): name. The run must exit 0 with the bench's PASS line
-# and no error line.
+# $(1): folder, $(2): partition RTL. The four-state simulator compiles and
+# runs at once, and its script writes each failed assertion as one line.
+test_modes_four_state_run = $(TEST_MODES_FOUR_STATE) $(1) $(TEST_MODES_SEED) $(2) $(TEST_MODES_MODELS) $(TEST_MODES_BENCH)
+
+# $(1): folder, $(2): name, $(3): run command. The run must exit 0 with the
+# bench's PASS line and no error line.
 define test_modes_pass
-$(call test_modes_run,$(1)); \
+$(3); \
 	status=$$?; \
 	result=$$(grep -m 1 -E '^TEST MODES (PASS|FAIL)' $(1)/run.log); \
-	error=$$(grep -m 1 -E '%Error|%Fatal|^ERROR' $(1)/run.log); \
+	error=$$(grep -m 1 -E '%Error|%Fatal|^ERROR|^ASSERTION FAILED' $(1)/run.log); \
 	if [ $$status -eq 0 ] && [ -z "$$error" ] && echo "$$result" | grep -q '^TEST MODES PASS'; then \
 	    echo "$(2): $$result"; \
 	else \
@@ -80,6 +85,23 @@ $(call test_modes_run,$(1)); \
 	fi
 endef
 
+# The same in the four-state simulator, which reports every failed
+# assertion and goes on: the first must be the host request check, in a
+# cycle of the mode given.
+define test_modes_four_state_fail
+$(call test_modes_four_state_run,$(1)/four_state,$(4)); \
+	status=$$?; \
+	line=$$(grep -n -F 'assert (!(host_request && slot_access));' $(1)/rtl/memory_port.sv | cut -d: -f1); \
+	first=$$(grep -m 1 -E '^ASSERTION FAILED|^ERROR|^TEST MODES' $(1)/four_state/run.log); \
+	mode=$$(sed -n -e '/^ASSERTION FAILED\|^ERROR/q' -e 's/^mode \([a-z]*\).*/\1/p' $(1)/four_state/run.log | tail -n 1); \
+	echo "$(2): exit code $$status, in $${mode:-no mode}: $${first:-no error}"; \
+	if [ $$status -eq 0 ] || [ -z "$$line" ] || [ "$$mode" != "$(3)" ] \
+	    || ! echo "$$first" | grep -q "^ASSERTION FAILED $(1)/rtl/memory_port\.sv:$$line in beacon_group_test_modes_tb\.u_dut\..*_port$$"; then \
+	    echo "$(2): FAIL, the host request check at memory_port.sv:$${line:-?} did not fail first in $(3)"; \
+	    exit 1; \
+	fi
+endef
+
 # ============================================================================
 # Runs on both releases
 # ============================================================================
@@ -87,7 +109,8 @@ endef
 TEST_MODES_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j1
 
 test-modes:
-	@$(TEST_MODES_MAKE) -k test-modes-release14 test-modes-release11
+	@$(TEST_MODES_MAKE) -k test-modes-release14 test-modes-release11 \
+	    test-modes-four-state-release14 test-modes-four-state-release11
 
 $(TEST_MODES_OUT)/release11/obj/bench: $(TEST_MODES_RTL_release11) $(TEST_MODES_MODELS) $(TEST_MODES_BENCH)
 	$(call test_modes_build,$(TEST_MODES_OUT)/release11,$(TEST_MODES_RTL_release11))
@@ -96,13 +119,18 @@ $(TEST_MODES_OUT)/release14/obj/bench: $(TEST_MODES_RTL_release14) $(TEST_MODES_
 	$(call test_modes_build,$(TEST_MODES_OUT)/release14,$(TEST_MODES_RTL_release14))
 
 test-modes-release11 test-modes-release14: test-modes-%: $(TEST_MODES_OUT)/%/obj/bench
-	@$(call test_modes_pass,$(TEST_MODES_OUT)/$*,test-modes $*)
+	@$(call test_modes_pass,$(TEST_MODES_OUT)/$*,test-modes $*,$(call test_modes_run,$(TEST_MODES_OUT)/$*))
+
+test-modes-four-state-release11 test-modes-four-state-release14: test-modes-four-state-%: \
+        $(TEST_MODES_RTL_release11) $(TEST_MODES_RTL_release14) $(TEST_MODES_MODELS) $(TEST_MODES_BENCH)
+	@$(call test_modes_pass,$(TEST_MODES_OUT)/four_state/$*,test-modes four-state $*,$(call test_modes_four_state_run,$(TEST_MODES_OUT)/four_state/$*,$(TEST_MODES_RTL_$*)))
 
 # ============================================================================
 # Self-test
 # ============================================================================
 # Each variant is applied to a copy of each release's memory_port and must
-# stop the run at the host request check. Release 1.4's copy takes the same
+# stop the run at the host request check, and fail first there in the
+# four-state simulator. Release 1.4's copy takes the same
 # patch with the line offset of the power patch.
 
 # $(1): release, $(2): variant
@@ -130,9 +158,14 @@ test-modes-selftest:
 	@$(TEST_MODES_MAKE) $(foreach release,$(TEST_MODES_RELEASES),$(TEST_MODES_OUT)/$(release)/obj/bench) \
 	    $(foreach case,$(TEST_MODES_CASES),$(TEST_MODES_SELFTEST)/$(case)/obj/bench)
 	@failed=0; \
-	$(foreach release,$(TEST_MODES_RELEASES),( $(call test_modes_pass,$(TEST_MODES_OUT)/$(release),$(release) mended) ) || failed=$$((failed + 1)); ) \
+	$(foreach release,$(TEST_MODES_RELEASES),( $(call test_modes_pass,$(TEST_MODES_OUT)/$(release),$(release) mended,$(call test_modes_run,$(TEST_MODES_OUT)/$(release))) ) \
+	    || failed=$$((failed + 1)); ) \
+	$(foreach release,$(TEST_MODES_RELEASES),( $(call test_modes_pass,$(TEST_MODES_OUT)/four_state/$(release),$(release) mended four-state,$(call test_modes_four_state_run,$(TEST_MODES_OUT)/four_state/$(release),$(TEST_MODES_RTL_$(release)))) ) \
+	    || failed=$$((failed + 1)); ) \
 	$(foreach release,$(TEST_MODES_RELEASES),$(foreach variant,$(TEST_MODES_VARIANTS),\
 	    ( $(call test_modes_fail,$(TEST_MODES_SELFTEST)/$(release)_$(variant),$(release) $(variant),$(TEST_MODES_FAILS_$(variant))) ) \
+	        || failed=$$((failed + 1)); \
+	    ( $(call test_modes_four_state_fail,$(TEST_MODES_SELFTEST)/$(release)_$(variant),$(release) $(variant) four-state,$(TEST_MODES_FAILS_$(variant)),$(patsubst %memory_port.sv,$(TEST_MODES_SELFTEST)/$(release)_$(variant)/rtl/memory_port.sv,$(TEST_MODES_RTL_$(release)))) ) \
 	        || failed=$$((failed + 1)); )) \
-	[ $$failed -eq 0 ] || { echo "test-modes-selftest: FAIL, $$failed of $(words $(TEST_MODES_RELEASES) $(TEST_MODES_CASES)) cases"; exit 1; }; \
+	[ $$failed -eq 0 ] || { echo "test-modes-selftest: FAIL, $$failed of $(words $(TEST_MODES_RELEASES) $(TEST_MODES_RELEASES) $(TEST_MODES_CASES) $(TEST_MODES_CASES)) cases"; exit 1; }; \
 	echo "test-modes-selftest: PASS, the mended RTL passes and each variant stops at the host request check"
