@@ -7,12 +7,14 @@ Fayette-BSG release notes
 =====================================
 
 Each release is named by its commit, since a checkout holds no tags. The
-RTL is the same in every release; release 1.2 changes the partition by a
+RTL's logic is the same in every release; release 1.2 changes the partition by a
 patch applied as a logic ECO, release 1.3 the top by a patch applied as a
 metal-only change, and release 1.4 the partition by a patch laid out anew
 and the top by a second metal-only change. Release 1.5 keeps release 1.4's
 layouts and adds the grade at the service load, and release 1.6 adds the
-production test on the same layouts.
+production test on the same layouts. After release 1.6 the memory ports'
+access checks judge ``func`` alone (commit ``fb5066f``), which changes no
+netlist (Fayette-BSG specification, section 12).
 
 1 Release 1.6
 =============
@@ -49,7 +51,8 @@ routed netlists. Against release 1.5 it adds the following.
 -----------
 
 The following table gives the figures of release 1.6 in run 030
-(collapsed faults).
+(collapsed faults). Run 031, a clean-checkout ``make signoff`` of commit
+``fb5066f``, gave the same patterns and STIL byte for byte.
 
 ==================================== =============================================
 Figure                               Value
@@ -69,7 +72,6 @@ Failing cases                        112 planted faults and 6 macro-fault classe
 1.2 Known weaknesses
 --------------------
 
-* The clean-checkout ``make signoff`` of release 1.6 has not run.
 * The chain test classes are structural, 2,316 tie faults at the macros'
   BIST inputs and ``A_DLY`` stay blocked, and 542 faults at the top are
   seen only at the functional ports (integration notes, section 14.3).

@@ -114,4 +114,11 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     on release
                     1.4's layouts,
                     all pass
+031   both          access checks    +0.685,    0           +0.047 -          0     262,000,     031_access_checks_clean.rst
+                    in func, clean   +1.626                 +0.068                  527,390
+                    make signoff,
+                    seven SIGNOFF
+                    PASS, netlists
+                    unchanged, 4
+                    listed misses
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

@@ -19,6 +19,19 @@ release 1.3 is commit `a77f47f` (runs 021 and 022), release 1.4 is
 commit `6cae57b` (runs 023 to 027), release 1.5 is commit `18f78df`
 (runs 028 and 029), and release 1.6 is commit `dd7893f` (run 030).
 
+Since release 1.6 the access checks of the partition's memory ports judge
+`func` alone (commit `fb5066f`). They were qualified by the core reset
+only, so a simulation of shift or capture with random write-port inputs
+stopped at the host-request check, although in both test modes no macro
+gets two accesses in a cycle. The checks reach no logic: synthesis gives
+every release's netlists byte for byte as before, and the routed netlists
+of both levels are proved equal to the mended RTL. `make signoff` from a
+clean checkout of `fb5066f` (run 031) gives SIGNOFF PASS in all seven
+configurations with every recorded figure as before, and release 1.6's
+production test with run 030's digests. The partition's test-mode bench
+(`make test-modes`, testbench notes, section 11) stops at the check on the
+RTL before the change and passes after it.
+
 Release 1.6 adds the block's production test on release 1.4's routed
 netlists, which it keeps with every layout and configuration. Release
 1.5's block had 22 scan chains but no pattern and no memory test, so "full
@@ -36,9 +49,8 @@ register and are listed with the observation point that would reach them.
 Both sets are written in STIL and simulated on the routed netlists from the
 STIL alone, 202.4 ms of test at 25 MHz. Every pattern passes, and 112
 planted stuck-at faults and six planted classes of macro fault each fail
-it (integration notes, section 14). The clean-checkout `make signoff` of
-release 1.6 has not run yet; run 030 ran its production-test steps in the
-working build.
+it (integration notes, section 14). Run 031's clean-checkout `make
+signoff` gave the same patterns and STIL, byte for byte.
 
 Release 1.5 measures the fifteen-year grade at the service load. The block
 runs frames back to back for years, but release 1.4's drop and
@@ -97,8 +109,9 @@ mode showed them enabled on random chain data, a fifth of the block's shift
 power, which put shift at the fast corner (65.14 mW) above func (61.65
 mW). Each memory's `A_MEN` is gated with `~scan_en` by the patch
 `eco/memory_idle.patch` and a scripted logic ECO on release 1.1's routed
-layouts, which also sows about 1% spare cells at both levels. The RTL in
-`rtl/` stays frozen (commit `cb2ff55`).
+layouts, which also sows about 1% spare cells at both levels. The logic
+in `rtl/` stays frozen (commit `cb2ff55`). Its one later change, in the
+memory ports' access checks, reaches no logic (see below).
 
 `make signoff` builds release 1.1 as before, releases 1.2, 1.3 and 1.4
 in folders of their own, runs the whole sign-off of all seven
@@ -122,7 +135,11 @@ release 1.5's `make signoff` from a clean checkout of `18f78df`: all seven
 SIGNOFF PASS, release 1.5's service steps pass with figures equal to run
 028's, and the same four misses fail. Its service steps ran eight at a
 time by hand after `make signoff` had reached them one at a time; commit
-`69e926f` makes `make signoff` run them so.
+`69e926f` makes `make signoff` run them so. Run 031 is `make signoff`
+from a clean checkout of `fb5066f`, with release 1.6's production test
+and the access-check change: all seven SIGNOFF PASS, every other step
+passes but for the same four misses, and the test-mode bench, added
+after, passes in the same build.
 The pending list `signoff/pending` is empty. `runs/README.rst` lists every
 run, `doc/release_notes.rst` gives each release, and the tool-specific
 notes are in `tools/README.rst`.
@@ -131,8 +148,10 @@ notes are in `tools/README.rst`.
 
 The following table gives each target of the requirements against the
 measured result on release 1.3's layouts (runs 021 and 022): release 1.2's
-partition and release 1.3's top. The targets of release 1.4 follow in a
-table of their own.
+partition and release 1.3's top. Run 031, on the RTL with the access-check
+change, gave every figure that sign-off records (`runs/signoff.csv`) and
+every slack and power figure of its configurations again. The targets of
+release 1.4 follow in a table of their own.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -253,11 +272,13 @@ both in STIL and validated on the routed netlists from the STIL alone,
 planted faults and macro models that fail them, and the timing of the
 `scan_en` and `test_mode` trees (run 030).
 
+Closed after release 1.6: the memory ports' access checks in `func` only,
+with the test-mode bench and its bad variants, the proofs of every
+release's routed netlists against the mended RTL, and release 1.6's
+clean-checkout `make signoff` (run 031).
+
 Open or weak, each listed with its run:
 
-- Release 1.6's clean-checkout `make signoff` has not run. Its
-  production-test steps ran in the working build on release 1.4's layouts
-  (run 030), and every other step is release 1.5's.
 - The chain test classes are structural (scan paths, the clock network,
   the scan-enable tree stuck at 0 and the reset tree stuck active, where
   they reach a chain flop). The serial chain test and 24 planted faults of
@@ -395,12 +416,13 @@ judges every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, table check, lock, design, bench, coverage and mutants of both levels through the sign-off command, synthesis and placement with the floorplan and scan check, equivalence of the placed partition with its RTL, the early constraint checks, the four-state check of the control outputs, the scan shift check, the cases of the hand-off checks, and the small cases of the test generator, its solver and the scan-tree timing |
+| `make ci` | the test command: model checks, table check, lock, design, bench, coverage and mutants of both levels through the sign-off command, synthesis and placement with the floorplan and scan check, equivalence of the placed partition with its RTL, the early constraint checks, the four-state check of the control outputs, the scan shift check, the cases of the hand-off checks, the small cases of the test generator, its solver and the scan-tree timing, and the partition's test-mode bench on releases 1.1 and 1.4 with its bad variants |
+| `make test-modes`, `make test-modes-selftest` | the partition through shift and capture with random write-port inputs, then a core reset and six frames of play, on release 1.4's and release 1.1's partition RTL in both simulators; the self-test requires the two bad qualifications of the memory ports' access checks to fail |
 | `make model` | the reference model's own checks |
 | `make bench` | every bench run in the simulator |
 | `make synth` | synthesis of both levels |
 | `make layout-beacon_group`, `make layout-fayette_core` | floorplan to GDS of each level |
-| `make signoff` | every level from a clean checkout to GDS, release 1.1, the logic ECO of release 1.2, the metal-only change of release 1.3 and the power recovery of release 1.4, the whole sign-off run of all seven configurations (side by side), and the project's own checks on every release's layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, power and timing of each change against the release before, release 1.3's bench on RTL and routed netlists, its held layers and its GDS against release 1.2, release 1.4's proofs, bench, abstract and interface against release 1.2 and held layers, GDS, power and timing against release 1.3, release 1.5's service analysis, and release 1.6's production test |
+| `make signoff` | every level from a clean checkout to GDS, release 1.1, the logic ECO of release 1.2, the metal-only change of release 1.3 and the power recovery of release 1.4, the whole sign-off run of all seven configurations (side by side), and the project's own checks on every release's layouts, with equivalence of the routed netlists, the memory idle check, the fill checks on bad inputs, power by corner and mode, current density and drop at the worst power case, power and timing of each change against the release before, release 1.3's bench on RTL and routed netlists, its held layers and its GDS against release 1.2, release 1.4's proofs, bench, abstract and interface against release 1.2 and held layers, GDS, power and timing against release 1.3, release 1.5's service analysis, release 1.6's production test, and the partition's test-mode bench |
 | `make recovery-layout`, `make recovery-top-layout` | release 1.4's partition, laid out again, and its top by a metal-only change on release 1.3's final top, to GDS, in `build/recovery` |
 | `make recovery-proof`, `make recovery-bench` | release 1.4's proof from reset against release 1.3's partition RTL, and its bench with the checkers of every skipped read and stopped register |
 | `make recovery-handoff` | the hand-off views of release 1.4 in `build/recovery/handoff` |
