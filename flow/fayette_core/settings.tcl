@@ -87,6 +87,10 @@ set strap_offset            18.9
 set top_strap_width         6.0
 set top_strap_pitch         109.74
 set top_strap_offset        18.9
+# Edge-to-edge space of the VDD and VSS straps in each channel between the
+# partitions, which are wider than 5 um and run the die's width: the kit's
+# space beside such a line is 5 um (SG13G2 layout rules, TM2.bR)
+set channel_strap_spacing   6.0
 
 # ----------------------------------------------------------------------------
 # Scan
