@@ -55,6 +55,7 @@ fayette_core_EARLY  ?= $(BUILD)/fayette_core/synth/fayette_core.v
 -include eco/recovery_checks.mk
 -include dft/dft.mk
 -include tb/test_modes.mk
+-include signoff/decks/decks.mk
 
 .PHONY: synth $(addprefix synth-,$(LEVELS)) eq-beacon_group early $(addprefix early-,$(LEVELS)) ci signoff
 
@@ -109,7 +110,7 @@ CI_STEPS := model tables-check \
             scan-shift-beacon_group scan-shift-fayette_core scan-shift-selftest \
             check-handoff-selftest current-density-selftest \
             dft-sat-selftest dft-generate-selftest dft-scan-timing-selftest \
-            test-modes test-modes-selftest
+            test-modes test-modes-selftest own-decks-selftest
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -187,7 +188,7 @@ SIGNOFF_STEPS := signoff-partitions signoff-tops eco-spares-picture \
                  parallel-service-clock-current parallel-service-signal-current service-em-selftest \
                  dft-sat-selftest dft-memory-selftest dft-memory-models dft-generate-repeat \
                  dft-generate-selftest dft-validate dft-validate-selftest dft-scan-timing \
-                 dft-scan-timing-selftest test-modes test-modes-selftest
+                 dft-scan-timing-selftest test-modes test-modes-selftest own-decks-selftest
 
 # The service steps hold 19 simulations and over 200 sessions of one thread
 # each, which take about two hours one at a time

@@ -115,3 +115,11 @@ reason = "held until the request falls, and taken in clk_apb on the synchronized
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "every register holds at most 16 written bits at a word address, and an access starts on apb_psel alone, so the byte address bits, the upper write data bits and apb_penable carry nothing that the registers take"
+
+# ============================================================================
+# Own decks
+# ============================================================================
+# The kit's space beside a TopMetal2 line wider than 5 um (TM2.bR), which
+# the kit's deck does not report where both lines are wide
+[decks]
+own = ["signoff/decks/wide_line_space.drc"]
