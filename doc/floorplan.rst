@@ -401,7 +401,12 @@ The top grid has Metal1 rails on every row and TopMetal1 straps in the
 strips and the channels, and TopMetal2 straps of 6 um at a pitch of
 109.74 um over the whole die, which are the top's supply pins. The
 partitions stand 768.18 um apart, seven strap pitches, so the straps cross
-every partition at the same places (section 15). A macro grid
+every partition at the same places (section 15). None of those places
+lies in a channel, so each channel has a ``VSS`` and a ``VDD`` strap of
+its own, 6 um wide, across the whole core, 6 um apart about the channel's
+middle line; the kit asks 5 um beside a TopMetal2 line wider than 5 um
+over a run of more than 50 um (SG13G2 layout rules, TM2.bR), and the
+nearest strap above a partition stands 6.54 um from them. A macro grid
 on each partition has only a connection from its TopMetal1 pins to the
 TopMetal2 straps.
 

@@ -149,7 +149,10 @@ TopMetal2  horizontal 6.0 um   109.74 um straps across the whole core, the suppl
 first TopMetal2 strap is ``VSS``, with its centre 18.9 um above the south
 edge of the core. The partitions stand seven pitches apart, so the straps
 cross every partition at the same places, where the partition's own
-TopMetal2 fill leaves them room. Each partition has its own grid, whose TopMetal1 straps
+TopMetal2 fill leaves them room. None of those places lies in a channel
+between the partitions, so each channel has a ``VSS`` and a ``VDD`` strap
+of its own about its middle line, 6 um apart (the kit's space beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um is 5 um). Each partition has its own grid, whose TopMetal1 straps
 are its supply pins, and the top joins them to its TopMetal2 straps by
 vias (Fayette-BSG floorplan, sections 4.1 and 12.3). The following table
 gives the pin shapes of the present layout.
@@ -162,8 +165,10 @@ VSS straps                      28, centres at y = 41.58 + 109.74 k um          
 VDD straps                      28, centres at y = 96.45 + 109.74 k um             run 017
                                 (k = 0 to 27)
 Extent of the straps            x = 20.16 to 1,881.60 um                           run 017
-Shorter shapes in the channels  VDD at y = 770, 1,538 and 2,306 um, VSS at         run 017
-                                y = 778, 1,546 and 2,314 um, from x = 112.66 um
+Straps in the channels          VSS centres at y = 767.43, 1,535.61 and            run 032
+                                2,303.79 um, VDD centres at y = 779.43, 1,547.61
+                                and 2,315.79 um, 6 um wide, 6 um apart, x = 20.16
+                                to 1,881.60 um
 Partition supply pin shapes     19 VDD, 19 VSS on TopMetal1                        run 017
 =============================== ================================================== ==========
 
@@ -174,10 +179,9 @@ TopMetal2 is the top metal of the kit, and the abstract obstructs every
 layer over the whole outline, so the chip grid cannot reach the straps
 from above. It joins them on TopMetal2 at their ends, by continuing each
 strap at its own y and width across the margin to the west and east
-edges. Every full-length strap must be joined, and each should be joined
-at both ends. The shorter shapes in the channels end inside the block and
-cannot be reached. They take their supply from the TopMetal1 straps below
-them.
+edges. Every strap must be joined, and each should be joined at both
+ends; the channel straps too, whose pairs stand 6 um apart, so that the
+chip's continuations keep the kit's 5 um beside lines wider than 5 um.
 
 The drop analysis of the block holds each supply pin shape at the ideal
 voltage over its whole length (section 3.3), so the drop along the
