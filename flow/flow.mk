@@ -377,8 +377,16 @@ $(TOP_BUILD)/final/fayette_core_route.png: $(TOP_BUILD)/final/13_final.odb $(FLO
 
 route-picture-fayette_core: $(TOP_BUILD)/final/fayette_core_route.png
 
+# TopMetal1 and TopMetal2 about the first channel between the partitions,
+# from the GDS (scripts/channel_picture.py)
+$(TOP_BUILD)/final/fayette_core_channel.png: $(TOP_BUILD)/final/fayette_core.gds scripts/channel_picture.py
+	@klayout -zz -r scripts/channel_picture.py -rd gds=$(abspath $<) -rd out=$(abspath $@) > $@.log 2>&1 \
+	 || { tail -n 30 $@.log; exit 1; }
+
+channel-picture-fayette_core: $(TOP_BUILD)/final/fayette_core_channel.png
+
 # ----------------------------------------------------------------------------
 # Everything that the top hands off
 # ----------------------------------------------------------------------------
 layout-fayette_core: gds-fayette_core trunk-report-fayette_core route-picture-fayette_core
-.PHONY: trunk-report-fayette_core route-picture-fayette_core layout-fayette_core
+.PHONY: trunk-report-fayette_core route-picture-fayette_core channel-picture-fayette_core layout-fayette_core
