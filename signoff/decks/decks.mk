@@ -2,8 +2,8 @@
 # decks.mk : self-test of the project's own rule decks
 # ============================================================================
 # wide_line_space.drc runs in sign-off's drc check of every top-level
-# configuration. Here it runs on a GDS of five cases, of which one breaks
-# the rule, and must mark that one alone. A variant of the deck that looks
+# configuration. Here it runs on a GDS of six cases, of which two break
+# the rule, and must mark those two alone. A variant of the deck that looks
 # for a space of 2 um, the layer's plain minimum, marks nothing there, and
 # the verdict must then fail.
 

@@ -4,15 +4,19 @@
 # on its cases (wide_line_space_cases.py)
 # ============================================================================
 # Reads the deck's report and passes only if it holds exactly one TM2.bR
-# marker, lying within the gap of the case bad_wide_pair (x 0 to 100 um,
-# y 6 to 8 um). A missing or unreadable report, a value that is not a
-# polygon, another category with markers, or any marker elsewhere fails.
+# marker within the gap of each bad case, bad_wide_pair (x 0 to 100 um,
+# y 6 to 8 um) and bad_wide_narrow (x 200 to 300 um, y 6 to 8 um). A
+# missing or unreadable report, a value that is not a polygon, another
+# category, a second marker in a gap, or any marker elsewhere fails.
 
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
-GAP = (0.0, 6.0, 100.0, 8.0)
+GAPS = {
+    "bad_wide_pair": (0.0, 6.0, 100.0, 8.0),
+    "bad_wide_narrow": (200.0, 6.0, 300.0, 8.0),
+}
 NUMBER = r"-?[0-9]+(?:\.[0-9]+)?"
 
 
@@ -54,15 +58,20 @@ def main():
         markers.append((category, polygon_box(values[0].text or "")))
     for category, box in markers:
         print(f"marker {category} at {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}")
-    if len(markers) != 1:
-        fail(f"{len(markers)} markers, where only the case bad_wide_pair breaks the rule")
-    category, (x0, y0, x1, y1) = markers[0]
-    if category != "TM2.bR":
-        fail(f"the marker is {category}, not TM2.bR")
     eps = 1e-6
-    if x0 < GAP[0] - eps or y0 < GAP[1] - eps or x1 > GAP[2] + eps or y1 > GAP[3] + eps:
-        fail("the marker lies outside the gap of bad_wide_pair")
-    print("wide-line-space self-test: PASS: one TM2.bR marker, in bad_wide_pair's gap, and none on the four cases that meet the rule")
+    found = {name: 0 for name in GAPS}
+    for category, (x0, y0, x1, y1) in markers:
+        if category != "TM2.bR":
+            fail(f"a marker of {category}, not TM2.bR")
+        inside = [name for name, (gx0, gy0, gx1, gy1) in GAPS.items()
+                  if x0 >= gx0 - eps and y0 >= gy0 - eps and x1 <= gx1 + eps and y1 <= gy1 + eps]
+        if not inside:
+            fail(f"a marker at {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} lies in no bad case's gap")
+        found[inside[0]] += 1
+    for name, count in found.items():
+        if count != 1:
+            fail(f"{count} markers in the gap of {name}, where one is due")
+    print("wide-line-space self-test: PASS: one TM2.bR marker in the gap of each bad case, and none on the four cases that meet the rule")
 
 
 if __name__ == "__main__":
