@@ -14,7 +14,13 @@ and the top by a second metal-only change. Release 1.5 keeps release 1.4's
 layouts and adds the grade at the service load, and release 1.6 adds the
 production test on the same layouts. After release 1.6 the memory ports'
 access checks judge ``func`` alone (commit ``fb5066f``), which changes no
-netlist (Fayette-BSG specification, section 12).
+netlist (Fayette-BSG specification, section 12), and the top's grid lays
+a ``VSS`` and a ``VDD`` TopMetal2 strap 6 um apart in each channel between
+the partitions (commit ``d87350a``), so that the kit's space beside wide
+TopMetal2 lines (TM2.bR) holds at every top configuration. That changes
+the top's supply straps, supply pins and fill in every release's layout,
+and no netlist or signal wire; an own rule deck shows the rule in
+sign-off (run 032, integration notes, section 3.1).
 
 1 Release 1.6
 =============

@@ -121,4 +121,12 @@ Run   Level         Stage reached    WNS (ns)   TNS (ns)    Hold   Overflow   DR
                     PASS, netlists
                     unchanged, 4
                     listed misses
+032   both          channel straps   +0.685,    0           +0.047 -          0     262,000,     032_channel_straps_clean.rst
+                    6 um apart,      +1.626                 +0.068                  527,390
+                    clean make
+                    signoff, seven
+                    SIGNOFF PASS,
+                    own deck
+                    clean, 4 listed
+                    misses
 ===== ============= ================ ========== =========== ====== ========== ===== ============ ===========================

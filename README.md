@@ -32,6 +32,22 @@ production test with run 030's digests. The partition's test-mode bench
 (`make test-modes`, testbench notes, section 11) stops at the check on the
 RTL before the change and passes after it.
 
+The top's grid gives each of the three channels between the partitions a
+`VSS` and a `VDD` TopMetal2 strap of its own, 6 um wide, 6 um apart and
+across the whole core (commit `d87350a`), so that the kit's space of 5 um
+beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+(SG13G2 layout rules, TM2.bR) holds in all four top configurations. The
+kit's deck, which sign-off runs, checks that rule between all TopMetal2
+and a copy of the wide lines, in which each wide line's own copy shields
+a pair of wide lines, so it reports a wide line beside a narrow one but
+never two wide lines. The project's own deck
+`signoff/decks/wide_line_space.drc` therefore runs in the drc check of
+every top configuration, and `make own-decks-selftest` gives it two bad
+cases. The change reaches only the top's supply straps, supply pins
+and fill: netlists and signal wires are as before. `make signoff` from a
+clean checkout of `71894a9` (run 032) gives SIGNOFF PASS in all seven
+configurations with the own deck clean.
+
 Release 1.6 adds the block's production test on release 1.4's routed
 netlists, which it keeps with every layout and configuration. Release
 1.5's block had 22 scan chains but no pattern and no memory test, so "full
@@ -150,7 +166,10 @@ The following table gives each target of the requirements against the
 measured result on release 1.3's layouts (runs 021 and 022): release 1.2's
 partition and release 1.3's top. Run 031, on the RTL with the access-check
 change, gave every figure that sign-off records (`runs/signoff.csv`) and
-every slack and power figure of its configurations again. The targets of
+every slack and power figure of its configurations again. Run 032, with
+the channel straps 6 um apart, gives the partitions' figures again and
+each top's power 0.0004 mW and hold 0.008 ps lower at most, within
+sign-off's record check. The targets of
 release 1.4 follow in a table of their own.
 
 | Target | Specification | Measured | Source |
@@ -171,7 +190,7 @@ release 1.4 follow in a table of their own.
 | Scan chains | at most 1,000 flops each | partition 4 x 486 or 487; top 16 through partitions, 4 x 741 or 742 clk_core, 573 clk_host, 71 clk_apb; all shift clean; spare flops in no chain | scan shift check, runs 021, 022 |
 | Coverage | 90% of lines and branches | 100% lines, 100% (partition) and 99.5% (top) of branches | runs 021, 022 |
 | Mutants | 85% of all, 70% of control | 100% and 85% (partition), 96.7% and 90% (top) | runs 021, 022 |
-| DRC, LVS, density | no marker | 0 markers with the kit's main, extra and density rules, LVS pass, at both levels | runs 021, 022 |
+| DRC, LVS, density | no marker | 0 markers with the kit's main, extra and density rules, LVS pass, at both levels (runs 021, 022); 0 markers of the space beside wide TopMetal2 lines (TM2.bR, own deck) in all four top configurations, and LVS, main, extra and density rules still clean (run 032) | runs 021, 022, 032 |
 | Power, sustained run, typical | - | 13.20 mW (partition), 58.46 mW (top with partitions); worst case 16.51 / 72.93 mW (func, fast) | runs 021, 022 |
 | Metal-only change (release 1.3) | no cell added, removed, moved or resized; base layers and Via3 to TopMetal2 unchanged | 0 cells; 4 spares used, 14 nets rerouted (sign-off's count); frozen passes on base layers and all eight held layers; GDS differs on Metal2, Via1, Via2 and Metal3 only | frozen check, GDS comparison, runs 021, 022 |
 | STATUS.REVISION | 0x13, read-only, STATUS write returns 0 | proved equal to the patched RTL (688 points); against release 1.2's RTL only `response_data` bits 8, 9 and 12 differ; the patched bench passes on RTL and routed netlist and fails on release 1.2 | equivalence and bench runs, runs 021, 022 |
@@ -275,7 +294,9 @@ planted faults and macro models that fail them, and the timing of the
 Closed after release 1.6: the memory ports' access checks in `func` only,
 with the test-mode bench and its bad variants, the proofs of every
 release's routed netlists against the mended RTL, and release 1.6's
-clean-checkout `make signoff` (run 031).
+clean-checkout `make signoff` (run 031); the space beside the wide
+TopMetal2 straps in the channels between the partitions (TM2.bR), with
+the own deck that shows it in sign-off (run 032).
 
 Open or weak, each listed with its run:
 
@@ -402,7 +423,7 @@ Open or weak, each listed with its run:
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS, view and hand-off scripts of both levels |
 | `eco/` | release 1.2's RTL patch, logic ECO stage, spare lists and comparisons with release 1.1; release 1.3's RTL and bench patches, metal-only stage and fill step, spares left, and comparisons with release 1.2; release 1.4's power and revision patches, bench patch, proof from reset, partition layout stages, spare lists and comparisons with releases 1.2 and 1.3 |
 | `tools/` | synthesis script, tool commands and notes (see `tools/README.rst`) |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations, the specification's limits, the project's own rule deck with its self-test, and the pending list |
 | `doc/` | specification, interface, floorplan, constraints and design review |
 | `runs/` | runs table, run records, recorded sign-off figures and layout pictures |
 | `scripts/` | table generator, floorplan, trunk, flat and hand-off constraint checks, hand-off reports, power and current-density checks, the service analysis, CI step runner |
@@ -416,8 +437,10 @@ judges every level.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, table check, lock, design, bench, coverage and mutants of both levels through the sign-off command, synthesis and placement with the floorplan and scan check, equivalence of the placed partition with its RTL, the early constraint checks, the four-state check of the control outputs, the scan shift check, the cases of the hand-off checks, the small cases of the test generator, its solver and the scan-tree timing, and the partition's test-mode bench on releases 1.1 and 1.4 with its bad variants |
+| `make ci` | the test command: model checks, table check, lock, design, bench, coverage and mutants of both levels through the sign-off command, synthesis and placement with the floorplan and scan check, equivalence of the placed partition with its RTL, the early constraint checks, the four-state check of the control outputs, the scan shift check, the cases of the hand-off checks, the small cases of the test generator, its solver and the scan-tree timing, the partition's test-mode bench on releases 1.1 and 1.4 with its bad variants, and the own rule deck on its cases |
 | `make test-modes`, `make test-modes-selftest` | the partition through shift and capture with random write-port inputs, then a core reset and six frames of play, on release 1.4's and release 1.1's partition RTL in both simulators; the self-test requires the two bad qualifications of the memory ports' access checks to fail |
+| `make own-decks-selftest` | the own rule deck `signoff/decks/wide_line_space.drc` on six cases, of which two break TM2.bR and must be marked alone, and a 2 um variant of the deck that the verdict must fail |
+| `make channel-picture-fayette_core` | TopMetal1 and TopMetal2 about the first channel between the partitions, from the top's GDS |
 | `make model` | the reference model's own checks |
 | `make bench` | every bench run in the simulator |
 | `make synth` | synthesis of both levels |
